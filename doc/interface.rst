@@ -1,0 +1,529 @@
+Tredegar-CHE interface
+======================
+
+This document gives everything that is seen at the ports of Tredegar-CHE: the
+streams and their frames, the verdict records, the challenge that the engine
+runs with a client, the responses it sends, the configuration frames and
+registers, the allow-list query port, the timebase and the resets. It is the
+reference for the testbench and the reference model. The design behind it is
+described in the Tredegar-CHE specification.
+
+Ports
+-----
+
+=================  =====  =========  ===========================================
+port               dir    width      meaning
+=================  =====  =========  ===========================================
+``clk``            in     1          core clock, 1.0 GHz
+``tb_clk``         in     1          epoch timebase, 100 MHz, asynchronous
+``rst_n``          in     1          core reset, active low, asynchronous
+``tb_rst_n``       in     1          timebase reset, active low, asynchronous
+``ing_tdata``      in     256        ingress data
+``ing_tkeep``      in     32         ingress byte enables
+``ing_tuser``      in     8          ingress side band, bit 0 marks the
+                                     management path
+``ing_tlast``      in     1          last beat of a frame
+``ing_tvalid``     in     1          ingress beat valid
+``ing_tready``     out    1          ingress beat accepted
+``egr_tdata``      out    256        egress data (admitted frames)
+``egr_tkeep``      out    32         egress byte enables
+``egr_tuser``      out    16         verdict record, on every beat
+``egr_tlast``      out    1          last beat of a frame
+``egr_tvalid``     out    1          egress beat valid
+``egr_tready``     in     1          egress beat accepted
+``inj_tdata``      out    256        inject data (generated frames)
+``inj_tkeep``      out    32         inject byte enables
+``inj_tuser``      out    8          kind of generated frame, on every beat
+``inj_tlast``      out    1          last beat of a frame
+``inj_tvalid``     out    1          inject beat valid
+``inj_tready``     in     1          inject beat accepted
+``alq_valid``      in     1          allow-list query valid
+``alq_source``     in     128        queried source address
+``alq_tag``        in     8          query tag
+``alr_valid``      out    1          answer valid
+``alr_hit``        out    1          source is allowed
+``alr_tag``        out    8          tag of the answered query
+``scan_en``        in     1          scan shift enable
+``test_mode``      in     1          test mode
+``scan_in``        in     16         scan chain inputs
+``scan_out``       out    16         scan chain outputs
+=================  =====  =========  ===========================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. Until the scan
+chains are stitched, ``scan_out`` is held at 0.
+
+Streams
+-------
+
+The three streams are AXI4-Stream. A beat is transferred on a rising edge of
+``clk`` at which ``tvalid`` and ``tready`` are both 1. Byte ``i`` of a beat is
+``tdata[8*i+7:8*i]``, and byte 0 of the first beat is byte 0 of the frame, the
+first byte of the destination MAC address. Every beat of a frame but the last
+has all 32 ``tkeep`` bits set. The last beat has ``tkeep`` set from bit 0
+upwards for its 1 to 32 valid bytes. Frames carry no FCS. The engine accepts
+frames of 14 to 1,518 bytes on ingress and never sends a frame longer than
+1,518 bytes.
+
+``ing_tready`` and ``egr_tvalid`` and ``inj_tvalid`` come from registers. The
+engine takes one ingress beat in every cycle while egress is not
+back-pressured. When ``egr_tready`` is held low, ingress stops within a few
+cycles, and no beat is lost. Admitted frames leave on egress in their ingress
+order, with every byte, ``tkeep`` and ``tlast`` unchanged. ``egr_tuser`` holds
+the frame's verdict record on every beat. Frames that are not admitted never
+reach egress. The delay from a frame's first ingress beat to its first egress
+beat is 28 cycles at most when egress is not back-pressured and no
+segment waits for a handshake check (see The challenge).
+
+Frame classification
+--------------------
+
+Each ingress frame is classified from its headers.
+
+* Up to two VLAN tags (TPID 0x8100 or 0x88A8) are skipped. The EtherType is
+  the two bytes after the last tag.
+* A frame from the management path (``ing_tuser[0]`` = 1) with no VLAN tag and
+  EtherType 0x88B5 is a configuration frame. It is consumed and never reaches
+  egress.
+* EtherType 0x0800 is IPv4. A frame with IP protocol 6 is TCP. A TCP frame with
+  the more-fragments flag set or a non-zero fragment offset is unresolved.
+* EtherType 0x86DD is IPv6. Next header 6 is TCP. Next header 0, 43, 44, 50,
+  51, 60, 135, 139, 140, 253 or 254 is an extension header, and the frame is
+  unresolved.
+* A TCP frame is protected when its destination port equals an enabled entry of
+  ``PROTECTED_PORT``. A frame with a third VLAN tag, and an IPv4 or IPv6 TCP
+  frame that ends before byte 13 of its TCP header, is unresolved.
+* Unresolved frames count as protected, whatever their ports.
+
+A frame that is not protected is admitted. A protected frame is admitted when
+``CONTROL.enable`` is 0. Otherwise it is admitted when its source address is on
+the allow-list and the frame does not belong to a live challenge (a connection
+entry with the same addresses and ports, see below). Every other protected
+frame is dropped, and a parsed TCP frame among them is handled by the challenge
+below. An unresolved frame from a source that is not allowed is dropped without
+any answer.
+
+Source addresses are 128 bits. An IPv4 address ``a.b.c.d`` is taken as the
+IPv4-mapped address ``::ffff:a.b.c.d`` (80 zero bits, 16 one bits, then the 32
+address bits) everywhere: in tokens, in the allow-list and on the query port.
+
+Verdict record
+--------------
+
+``egr_tuser`` carries this record on every beat of an admitted frame.
+
+========  ==================================================================
+bits      meaning
+========  ==================================================================
+[2:0]     class: 0 not IP, 1 IP but not TCP, 2 TCP to an unprotected port,
+          3 allowed source, 4 engine disabled (``CONTROL.enable`` = 0)
+[3]       IPv6
+[5:4]     number of VLAN tags (0 to 2)
+[6]       management path (``ing_tuser[0]``)
+[7]       0
+[15:8]    ``ing_tuser`` of the frame's first beat
+========  ==================================================================
+
+A frame with EtherType 0x88B5 that is not a configuration frame is class 0.
+Protected frames whose source is allowed are class 3, resolved or not.
+
+Tokens
+------
+
+Tokens are SipHash-2-4 values under one of two 128-bit keys, ``KEY0`` and
+``KEY1``. ``KEY_SELECT`` names the current key, and the other key is the
+previous one. Key byte ``k`` is bits ``31-8*(k%4)`` down to ``24-8*(k%4)`` of
+key register word ``k/4``. SipHash takes the key bytes and the message bytes in
+its usual little-endian way.
+
+The message is 24 bytes:
+
+=======  ============================================================
+bytes    content
+=======  ============================================================
+0-15     source address, in network order
+16-17    source port, in network order (0 in the HTTP token)
+18-19    destination port, in network order
+20-23    epoch word, in network order: bit 31 is the domain (0 for the
+         connection token, 1 for the HTTP token), bits 30 to 0 are bits
+         30 to 0 of the epoch
+=======  ============================================================
+
+Each token carries the key slot ``s`` that made it and the parity ``p`` of the
+epoch that it was made in. Here ``h`` is the 64-bit SipHash result.
+
+* Connection token, the initial sequence number of the SYN-ACK:
+  ``{s, p, h[29:0]}``.
+* HTTP token: the 64-bit value ``{s, p, h[61:0]}``, written as 16 hex digits,
+  most significant first. The engine writes lower-case digits and accepts
+  either case.
+
+A fresh token is made with the current key slot and the current epoch. A token
+with key slot ``s`` and parity ``p`` is checked with the key in slot ``s`` and
+with the epoch ``E`` when ``p`` equals bit 0 of ``E``, and ``E - 1`` otherwise,
+where ``E`` is the current epoch. A token is therefore valid in the epoch that
+made it and in the next one, and a check needs exactly one SipHash computation.
+The connection token is valid when ``h[29:0]`` of the check equals its bits 29
+to 0. The HTTP token is valid when ``h[61:0]`` of the check equals its bits 61
+to 0.
+
+The challenge
+-------------
+
+The engine answers a client that is not on the allow-list as if it were the
+server, until the client has shown a valid HTTP token.
+
+Connection entries
+~~~~~~~~~~~~~~~~~~
+
+A connection entry exists for a client connection (source address, source port,
+destination port) that has completed the handshake with the engine. The table
+has 256 sets of 4 ways. The set and the 24-bit tag come from the 32-bit value
+``x = a0 ^ a1 ^ a2 ^ a3 ^ {source port, destination port}``, where ``a0`` to
+``a3`` are the source address's 32-bit words, ``a0`` the most significant. The
+set is ``x[7:0] ^ x[31:24]`` and the tag is ``x[31:8]``. Two connections with
+the same set and tag share one entry. An entry is live while it is valid. A new
+entry takes an invalid way of its set, else the way whose age stamp (bits 3 to
+0 of the epoch when the entry was written) is oldest, the lowest way on a tie.
+
+Segments
+~~~~~~~~
+
+The engine handles each dropped TCP frame of the challenge by its flags.
+
+============================  ===============================================
+segment                       action
+============================  ===============================================
+RST set                       none
+SYN set, ACK clear            a SYN-ACK with a fresh connection token
+SYN and ACK set               none
+ACK set, SYN clear, no entry  the connection token ``ack - 1`` is checked. If
+                              it is valid, an entry is made with next
+                              expected sequence number ``seq``. The payload,
+                              if any, is not taken, so the client sends it
+                              again.
+ACK set, live entry           payload handled below
+ACK clear, SYN clear          none
+============================  ===============================================
+
+Entries are looked up by set and tag. A segment of a connection whose check is
+still in progress waits for the check. It is handled as a segment of a live
+entry if the check passes and ignored if it fails. The engine is sized so that
+a request sent right behind its handshake ACK waits only when SipHash work is
+queued, and ingress is held while it waits.
+
+Payload of a live entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry in the scanning state takes the payload of a segment whose ``seq``
+equals the next expected sequence number, and advances that number by the
+payload length. A segment that starts up to 65,535 bytes ahead, with at most
+128 bytes of payload, is stored as an early segment, if a store slot is free
+and the connection holds fewer than 8 slots. When the gap before a stored
+segment is filled, the stored segment is taken as if it had arrived then, in
+sequence order. Other segments are ignored. While a stored segment of a
+connection waits to be taken, every new segment of that connection counts as
+early. A stored segment is freed when it is taken, when its connection's entry
+is replaced, or at the second epoch advance after it was stored. The store
+holds 32 segments.
+
+The payload bytes that an entry takes, in sequence order, form the request. The
+request is searched at every byte position for the URL marker and the cookie
+marker (``URL_MARKER`` and ``COOKIE_MARKER``, 1 to 8 bytes each, case
+sensitive, a length of 0 disables a marker) and for the end of the headers,
+the four bytes CR LF CR LF. Matches may span segments. When a marker's last byte
+is found and no token digits are being collected, the following bytes are
+collected as token digits. A byte that is not a hex digit ends the collection
+without a token. Markers are not searched during a collection, and a marker
+counts only when all its bytes lie after the point where the search last
+resumed.
+
+The search works on the 32-byte beats of the frame (bytes ``32k`` to
+``32k+31``), or on the 32-byte rows of a stored segment, which starts at byte 0
+of its first row. A collection that starts or ends in a beat also ends the
+marker search for the rest of that beat, and the search resumes at the start of
+the next beat with no partial marker match carried over. So at most one
+collection starts in each beat. The end of the headers is searched in every
+byte.
+
+The request ends in one of two ways, whichever comes first:
+
+* At the sixteenth token digit, the HTTP token is checked. If it is valid, the
+  source is put on the allow-list and the client gets a 302 without token
+  (template 2). If not, the client gets a 302 with a fresh HTTP token
+  (template 0, or 1 when ``CONTROL.cookie`` is set).
+* At the end of the headers without a complete token, the client gets a 302
+  with a fresh HTTP token.
+
+After either, the entry is closed. A closed entry stays live, so its later
+segments are dropped without an answer, until the entry is replaced.
+
+Responses
+---------
+
+Responses leave on the inject stream. ``inj_tuser`` names their kind.
+
+========  ====================================================
+inj_tuser kind
+========  ====================================================
+0         read reply to a configuration frame
+1         SYN-ACK
+2         302 with a fresh HTTP token (template 0 or 1)
+3         302 after a valid HTTP token (template 2)
+========  ====================================================
+
+SYN-ACKs and 302s are sent only while ``CONTROL.enable`` and
+``CONTROL.respond`` are both 1.
+
+Headers
+~~~~~~~
+
+Every SYN-ACK and 302 is built from the segment that caused it:
+
+* Ethernet: destination and source MAC addresses swapped, the VLAN tags of the
+  segment copied unchanged, the same EtherType.
+* IPv4: version 4, header length 5, TOS 0, total length, identification 0,
+  flags 0x4000 (don't fragment), TTL 64, protocol 6, header checksum, source
+  and destination addresses swapped.
+* IPv6: version 6, traffic class 0, flow label 0, payload length, next header 6,
+  hop limit 64, addresses swapped.
+* TCP: ports swapped, data offset 5 with no options, urgent pointer 0, window
+  ``RESPONSE_WINDOW``, and the checksum over the pseudo-header of the IP
+  version, the TCP header and the payload.
+
+A SYN-ACK has flags 0x12, sequence number the connection token and
+acknowledgement number the SYN's ``seq + 1``. It has no payload, so it is 54,
+58 or 62 bytes long over IPv4 and 74, 78 or 82 bytes long over IPv6.
+
+A 302 has flags 0x19 (FIN, PSH and ACK), sequence number the ``ack`` field of
+the segment that ended the request, and acknowledgement number that segment's
+``seq`` plus its payload length. A stored segment that ended the request takes
+its ``seq`` and length from itself and its ``ack`` field from the segment that
+filled its gap. Its payload is template 0, 1 or 2 from the template memory, with
+the 16 hex digits of the token written over the 16 bytes at the template's
+token offset in templates 0 and 1.
+
+Templates
+~~~~~~~~~
+
+The template memory holds 64 rows of 32 bytes. Template ``t`` (0 to 2) is
+``TEMPLATE_LENGTH_t`` bytes (1 to 1,024) starting at byte 0 of row
+``TEMPLATE_START_t``, taken in row order. Its token field starts at byte
+``TEMPLATE_TOKEN_t`` of the template and must lie wholly inside it.
+``TEMPLATE_SUM_t`` is the 16-bit one's complement sum of the template taken as
+big-endian 16-bit words from its first byte, with the token field counted as
+zeros and an odd last byte padded with a zero byte. Software computes it, and
+the engine adds the token digits and the headers to it for the TCP checksum.
+
+Configuration
+-------------
+
+Configuration frames
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration frame holds commands of 8 bytes from byte 16 onwards. Bytes 14
+and 15 are a sequence number that the engine copies into its replies.
+
+=======  ==========================================================
+byte     content
+=======  ==========================================================
+0        opcode: 0x00 end, 0x01 write, 0x02 read, others are skipped
+1        0
+2-3      register address, big-endian
+4-7      data, big-endian (ignored by a read)
+=======  ==========================================================
+
+Commands are carried out in order until an end command or the end of the
+frame. A command cut by the end of the frame is ignored. Every command of a
+configuration frame has taken effect before the next ingress frame is
+classified, and ingress is held while commands are carried out (one a cycle).
+Each read sends one reply frame on inject, in command order:
+
+=======  ==========================================================
+bytes    content
+=======  ==========================================================
+0-5      source MAC address of the configuration frame
+6-11     destination MAC address of the configuration frame
+12-13    0x88B5
+14-15    bytes 14 and 15 of the configuration frame
+16       0x82
+17       0
+18-19    register address
+20-23    register value after every earlier command, big-endian
+24-59    0
+=======  ==========================================================
+
+Replies are 60 bytes long. They keep their order among themselves, and their
+order against SYN-ACKs and 302s is free.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes. Bits
+not listed read 0. Every register returns to its reset value on a core reset.
+
+=============  ==================  =====  ===========  =============================================
+address        name                access reset        content
+=============  ==================  =====  ===========  =============================================
+0x0000         ``ID``              RO     0x54434845   identifier
+0x0001         ``REVISION``        RO     1            1 in the base revision
+0x0002         ``CONTROL``         RW     0            bit 0 ``enable``, bit 1 ``respond``, bit 2
+                                                       ``cookie``
+0x0003         ``STATUS``          RO                  bit 0 initialization done, bits 13:8 aging
+                                                       epoch
+0x0004         ``EPOCH_SHIFT``     RW     27           bits 4:0, the epoch advances every
+                                                       2^EPOCH_SHIFT ticks
+0x0005         ``EPOCH``           RW     0            current epoch. A write sets it and restarts
+                                                       the tick count
+0x0006         ``KEY_SELECT``      RW     0            bit 0, the current key slot
+0x0007         ``ALLOW_MAX_AGE``   RW     8            bits 5:0, 1 to 63
+0x0008         ``RESPONSE_WINDOW`` RW     0xFFFF       bits 15:0, TCP window of responses
+0x0010-0x0013  ``KEY0``            WO     0            key of slot 0, reads 0
+0x0014-0x0017  ``KEY1``            WO     0            key of slot 1, reads 0
+0x0020-0x0023  ``PROTECTED_PORT``  RW     0            bit 16 enable, bits 15:0 TCP port
+0x0030         ``URL_MARKER_LEN``  RW     0            bits 3:0, 0 to 8
+0x0031-0x0032  ``URL_MARKER``      RW     0            marker bytes 0 to 7, byte 0 in bits 31:24 of
+                                                       0x0031
+0x0034         ``COOKIE_MARKER_LEN`` RW   0            bits 3:0, 0 to 8
+0x0035-0x0036  ``COOKIE_MARKER``   RW     0            as ``URL_MARKER``
+0x0040         ``TEMPLATE_ADDR``   RW     0            bits 8:3 row, bits 2:0 word
+0x0041         ``TEMPLATE_DATA``   RW                  template word at ``TEMPLATE_ADDR``
+0x0050+4t      ``TEMPLATE_START_t``  RW   0            bits 5:0, first row of template t
+0x0051+4t      ``TEMPLATE_LENGTH_t`` RW   0            bits 10:0, length in bytes
+0x0052+4t      ``TEMPLATE_TOKEN_t``  RW   0            bits 10:0, token field offset in bytes
+0x0053+4t      ``TEMPLATE_SUM_t``    RW   0            bits 15:0, one's complement sum
+0x0080-0x008D  counters            RO     0            see below
+=============  ==================  =====  ===========  =============================================
+
+Word ``w`` of a template row holds bytes ``4w`` to ``4w+3`` of the row, byte
+``4w`` in bits 31:24. Each access to ``TEMPLATE_DATA`` moves ``TEMPLATE_ADDR``
+to the next word. A write stores the word in a row buffer, and the write of word
+7 writes the buffered row into the template memory, so a row must be written
+whole, words 0 to 7 in order. A read returns the word from the template memory.
+The template memory keeps its contents over a core reset.
+
+The keys are write-only. Tokens that are being computed keep the key that they
+started with, so a key write changes only tokens that start after it. To change
+keys without failing live tokens, write the new key into the slot that is not
+current and then change ``KEY_SELECT``. A template should only be written
+while ``CONTROL.respond`` is 0: a response that is being built during a write
+to its template may carry old or new bytes in each row.
+
+Counters are 32 bits and wrap.
+
+=======  ===================================================================
+address  counts
+=======  ===================================================================
+0x0080   frames taken on ingress, configuration frames and discarded frames
+         included
+0x0081   frames admitted
+0x0082   data frames dropped
+0x0083   configuration frames
+0x0084   SYN-ACKs sent
+0x0085   302s with a fresh token sent
+0x0086   sources put on the allow-list
+0x0087   failed token checks, connection and HTTP
+0x0088   token computations dropped because their queue was full
+0x0089   responses dropped because their queue was full
+0x008A   early segments stored
+0x008B   early segments not stored
+0x008C   stored segments taken
+0x008D   cycles in which ingress was held by a full allow-list insert queue
+=======  ===================================================================
+
+A response counts as sent when its last beat leaves on inject.
+
+Allow-list
+----------
+
+The allow-list holds 4,096 sources in two ways of 2,048 entries. For a source
+with 32-bit words ``a0`` to ``a3``, ``x = a0 ^ a1 ^ a2 ^ a3``. The source maps
+to entry ``x[10:0] ^ x[31:21]`` of way 0 and entry ``x[21:11] ^ x[10:0]`` of
+way 1, and is stored with the 32-bit fingerprint ``x``. Sources with the same
+``x`` are not told apart, which never happens for two IPv4 sources.
+
+A stored source is allowed while its age, the aging epoch less its stamp modulo
+64, is below ``ALLOW_MAX_AGE``. A valid HTTP token inserts the source with the
+current aging epoch as its stamp, into the way that holds the source, else an
+empty or expired way, else the way with the older stamp, way 0 on a tie. A
+protected frame whose source is allowed renews the stamp, at most once in each
+aging epoch. A scrub walks both ways and clears every entry whose age has
+reached ``ALLOW_MAX_AGE``. The aging epoch advances by one after the epoch has
+advanced, once a whole scrub pass has finished since its last advance, so an
+old stamp can never come back into range.
+
+Query port
+~~~~~~~~~~
+
+A query is presented with ``alq_valid`` high for one cycle, with the source and
+a tag. Its answer is on ``alr_valid``, ``alr_hit`` and ``alr_tag`` exactly 6
+cycles later: a query in the cycle that ends at rising edge ``n`` is answered in
+the cycle that starts at edge ``n + 5``. The tag is echoed. ``alr_hit`` is 1
+when the source is allowed. A query never changes a stamp. No traffic, insert
+or scrub delays an answer. The sender must keep to at most 3 queries in any 8
+consecutive cycles. More queries are still answered on time, but they delay the
+engine's own lookups and can hold ingress.
+
+A query and an insert of the same source: a query answers 1 from the first
+cycle after the 302 that allowed the source (inject kind 3) has its first beat
+on inject, and may answer either way while the request that carries the token
+is being checked.
+
+Until initialization has finished after a core reset, queries are answered with
+``alr_hit`` = 0.
+
+Timebase and epoch
+------------------
+
+Each rising edge of ``tb_clk`` is one tick. The engine counts ticks and advances
+its 32-bit epoch by one every 2^``EPOCH_SHIFT`` ticks. A write to ``EPOCH`` sets
+the epoch and restarts the count. A write to ``EPOCH_SHIFT`` changes only the
+rate. The epoch never goes back on its own.
+
+Resets
+------
+
+=========  ===================================================================  =====================
+reset      effect                                                               minimum length
+=========  ===================================================================  =====================
+rst_n      The core domain returns to its reset state. ``ing_tready``,          4 cycles of ``clk``
+           ``egr_tvalid``, ``inj_tvalid`` and ``alr_valid`` go low as soon as
+           ``rst_n`` is low, so no transfer takes place on any port from then
+           on. A frame that was leaving on egress or inject ends without
+           ``tlast``. Registers take their reset values, connection entries,
+           stored segments and allow-list entries are cleared, queued tokens
+           and responses are lost. The template memory keeps its contents.
+tb_rst_n   The ticks stop while it is low and start again after it. The epoch   3 cycles of ``tb_clk``
+           and every other state are kept. At most one tick is counted at its
+           assertion.
+=========  ===================================================================  =====================
+
+After ``rst_n`` rises, the engine clears its tables. This initialization takes
+2,100 cycles at most. Until it ends, ``ing_tready`` stays low and queries are
+answered with ``alr_hit`` = 0. ``STATUS`` bit 0 is then set. After the core
+reset the engine drops every ingress beat up to and including the first beat
+with ``tlast``, and it counts that frame in counter 0x0080 only. With
+``CONTROL`` at 0 after reset, every data frame is admitted, with class 4 when
+it is protected.
+
+Both resets may be asserted together, in any order and at any time.
+
+Where requests meet
+-------------------
+
+* A query and an insert of one source: see the query port above.
+* Back-to-back segments of one connection are taken in order, each with the
+  state that the one before it left, with no gap between them.
+* A key write while tokens are computed: a token keeps the key that it started
+  with. A write to ``KEY_SELECT``, ``EPOCH`` or ``EPOCH_SHIFT`` takes effect for
+  tokens that start after it.
+* A template write while a response is built: see Registers.
+* An early segment stored while another is taken from the store: the two use
+  different memories, so neither waits, and neither is lost.
+* The inject stream carries SYN-ACKs, 302s and read replies. A frame is never
+  interleaved with another. SYN-ACKs and 302s leave in the order of the
+  segments that caused them. Read replies keep their own order.
+* Overload: tokens and responses wait in bounded queues. When a queue is full,
+  the new item is dropped and counted (0x0088, 0x0089). Verdicts and connection
+  entries never wait for a token or a response. A dropped token computation of
+  a check leaves its entry unmade, and a dropped response leaves its entry
+  closed.

@@ -1,0 +1,379 @@
+Tredegar-CHE specification
+==========================
+
+Tredegar-CHE is the HTTP redirect and cookie challenge engine of one 200 Gb/s
+port of a DDoS scrubbing chip, which carries eight of them. Each TCP
+connection to a protected port from a source that is not on the allow-list is
+answered by the engine itself: the SYN with a SYN-ACK whose initial sequence
+number is a SipHash token, the HTTP request with a 302 that carries a hex token
+in its Location URL or in a Set-Cookie header. A request that brings a valid
+token puts its source on the allow-list, and the source's traffic is then
+admitted to egress. What is seen at the ports and registers is given in the
+Tredegar-CHE interface document, which this specification does not repeat.
+
+The block is one flat ASAP7 layout at 1.0 GHz with about 50,000 placed cells
+and 9 SRAM macros. It is closed twice: the base revision, and the final
+revision, which adds the header-token mode in the same outline with the same
+pins.
+
+Clocks and resets
+-----------------
+
+==========  ==========  =============================================================
+clock       frequency   use
+==========  ==========  =============================================================
+clk         1.0 GHz     every register but the timebase toggle
+tb_clk      100 MHz     the tick toggle and its reset synchronizer only
+==========  ==========  =============================================================
+
+In the ``shift`` mode both clock pins run at 100 MHz. ``rst_n`` and
+``tb_rst_n`` are asserted asynchronously and released through a two-flop
+reset synchronizer (``reset_sync``) in their own clock. ASAP7 scan flip-flops
+have no asynchronous reset, so every register behind a reset synchronizer
+resets synchronously on ``core_rst_n`` or ``tb_rst_sync_n``. The synchronizers
+pass the pin straight through when ``test_mode`` is 1, so that scan controls
+the resets.
+
+The only crossing is the tick. The ``tb_clk`` domain toggles one flip-flop on
+every edge, and ``sync_2ff`` carries it into ``clk``, where a change of the
+synchronized value is one tick. A timebase reset stops the toggle, so ticks
+pause. The core domain owns the 32-bit epoch and advances it every
+2^``EPOCH_SHIFT`` ticks, so the epoch never steps back.
+
+``ing_tready``, ``egr_tvalid``, ``inj_tvalid`` and ``alr_valid`` are the AND of
+their register and ``core_rst_n``, whose synchronizer asserts asynchronously.
+No port therefore takes or offers a transfer from the moment ``rst_n`` falls.
+
+Pipeline
+--------
+
+A frame flows through the ingress skid buffer, the front end, the beat pipe
+and the egress buffer. The beat pipe is a delay line of 20 beat stages (297
+bits each: data, keep, user, last and a first-beat flag) that moves as one
+when ``advance`` is 1. It holds each frame while the connection table and the
+allow-list decide its verdict, and the scanner reads the beats at stage 17,
+late enough that the SipHash check of a handshake ACK has normally ended when
+the request right behind it reaches the scanner.
+
+``advance`` is the AND of three registered conditions: the egress buffer has
+room, the scanner does not hold, and the frame whose first beat is at the last
+stage has its verdict. It stops the front end and the beat pipe. The other
+units run freely and talk to the pipe through queues, so a stall only delays
+them.
+
+The frame's timing in cycles after its first beat is taken, with no stall:
+
+=====  ==================================================================
+cycle  event
+=====  ==================================================================
+0      beat 0 taken into the ingress register
+3      beat 2 taken, descriptor (4-tuple, flags, lengths, class) ready
+4      connection-table lookup and allow-list lookup start
+8      ACK check handed to SipHash
+10     connection-table result, scan job queued
+12     allow-list result, verdict queued (3 cycles of wait included)
+21     ACK check result (12 rounds at 6 stages, 1 cycle to enter and leave)
+20     beat 0 at the scanner (stage 17)
+23     beat 0 at the last stage, verdict applied, egress register loaded
+24     ``egr_tvalid``
+=====  ==================================================================
+
+A request right behind its ACK (2 beats later) has its first payload beat at
+the scanner in cycle 23 of the ACK, after the check result.
+
+Units
+-----
+
+==============  ================================================================  ===================================
+unit            job                                                               memories
+==============  ================================================================  ===================================
+``ingress``     skid buffer, registered ``ing_tready``                            
+``front_end``   Ethernet, VLAN, IPv4, IPv6 and TCP parse, descriptor,             
+                configuration command extraction, post-reset discard
+``beat_pipe``   20-stage delay line, verdict FIFO, ``advance``                    
+``conn_table``  lookup, verdict, allocation, in-flight entry table, drain,         4 x ``sram_256x128``
+                scan read port, ACK checks, SYN-ACK requests, sweep
+``scanner``     marker, digit and end-of-headers search, cross-segment state,     2 x ``sram_64x256`` (segment store)
+                early segment store and replay
+``siphash``     request queue, ``SIPHASH_STAGES`` round stages in a loop
+``allow_list``  query pipeline, lookups, insert queue, refresh, scrub, aging       2 x ``sram_2048x39``
+                epoch, sweep
+``responder``   response queue, token requests and checks, allow-list inserts,    1 x ``sram_64x256`` (templates)
+                template fetch, header and checksum, hex, read replies
+``config_regs`` registers, counters, command execution, template access
+``egress``      egress buffer, verdict record
+``inject``      inject buffer
+``timebase``    tick toggle, synchronizer, epoch
+==============  ================================================================  ===================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every unit runs on ``clk`` with the synchronous active-low reset
+``core_rst_n`` and gets ``scan_en`` for the test enable of its clock gates.
+Each signal below is named as it is on the wire between the units in
+``tredegar_che``. A pulse is high for one cycle. Where a side has a FIFO, the
+producer sees ``*_valid`` for the head and the consumer pops it with
+``*_pop``.
+
+The response context ``ctx`` (532 bits) travels with a segment from the front
+end to the responder. Its fields are defined once in ``che_fields.vh``.
+
+==========  =======  ============================================================
+bits        field    content
+==========  =======  ============================================================
+47:0        ``src_mac``     source MAC of the segment
+95:48       ``dst_mac``     destination MAC
+97:96       ``vlans``       number of VLAN tags
+161:98      ``tags``        tag 0 (TPID and TCI) in 161:130, tag 1 in 129:98
+162         ``ipv6``        IPv6
+290:163     ``src_ip``      source address, IPv4 mapped
+418:291     ``dst_ip``      destination address, IPv4 mapped
+434:419     ``sport``       TCP source port
+450:435     ``dport``       TCP destination port
+482:451     ``seq``         sequence number
+514:483     ``ack``         acknowledgement number
+530:515     ``len``         TCP payload length
+531         ``allow_way``   way chosen by the frame's allow-list lookup
+==========  =======  ============================================================
+
+Front end to connection table (one descriptor for each frame that enters the
+beat pipe, in frame order, no back-pressure):
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``fd_valid``           1      pulse, no later than the cycle after beat 2 or the
+                              last beat is taken
+``fd_kind``            3      0 not IP, 1 IP not TCP, 2 TCP unprotected,
+                              3 TCP protected, 4 unresolved
+``fd_flags``           8      TCP flags
+``fd_offset``          11     frame byte of the first payload byte
+``fd_user``            8      ``ing_tuser`` of beat 0
+``fd_ctx``             532    context, ``allow_way`` 0
+=====================  =====  ======================================================
+
+Connection table to beat pipe and scanner:
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``vd_valid``           1      head of the verdict FIFO (one per descriptor)
+``vd_admit``           1      frame goes to egress
+``vd_record``          8      ``egr_tuser[7:0]``
+``vd_pop``             1      from the beat pipe, at the frame's first beat
+``job_valid``          1      head of the scan job FIFO (one per descriptor)
+``job_scan``           1      frame is a segment of a live or pending entry with
+                              payload
+``job_handle``         10     set (9:2) and way (1:0)
+``job_tag``            24     tag of the connection
+``job_offset``         11     frame byte of the first payload byte
+``job_ctx``            532    context of the frame
+``job_pop``            1      from the scanner, at the frame's first beat
+=====================  =====  ======================================================
+
+Scanner and connection table. ``rd_*`` is the scan read port: a request at
+cycle ``t`` is answered at ``t + 2`` with the newest value of the handle's
+entry, an in-flight item if there is one, else the SRAM word, and it sees
+every write-back made up to cycle ``t``. Write-backs of segments still inside
+the scanner are forwarded by the scanner itself. ``rd_rsp_pending`` says that
+the newest in-flight item is an allocation whose check has not ended, and the
+scanner then asks again until it has. A failed allocation leaves no in-flight
+item, so the answer shows the old entry, whose tag differs.
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``rd_req_valid``       1      read request (scanner), priority over lookups
+``rd_req_handle``      10     handle
+``rd_rsp_valid``       1      answer, 2 cycles later
+``rd_rsp_pending``     1      allocation check still in progress
+``rd_rsp_entry``       128    newest entry value
+``wb_valid``           1      write-back (scanner), always accepted
+``wb_handle``          10     handle
+``wb_entry``           128    new entry value
+``repl_valid``         1      pulse, an allocation replaced the entry at
+                              ``repl_handle``, free its stored segments
+``repl_handle``        10     handle
+=====================  =====  ======================================================
+
+Beat pipe and scanner:
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``sb_valid``           1      the beat at stage 17 moves on this cycle
+``sb_data``            256    data
+``sb_keep``            32     keep
+``sb_first``           1      first beat of its frame
+``sb_last``            1      last beat of its frame
+``scan_hold``          1      from the scanner, from a register: hold the pipe
+=====================  =====  ======================================================
+
+Scanner and connection table to responder (no back-pressure, the responder
+drops and counts when its queue is full):
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``syn_valid``          1      pulse, SYN-ACK wanted (connection table)
+``syn_ctx``            532    context of the SYN
+``dec_valid``          1      pulse, a request ended (scanner)
+``dec_token_valid``    1      1 at the sixteenth digit, 0 at the end of headers
+``dec_token``          64     the token digits
+``dec_ack_number``     32     ``seq`` plus payload length of the ending segment
+``dec_ctx``            532    context whose ``ack`` is the response's sequence
+                              number (the gap-filling segment's for a replay)
+=====================  =====  ======================================================
+
+SipHash, with port ``a`` for the connection table and ``b`` for the
+responder. A request that finds the queue full is refused in the same cycle
+and counted by the requester. Results come back in request order.
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``sh_a_valid``         1      request
+``sh_a_slot``          1      key slot
+``sh_a_epoch_word``    32     domain and epoch, as in the message
+``sh_a_source``        128    source address
+``sh_a_sport``         16     source port
+``sh_a_dport``         16     destination port
+``sh_a_tag``           6      requester's tag
+``sh_a_accept``        1      request taken this cycle
+``sh_b_*``             same   port ``b``
+``sh_res_valid``       1      pulse, result
+``sh_res_port``        1      0 for ``a``, 1 for ``b``
+``sh_res_tag``         6      tag of the request
+``sh_res_hash``        64     SipHash-2-4 result
+=====================  =====  ======================================================
+
+Allow-list:
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``lk_valid``           1      pulse, lookup (connection table), in order
+``lk_source``          128    source
+``lk_res_valid``       1      pulse, result, in request order
+``lk_res_hit``         1      source allowed
+``lk_res_way``         1      way that holds the source, else the way to insert in
+``ins_valid``          1      insert (responder), taken when ``ins_ready``
+``ins_source``         128    source
+``ins_way``            1      way from the lookup
+``ins_ready``          1      insert queue not full
+``al_init_done``       1      sweep finished
+``age_epoch``          6      aging epoch
+=====================  =====  ======================================================
+
+Configuration. The front end hands each command of a configuration frame to
+``config_regs``, one a cycle while ``cmd_ready`` is 1, and holds ingress until
+the frame's last command has been taken.
+
+=====================  =====  ======================================================
+signal                 width  meaning
+=====================  =====  ======================================================
+``cmd_valid``          1      command
+``cmd_read``           1      1 read, 0 write
+``cmd_addr``           16     register address
+``cmd_data``           32     write data
+``cmd_src_mac``        48     source MAC of the configuration frame
+``cmd_dst_mac``        48     destination MAC
+``cmd_seqno``          16     bytes 14 and 15
+``cmd_ready``          1      command taken
+``rr_valid``           1      read reply to the responder, taken when ``rr_ready``
+``rr_*``               ...    MACs, sequence number, address and data
+``tpl_wr_valid``       1      template row write, taken when ``tpl_ready``
+``tpl_rd_valid``       1      template row read, taken when ``tpl_ready``
+``tpl_row``            6      row
+``tpl_wr_data``        256    row data, byte 0 in bits 7:0
+``tpl_rd_done``        1      pulse, ``tpl_rd_data`` (256) is valid
+``epoch_wr_valid``     1      pulse, ``epoch_wr_value`` (32) to the timebase
+``epoch``              32     from the timebase
+``epoch_advance``      1      pulse, from the timebase
+=====================  =====  ======================================================
+
+``config_regs`` drives every register field to the units (``control_enable``,
+``key0``, ``url_marker``, ``template_start0`` and so on, named after the
+register fields) and counts the units' event pulses.
+
+Memories
+--------
+
+=================  =========================  ========  =============================================
+macro              unit and instance          count     use
+=================  =========================  ========  =============================================
+fakeram_256x128    ``conn_table`` u_way0..3   4         one way of the connection table each
+fakeram7_2048x39   ``allow_list`` u_way0..1   2         one way of the allow-list each
+fakeram7_64x256    ``scanner`` u_store0..1    2         early segment store, slot ``i`` in store
+                                                        ``i mod 2``, rows ``4*(i/2)`` to ``4*(i/2)+3``
+fakeram7_64x256    ``responder`` u_template   1         template memory
+=================  =========================  ========  =============================================
+
+The SRAMs are single-port, read data one cycle after the address, and a write
+returns the old word. No design logic reads ``rd_out`` except in the cycle
+after a read.
+
+Connection entry
+~~~~~~~~~~~~~~~~
+
+=========  =====  ================================================================
+bits       width  field
+=========  =====  ================================================================
+127        1      valid
+126:124    3      state: 1 searching, 2 collecting digits, 3 closed
+123:100    24     tag
+99:68      32     next expected sequence number
+67:64      4      age stamp, bits 3:0 of the epoch when written
+63:60      4      digits collected (0 to 15)
+59:0       60     while searching: URL marker partial matches (6:0), cookie
+                  marker partial matches (13:7), end-of-headers progress (15:14),
+                  zeros above; while collecting: the digits, the first in 59:56
+=========  =====  ================================================================
+
+Bit ``j-1`` of a partial-match field is set when the last ``j`` bytes taken
+equal the first ``j`` bytes of the marker (``j`` = 1 to 7). End-of-headers
+progress counts the bytes of CR LF CR LF matched so far (0 to 3). The fields
+add up to 128 bits. The final revision keeps the header-name progress in bits
+30:16.
+
+Budgets
+~~~~~~~
+
+Connection table. Each frame needs one lookup (all four ways) and at most one
+scan read and one write-back (one way each). At one frame in two cycles that is
+at most three accesses a way in two cycles against two slots, because a lookup
+and a scan read are never made for the same way in the same frame. Scan reads
+have the first claim, lookups wait for a free cycle, and write-backs drain
+from the in-flight table in any cycle the way is free, ahead of lookups when
+six of its eight entries are taken.
+
+Allow-list. In any 8 cycles: at most 3 queries, 4 lookups (one for each
+minimum-size frame) and 1 insert, refresh or scrub access, in each of the two
+SRAMs. Queries take their cycle on arrival, lookups wait at most 3 cycles, and
+the scrub takes every cycle that nothing else uses.
+
+Segment store. A stored segment needs at most 4 row writes, a replay at most 4
+row reads. Writes go to the store that is not replaying, so the two never meet
+on one SRAM.
+
+Template memory. A 302 needs one row read per 32 bytes of template, and the
+configuration reads and writes rows only while no response is being built.
+
+Sizes and margins
+-----------------
+
+Token rate. At ``SIPHASH_STAGES`` = 6 a token takes two passes of 6 stages, and
+three tokens share the loop, so one token leaves every two cycles. Minimum-size
+frames (64 bytes, 2 beats) arrive at most one every two cycles, so a SYN flood
+uses the whole rate. At the port's 200 Gb/s line rate such frames arrive every
+3.36 ns, so the queues only fill in bursts at the bus rate.
+
+Query path. The query port has 650 ps of outside delay at each end, which
+leaves 350 ps inside the block for the input and output registers at the north
+edge. The answer comes back from the 166.6 um SRAM strips within the 6 cycles:
+input register, hash and address, SRAM, read data register near the data pins,
+compare and merge with the insert queue, output register.
+
+Cell counts and ``SIPHASH_STAGES`` are recorded below after the first
+synthesis.

@@ -1,0 +1,75 @@
+module responder (
+  input  wire                clk,
+  input  wire                core_rst_n,
+  input  wire                scan_en,
+
+  input  wire                control_enable,
+  input  wire                control_respond,
+  input  wire                control_cookie,
+  input  wire                key_select,
+  input  wire [31:0]         epoch,
+  input  wire [15:0]         response_window,
+  input  wire [17:0]         template_start,
+  input  wire [32:0]         template_length,
+  input  wire [32:0]         template_token,
+  input  wire [47:0]         template_sum,
+
+  input  wire                syn_valid,
+  input  wire [531:0]        syn_ctx,
+
+  input  wire                dec_valid,
+  input  wire                dec_token_valid,
+  input  wire [63:0]         dec_token,
+  input  wire [31:0]         dec_ack_number,
+  input  wire [531:0]        dec_ctx,
+
+  output wire                sh_b_valid,
+  output wire                sh_b_slot,
+  output wire [31:0]         sh_b_epoch_word,
+  output wire [127:0]        sh_b_source,
+  output wire [15:0]         sh_b_sport,
+  output wire [15:0]         sh_b_dport,
+  output wire [5:0]          sh_b_tag,
+  input  wire                sh_b_accept,
+  input  wire                sh_res_valid,
+  input  wire                sh_res_port,
+  input  wire [5:0]          sh_res_tag,
+  input  wire [63:0]         sh_res_hash,
+
+  output wire                ins_valid,
+  output wire [127:0]        ins_source,
+  output wire                ins_way,
+  input  wire                ins_ready,
+
+  input  wire                rr_valid,
+  input  wire [47:0]         rr_frame_src_mac,
+  input  wire [47:0]         rr_frame_dst_mac,
+  input  wire [15:0]         rr_seqno,
+  input  wire [15:0]         rr_addr,
+  input  wire [31:0]         rr_data,
+  output wire                rr_ready,
+
+  input  wire                tpl_wr_valid,
+  input  wire                tpl_rd_valid,
+  input  wire [5:0]          tpl_row,
+  input  wire [255:0]        tpl_wr_data,
+  output wire                tpl_ready,
+  output wire                tpl_rd_done,
+  output wire [255:0]        tpl_rd_data,
+
+  output wire                rsp_valid,
+  output wire [255:0]        rsp_data,
+  output wire [31:0]         rsp_keep,
+  output wire [7:0]          rsp_user,
+  output wire                rsp_last,
+  input  wire                rsp_ready,
+
+  output wire                ev_synack_sent,
+  output wire                ev_redirect_sent,
+  output wire                ev_allowed,
+  output wire                ev_check_failed,
+  output wire                ev_token_dropped,
+  output wire                ev_response_dropped
+);
+
+endmodule

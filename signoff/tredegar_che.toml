@@ -1,0 +1,27 @@
+include = "signoff/tredegar_che.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tredegar_che/1_synth.v"
+odb = "build/tredegar_che/6_final.odb"
+gds = "build/tredegar_che/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
