@@ -220,9 +220,9 @@ payload length. A segment that starts up to 65,535 bytes ahead, with at most
 128 bytes of payload, is stored as an early segment, if a store slot is free
 and the connection holds fewer than 8 slots. When the gap before a stored
 segment is filled, the stored segment is taken as if it had arrived then, in
-sequence order. Other segments are ignored. While a stored segment of a
-connection waits to be taken, every new segment of that connection counts as
-early. A stored segment is freed when it is taken, when its connection's entry
+sequence order. Other segments are ignored. From the segment that fills the
+gap until its stored segments have been taken, every new segment of that
+connection counts as early. A stored segment is freed when it is taken, when its connection's entry
 is replaced, or at the second epoch advance after it was stored. The store
 holds 32 segments.
 
@@ -272,7 +272,9 @@ inj_tuser kind
 ========  ====================================================
 
 SYN-ACKs and 302s are sent only while ``CONTROL.enable`` and
-``CONTROL.respond`` are both 1.
+``CONTROL.respond`` are both 1. With ``CONTROL.respond`` at 0 a request that
+ends is not answered, its HTTP token is not checked, and its source is not put
+on the allow-list.
 
 Headers
 ~~~~~~~
@@ -475,9 +477,9 @@ Timebase and epoch
 ------------------
 
 Each rising edge of ``tb_clk`` is one tick. The engine counts ticks and advances
-its 32-bit epoch by one every 2^``EPOCH_SHIFT`` ticks. A write to ``EPOCH`` sets
-the epoch and restarts the count. A write to ``EPOCH_SHIFT`` changes only the
-rate. The epoch never goes back on its own.
+its 32-bit epoch by one every 2^``EPOCH_SHIFT`` ticks. A write to ``EPOCH``
+sets the epoch and restarts the count, and is not an epoch advance. A write to
+``EPOCH_SHIFT`` changes only the rate. The epoch never goes back on its own.
 
 Resets
 ------

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was worked as a
+concrete case against the plan and the ASAP7 views. The plan carries every fix,
+and the specification and the interface document are written from the fixed
+plan. The last column names the testbench run or the flow run that covers the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - serious
+     - The connection entry fields add up to 136 bits on a 128-bit row, and a
+       request split before its end of headers has nowhere to keep its
+       progress.
+     - Marker, end-of-headers and header-name progress share the 60-bit digit
+       field while no digits are collected. The layout in the specification
+       sums to 128 bits.
+     - bench runs with a token and an end of headers split across segments
+   * - DR-2
+     - serious
+     - A handshake ACK allocates only after its SipHash check, so the GET right
+       behind it misses and allocates again. Segments C1, X, C2 of two
+       connections read C2's entry before C1's write-back. Two ACKs in one set
+       pick the same victim.
+     - In-flight entry table of 8, searched by every lookup and every scan
+       read, newest wins. Victim choice skips reserved ways. An allocation is
+       written only when its check passes. The scanner reads the entry at the
+       segment's first beat, late enough (stage 17) that a request right behind
+       its ACK finds the check ended, and it waits for the check otherwise.
+     - bench: ACK then GET back to back; C1, X, C2; two ACKs in one set;
+       failing check with trailing segments
+   * - DR-3
+     - serious
+     - A request with a valid token is dropped with no answer, so the client
+       retransmits into a server that never saw its SYN and gets a reset.
+     - The request is answered with a 302 without the token, carrying
+       ``Connection: close`` and a FIN. The redirect target is the one in the
+       template, because the entry has no room to keep the request's URL.
+       Frames of a live entry stay on the challenge path.
+     - bench: full challenge, redirect and reconnect, second connection
+       admitted
+   * - DR-4
+     - serious
+     - Queries every cycle plus a minimum-size SYN flood need 1.5 accesses a
+       cycle on single-port SRAMs. Lookups miss the fixed pipe, inserts and
+       the scrub starve, and a 6-bit stamp wraps into a false hit.
+     - Query rate at most 3 in 8 cycles. Budget of 3 queries, 4 lookups and 1
+       insert or scrub in 8 cycles. An insert is one write. The aging epoch
+       waits for a full scrub pass.
+     - bench: queries at the maximum rate during a SYN flood with inserts;
+       aging across more than 64 aging epochs; query rate assertion
+   * - DR-5
+     - serious
+     - Replaying an early segment takes 4 scanner cycles while the pipe keeps
+       delivering challenge frames, whose beats are never scanned. A new early
+       segment can meet the replay on one SRAM port.
+     - Replay only in cycles without a scanned payload beat. Segments of a
+       connection with a replay pending count as early. New slots go to the
+       store that is not replaying.
+     - bench: out-of-order segment followed by back-to-back challenge traffic
+   * - DR-6
+     - serious
+     - With the epoch taken from the absolute tick count, a timebase reset
+       alone steps it back to 0, which fails live tokens and revives old ones.
+     - The core owns the 32-bit epoch and advances it from a synchronized tick
+       toggle. A timebase reset only pauses the ticks.
+     - bench: ``tb_rst_n`` alone in mid-traffic and at its minimum length;
+       tokens across it
+   * - DR-7
+     - serious
+     - An IPv6 SYN with 80 bytes of destination options puts TCP past the
+       parse window and is admitted, as are TCP fragments and extra VLAN tags.
+     - A frame whose TCP header cannot be shown absent is protected, and is
+       admitted only from an allowed source.
+     - bench cases for options, fragments and tags
+   * - DR-8
+     - serious
+     - Holding ``scan_en`` by case analysis in both modes fails the sign-off
+       constraint check and leaves its turn between shift and capture untimed.
+     - ``shift`` holds only ``test_mode``. ``scan_en`` is a timed input there.
+     - sign-off timing in both modes
+   * - DR-9
+     - serious
+     - A 3-beat request that completes the handshake needs two tokens and a
+       7-beat 302, which at the bus rate exceeds one token every two cycles
+       and one inject beat a cycle.
+     - Bounded SipHash and response queues that drop and count. Verdicts never
+       wait. A current check is reused as the fresh token. A request that
+       arrives with the handshake ACK is not taken, so it needs one token, and
+       the client sends it again.
+     - bench: flood of short requests with the drop counters checked
+   * - DR-10
+     - serious
+     - With all logic in the middle band it reaches 68 to 74% before scan and
+       the clock tree, and over 100% if a segment SRAM moves there.
+     - Units are assigned to the bands' free areas, and every region is held
+       to 65% at the final revision's size, measured at placement.
+     - floorplan check, region densities at placement
+   * - DR-11
+     - serious
+     - A 64x256 turned into the R90 family puts 512 data pins at 0.048 um on
+       a horizontal M4 edge, which V4 spacing cannot reach.
+     - The 64x256 macros stay in R0 or MY.
+     - floorplan check, macro orientation
+   * - DR-12
+     - serious
+     - Two 16-byte markers at 32 offsets need about 1,000 byte comparators, so
+       the scanner is near 20,000 cells and the header mode far over 4,000.
+     - Markers up to 8 bytes, header name up to 16 bytes, estimate recounted.
+     - first synthesis, cells by unit
+   * - DR-13
+     - minor
+     - ``rst_n`` asserted with ``ing_tvalid`` high lets a registered
+       ``ing_tready`` take one more beat, and a release in mid-frame parses
+       payload as a header.
+     - ``ing_tready`` is forced low by the asynchronously asserted reset, and
+       beats are discarded up to the first ``tlast`` after reset.
+     - bench: reset in mid-frame, access in the first cycle after
+   * - DR-14
+     - minor
+     - 32 early segments whose gaps are never filled hold the store until
+       reset, and a slot can be replayed into a replacing connection.
+     - Slots are aged, freed on replacement of their entry, and limited to 8
+       a connection.
+     - bench: store slots aged and freed
+   * - DR-15
+     - minor
+     - An allowed client's long connection dies silently once its entry ages
+       out.
+     - A hit renews the stamp at most once an aging epoch.
+     - bench: stamp renewed by traffic
+   * - DR-16
+     - minor
+     - The listed query registers give a 5-cycle answer, not 6.
+     - Registers named by edges 1 to 6.
+     - ``query_latency_cycles`` figure
+   * - DR-17
+     - minor
+     - Macros at the east ends of both bands leave no full-height east column
+       for 606 pins.
+     - Egress pins south and inject pins north of the template SRAM.
+     - floorplan check, pin sides
+   * - DR-18
+     - minor
+     - Egress and inject need about 1,800 cells, not 1,500.
+     - Estimate raised to 2,500.
+     - first synthesis, cells by unit
