@@ -7,9 +7,44 @@
     "rtl/sram_256x128.v",
     "rtl/sram_64x256.v",
     "rtl/sram_2048x39.v",
+    "rtl/allow_list.v",
+    "rtl/allow_list_hash.v",
+    "rtl/allow_list_insert_queue.v",
+    "rtl/allow_list_lookup_queue.v",
+    "rtl/allow_list_scrub.v",
+    "rtl/beat_pipe.v",
+    "rtl/config_regs.v",
+    "rtl/config_regs_counter.v",
+    "rtl/config_regs_word.v",
+    "rtl/conn_table.v",
+    "rtl/conn_table_entries.v",
+    "rtl/conn_table_fifo.v",
+    "rtl/conn_table_lookup.v",
+    "rtl/conn_table_wait.v",
+    "rtl/egress.v",
+    "rtl/front_end.v",
+    "rtl/ingress.v",
+    "rtl/inject.v",
+    "rtl/responder.v",
+    "rtl/responder_frame.v",
+    "rtl/responder_header.v",
+    "rtl/responder_record.v",
+    "rtl/scanner.v",
+    "rtl/scanner_digits.v",
+    "rtl/scanner_marker.v",
+    "rtl/scanner_match.v",
+    "rtl/scanner_record.v",
+    "rtl/scanner_select.v",
+    "rtl/scanner_slots.v",
+    "rtl/scanner_store.v",
+    "rtl/siphash.v",
+    "rtl/siphash_adder.v",
+    "rtl/siphash_queue.v",
+    "rtl/siphash_stage.v",
+    "rtl/timebase.v",
     "rtl/tredegar_che.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "clk",

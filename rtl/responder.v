@@ -72,4 +72,542 @@ module responder (
   output wire                ev_response_dropped
 );
 
+  `include "che_fields.vh"
+
+  localparam RECORDS = 8;
+
+  // record word: the context up to dport, then the fields of the reply
+  localparam RECORD_SEQ = 451;
+  localparam RECORD_ACK = 483;
+  localparam RECORD_WAY = 515;
+  localparam RECORD_TYPE = 516;
+  localparam RECORD_COOKIE = 518;
+
+  localparam [1:0] TYPE_SYN = 2'd0;
+  localparam [1:0] TYPE_FRESH = 2'd1;
+  localparam [1:0] TYPE_CHECK = 2'd2;
+
+  localparam [1:0] KIND_SYNACK = 2'd1;
+  localparam [1:0] KIND_REDIRECT = 2'd2;
+  localparam [1:0] KIND_ALLOWED = 2'd3;
+
+  function [7:0] hex_digit;
+    input [3:0] value;
+    hex_digit = (value < 4'd10) ? {4'h3, value} : (8'h57 + {4'h0, value});
+  endfunction
+
+  wire enabled = control_enable & control_respond;
+
+  // record state
+  reg [RECORDS-1:0] used;
+  reg [RECORDS-1:0] need_request;
+  reg [RECORDS-1:0] second;
+  reg [RECORDS-1:0] reusable;
+  reg [2*RECORDS-1:0] fresh_slot_parity;
+  reg [RECORDS-1:0] ready;
+  reg [RECORDS-1:0] dead;
+  reg [RECORDS-1:0] inserted;
+  reg [2:0] head;
+  reg [2:0] tail;
+  reg [3:0] count;
+
+  wire [519*RECORDS-1:0] record_headers;
+  wire [64*RECORDS-1:0] record_tokens;
+  wire [50*RECORDS-1:0] record_sums;
+
+  wire [518:0] head_record = record_headers[519*head +: 519];
+  wire [63:0] head_token = record_tokens[64*head +: 64];
+  wire [49:0] head_sums = record_sums[50*head +: 50];
+
+  // intake, a syn waits one cycle in its own register
+  reg syn_held;
+  reg [482:0] syn_hold;
+
+  wire from_dec = dec_valid & enabled;
+  wire from_syn = syn_held & ~dec_valid;
+  wire queue_full = count[3];
+  wire create = (from_dec | from_syn) & ~queue_full;
+  wire syn_load = syn_valid & enabled & (~syn_held | from_syn);
+  wire syn_overflow = syn_valid & enabled & syn_held & ~from_syn;
+  wire [1:0] drops = {1'b0, (from_dec | from_syn) & queue_full} + {1'b0, syn_overflow};
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      syn_held <= 1'b0;
+    else
+      syn_held <= syn_load | (syn_held & ~from_syn);
+  end
+
+  wire syn_clk;
+
+  clock_gate u_syn_gate (
+    .clk         (clk),
+    .enable      (syn_load),
+    .test_enable (scan_en),
+    .gated_clk   (syn_clk)
+  );
+
+  always @(posedge syn_clk) begin
+    syn_hold <= {syn_ctx[CTX_SEQ +: 32] + 32'd1, syn_ctx[450:0]};
+  end
+
+  wire [1:0] dec_type = dec_token_valid ? TYPE_CHECK : TYPE_FRESH;
+  wire [518:0] new_record = dec_valid ? {control_cookie, dec_type, dec_ctx[CTX_ALLOW_WAY], dec_ack_number, dec_ctx[CTX_ACK +: 32], dec_ctx[450:0]} : {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
+
+  // checksum bases of the new record, three cycles
+  wire [95:0] upper_mask = {96{new_record[CTX_IPV6]}};
+  wire [127:0] new_source = new_record[CTX_SRC_IP +: 128] & {upper_mask, 32'hffffffff};
+  wire [127:0] new_destination = new_record[CTX_DST_IP +: 128] & {upper_mask, 32'hffffffff};
+
+  reg base_stage_1;
+  reg base_stage_2;
+  reg [2:0] base_index_1;
+  reg [2:0] base_index_2;
+  reg [33:0] address_upper;
+  reg [32:0] address_middle;
+  reg [32:0] address_lower;
+  reg [33:0] header_words;
+  reg [35:0] tcp_total;
+  reg [33:0] ip_total;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      base_stage_1 <= 1'b0;
+      base_stage_2 <= 1'b0;
+    end else begin
+      base_stage_1 <= create;
+      base_stage_2 <= base_stage_1;
+    end
+  end
+
+  // the tcp constant is protocol 6, the 20 header bytes of the length and the
+  // offset and flags word, the ipv4 one is the fixed header words and the 40
+  // header bytes of the total length
+  wire base_clk_1;
+  wire base_clk_2;
+
+  clock_gate u_base_gate_1 (
+    .clk         (clk),
+    .enable      (create),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk_1)
+  );
+
+  clock_gate u_base_gate_2 (
+    .clk         (clk),
+    .enable      (base_stage_1),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk_2)
+  );
+
+  always @(posedge base_clk_1) begin
+    base_index_1 <= tail;
+    address_upper <= {2'd0, new_source[127:96]} + {2'd0, new_destination[127:96]} + {2'd0, new_source[95:64]} + {2'd0, new_destination[95:64]};
+    address_middle <= {1'b0, new_source[63:32]} + {1'b0, new_destination[63:32]};
+    address_lower <= {1'b0, new_source[31:0]} + {1'b0, new_destination[31:0]};
+    header_words <= {2'd0, new_record[CTX_SPORT +: 16], new_record[CTX_DPORT +: 16]} + {2'd0, new_record[RECORD_SEQ +: 32]} + {2'd0, new_record[RECORD_ACK +: 32]} + (dec_valid ? 34'h05033 : 34'h0502c);
+  end
+
+  always @(posedge base_clk_2) begin
+    base_index_2 <= base_index_1;
+    tcp_total <= {2'd0, address_upper} + {3'd0, address_middle} + {3'd0, address_lower} + {2'd0, header_words};
+    ip_total <= {1'b0, address_lower} + 34'h0c52e;
+  end
+
+  wire [17:0] tcp_base = {2'd0, tcp_total[15:0]} + {2'd0, tcp_total[31:16]} + {14'd0, tcp_total[35:32]};
+  wire [17:0] ip_base = {2'd0, ip_total[15:0]} + {2'd0, ip_total[31:16]} + {16'd0, ip_total[33:32]};
+
+  // token requests, the first one at creation and the second one of a failed
+  // check once its record has reached the head
+  wire second_at_head = used[head] & need_request[head];
+  wire request_from_head = second_at_head & ~create;
+  wire select = create | second_at_head;
+  wire [2:0] request_index = create ? tail : head;
+  wire [518:0] request_record = create ? new_record : head_record;
+  wire [1:0] request_type = request_record[RECORD_TYPE +: 2];
+  wire [1:0] request_token = dec_token[63:62];
+  wire check_first = create & (request_type == TYPE_CHECK);
+  wire same_parity = (request_token[0] == epoch[0]);
+  wire [30:0] check_epoch = same_parity ? epoch[30:0] : epoch[30:0] - 31'd1;
+
+  reg request_valid;
+  reg request_slot;
+  reg [31:0] request_word;
+  reg [127:0] request_source;
+  reg [15:0] request_sport;
+  reg [15:0] request_dport;
+  reg [2:0] request_tag;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= select;
+  end
+
+  wire request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    request_slot <= check_first ? request_token[1] : key_select;
+    request_word <= {request_type != TYPE_SYN, check_first ? check_epoch : epoch[30:0]};
+    request_source <= request_record[CTX_SRC_IP +: 128];
+    request_sport <= (request_type == TYPE_SYN) ? request_record[CTX_SPORT +: 16] : 16'd0;
+    request_dport <= request_record[CTX_DPORT +: 16];
+    request_tag <= request_index;
+  end
+
+  assign sh_b_valid = request_valid;
+  assign sh_b_slot = request_slot;
+  assign sh_b_epoch_word = request_word;
+  assign sh_b_source = request_source;
+  assign sh_b_sport = request_sport;
+  assign sh_b_dport = request_dport;
+  assign sh_b_tag = {3'd0, request_tag};
+
+  wire refused = request_valid & ~sh_b_accept;
+
+  // results are captured, checked, then summed over three cycles
+  reg result_valid;
+  reg [2:0] result_index;
+  reg [61:0] result_hash;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= sh_res_valid & sh_res_port;
+  end
+
+  wire result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (sh_res_valid & sh_res_port),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    result_index <= sh_res_tag[2:0];
+    result_hash <= sh_res_hash[61:0];
+  end
+
+  wire [518:0] result_record = record_headers[519*result_index +: 519];
+  wire [63:0] result_token = record_tokens[64*result_index +: 64];
+  wire [49:0] result_sums = record_sums[50*result_index +: 50];
+  wire [1:0] result_type = result_record[RECORD_TYPE +: 2];
+  wire result_check = (result_type == TYPE_CHECK) & ~second[result_index];
+  wire token_matches = (result_hash[61:0] == result_token[61:0]);
+  wire check_failed = result_check & ~token_matches;
+  wire need_second = check_failed & ~reusable[result_index];
+  wire [1:0] result_kind = (result_type == TYPE_SYN) ? KIND_SYNACK : ((result_check & token_matches) ? KIND_ALLOWED : KIND_REDIRECT);
+
+  reg finish_stage_1;
+  reg finish_stage_2;
+  reg finish_stage_3;
+  reg [2:0] finish_index_1;
+  reg [2:0] finish_index_2;
+  reg [2:0] finish_index_3;
+  reg [1:0] finish_kind_1;
+  reg [1:0] finish_kind_2;
+  reg [1:0] finish_kind_3;
+  reg finish_cookie_1;
+  reg finish_cookie_2;
+  reg finish_cookie_3;
+  reg [63:0] finish_token_1;
+  reg [63:0] finish_token_2;
+  reg [63:0] finish_token_3;
+  reg finish_ipv6;
+  reg [17:0] finish_tcp_base;
+  reg [17:0] finish_ip_base;
+  reg [18:0] digit_words;
+  reg [19:0] tcp_partial;
+  reg [18:0] ip_partial;
+  reg [10:0] ip_length_2;
+  reg [10:0] ip_length_3;
+  reg [20:0] tcp_sum;
+  reg [16:0] ip_sum;
+
+  wire finish_clk_1;
+  wire finish_clk_2;
+  wire finish_clk_3;
+
+  clock_gate u_finish_gate_1 (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk_1)
+  );
+
+  clock_gate u_finish_gate_2 (
+    .clk         (clk),
+    .enable      (finish_stage_1),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk_2)
+  );
+
+  clock_gate u_finish_gate_3 (
+    .clk         (clk),
+    .enable      (finish_stage_2),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk_3)
+  );
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      finish_stage_1 <= 1'b0;
+      finish_stage_2 <= 1'b0;
+      finish_stage_3 <= 1'b0;
+    end else begin
+      finish_stage_1 <= result_valid & ~need_second;
+      finish_stage_2 <= finish_stage_1;
+      finish_stage_3 <= finish_stage_2;
+    end
+  end
+
+  always @(posedge finish_clk_1) begin
+    finish_index_1 <= result_index;
+    finish_kind_1 <= result_kind;
+    finish_cookie_1 <= result_record[RECORD_COOKIE];
+    finish_token_1 <= {fresh_slot_parity[2*result_index +: 2], result_hash[61:0]};
+    finish_ipv6 <= result_record[CTX_IPV6];
+    finish_tcp_base <= result_sums[17:0];
+    finish_ip_base <= result_sums[35:18];
+  end
+
+  // payload words: the token digits of a 302, the sequence number of a syn-ack
+  wire [1:0] template_select = (finish_kind_1 == KIND_ALLOWED) ? 2'd2 : {1'b0, finish_cookie_1};
+  wire [10:0] payload_length = (finish_kind_1 == KIND_SYNACK) ? 11'd0 : template_length[11*template_select +: 11];
+  wire [15:0] payload_sum = (finish_kind_1 == KIND_SYNACK) ? 16'd0 : template_sum[16*template_select +: 16];
+  wire odd_offset = template_token[11*template_select];
+  wire [127:0] words;
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 8; pair = pair + 1) begin : digit_pair
+      wire [7:0] first_digit = hex_digit(finish_token_1[60-8*pair +: 4]);
+      wire [7:0] second_digit = hex_digit(finish_token_1[56-8*pair +: 4]);
+      wire [15:0] digits = odd_offset ? {second_digit, first_digit} : {first_digit, second_digit};
+      wire [15:0] sequence_word;
+      if (pair == 0) begin : high_half
+        assign sequence_word = {finish_token_1[63:62], finish_token_1[29:16]};
+      end else if (pair == 1) begin : low_half
+        assign sequence_word = finish_token_1[15:0];
+      end else begin : none
+        assign sequence_word = 16'd0;
+      end
+      assign words[16*pair +: 16] = (finish_kind_1 == KIND_REDIRECT) ? digits : ((finish_kind_1 == KIND_SYNACK) ? sequence_word : 16'd0);
+    end
+  endgenerate
+
+  always @(posedge finish_clk_2) begin
+    finish_index_2 <= finish_index_1;
+    finish_kind_2 <= finish_kind_1;
+    finish_cookie_2 <= finish_cookie_1;
+    finish_token_2 <= finish_token_1;
+    digit_words <= {3'd0, words[15:0]} + {3'd0, words[31:16]} + {3'd0, words[47:32]} + {3'd0, words[63:48]} + {3'd0, words[79:64]} + {3'd0, words[95:80]} + {3'd0, words[111:96]} + {3'd0, words[127:112]};
+    tcp_partial <= {2'd0, finish_tcp_base} + {4'd0, payload_sum} + {9'd0, payload_length};
+    ip_partial <= {1'b0, finish_ip_base} + {8'd0, payload_length};
+    ip_length_2 <= (finish_ipv6 ? 11'd20 : 11'd40) + payload_length;
+  end
+
+  always @(posedge finish_clk_3) begin
+    finish_index_3 <= finish_index_2;
+    finish_kind_3 <= finish_kind_2;
+    finish_cookie_3 <= finish_cookie_2;
+    finish_token_3 <= finish_token_2;
+    ip_length_3 <= ip_length_2;
+    tcp_sum <= {1'b0, tcp_partial} + {2'd0, digit_words};
+    ip_sum <= {1'b0, ip_partial[15:0]} + {14'd0, ip_partial[18:16]};
+  end
+
+  wire [16:0] tcp_fold = {1'b0, tcp_sum[15:0]} + {12'd0, tcp_sum[20:16]};
+  wire [15:0] tcp_folded = tcp_fold[15:0] + {15'd0, tcp_fold[16]};
+  wire [15:0] ip_folded = ip_sum[15:0] + {15'd0, ip_sum[16]};
+  wire [49:0] finish_sums = {finish_cookie_3, finish_kind_3, ip_length_3, 2'd0, ~ip_folded, 2'd0, tcp_folded};
+
+  // records
+  genvar index;
+  generate
+    for (index = 0; index < RECORDS; index = index + 1) begin : record
+      responder_record u_record (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .create        (create & (tail == index)),
+        .create_header (new_record),
+        .create_token  (dec_token),
+        .base_write    (base_stage_2 & (base_index_2 == index)),
+        .base_sums     ({14'd0, ip_base, tcp_base}),
+        .finish        (finish_stage_3 & (finish_index_3 == index)),
+        .finish_token  (finish_token_3),
+        .finish_sums   (finish_sums),
+        .header        (record_headers[519*index +: 519]),
+        .token         (record_tokens[64*index +: 64]),
+        .sums          (record_sums[50*index +: 50])
+      );
+    end
+  endgenerate
+
+  // head record, the one being sent
+  wire head_allowed = (head_sums[48:47] == KIND_ALLOWED);
+  wire head_finished = used[head] & ready[head] & ~dead[head];
+  wire head_sendable = head_finished & (~head_allowed | inserted[head]);
+  wire head_drop = used[head] & dead[head];
+  wire release_head;
+
+  assign ins_valid = head_finished & head_allowed & ~inserted[head];
+  assign ins_source = head_record[CTX_SRC_IP +: 128];
+  assign ins_way = head_record[RECORD_WAY];
+
+  wire insert_done = ins_valid & ins_ready;
+
+  // record state updates
+  integer record_index;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      used <= {RECORDS{1'b0}};
+      need_request <= {RECORDS{1'b0}};
+      second <= {RECORDS{1'b0}};
+      ready <= {RECORDS{1'b0}};
+      dead <= {RECORDS{1'b0}};
+      inserted <= {RECORDS{1'b0}};
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      for (record_index = 0; record_index < RECORDS; record_index = record_index + 1) begin
+        if (create & (tail == record_index[2:0])) begin
+          used[record_index] <= 1'b1;
+          need_request[record_index] <= 1'b0;
+          second[record_index] <= 1'b0;
+          ready[record_index] <= 1'b0;
+          dead[record_index] <= 1'b0;
+          inserted[record_index] <= 1'b0;
+        end
+        if (release_head & (head == record_index[2:0]))
+          used[record_index] <= 1'b0;
+        if (request_from_head & (head == record_index[2:0]))
+          need_request[record_index] <= 1'b0;
+        if (result_valid & need_second & (result_index == record_index[2:0])) begin
+          need_request[record_index] <= 1'b1;
+          second[record_index] <= 1'b1;
+        end
+        if (refused & (request_tag == record_index[2:0]))
+          dead[record_index] <= 1'b1;
+        if (finish_stage_3 & (finish_index_3 == record_index[2:0]))
+          ready[record_index] <= 1'b1;
+        if (insert_done & (head == record_index[2:0]))
+          inserted[record_index] <= 1'b1;
+      end
+      if (create)
+        tail <= tail + 3'd1;
+      if (release_head)
+        head <= head + 3'd1;
+      if (create & ~release_head)
+        count <= count + 4'd1;
+      else if (release_head & ~create)
+        count <= count - 4'd1;
+    end
+  end
+
+  // a check made with the current key and parity is also the fresh token
+  always @(posedge clk) begin
+    if (select) begin
+      fresh_slot_parity[2*request_index +: 2] <= {key_select, epoch[0]};
+      reusable[request_index] <= check_first & (request_token[1] == key_select) & same_parity;
+    end
+  end
+
+  // frames
+  wire template_enable;
+  wire template_write;
+  wire [5:0] template_address;
+
+  sram_64x256 u_template (
+    .clk   (clk),
+    .ce    (template_enable),
+    .we    (template_write),
+    .addr  (template_address),
+    .wdata (tpl_wr_data),
+    .rdata (tpl_rd_data)
+  );
+
+  responder_frame u_frame (
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .response_window  (response_window),
+    .template_start   (template_start),
+    .template_length  (template_length),
+    .template_token   (template_token),
+    .head_sendable    (head_sendable),
+    .head_drop        (head_drop),
+    .head_record      (head_record),
+    .head_token       (head_token),
+    .head_sums        (head_sums),
+    .release_head     (release_head),
+    .rr_valid         (rr_valid),
+    .rr_frame_src_mac (rr_frame_src_mac),
+    .rr_frame_dst_mac (rr_frame_dst_mac),
+    .rr_seqno         (rr_seqno),
+    .rr_addr          (rr_addr),
+    .rr_data          (rr_data),
+    .rr_ready         (rr_ready),
+    .tpl_wr_valid     (tpl_wr_valid),
+    .tpl_rd_valid     (tpl_rd_valid),
+    .tpl_row          (tpl_row),
+    .tpl_ready        (tpl_ready),
+    .tpl_rd_done      (tpl_rd_done),
+    .template_enable  (template_enable),
+    .template_write   (template_write),
+    .template_address (template_address),
+    .template_data    (tpl_rd_data),
+    .rsp_valid        (rsp_valid),
+    .rsp_data         (rsp_data),
+    .rsp_keep         (rsp_keep),
+    .rsp_user         (rsp_user),
+    .rsp_last         (rsp_last),
+    .rsp_ready        (rsp_ready),
+    .ev_synack_sent   (ev_synack_sent),
+    .ev_redirect_sent (ev_redirect_sent)
+  );
+
+  // events, drops of two sources in one cycle are spread over two pulses
+  reg [1:0] drops_pending;
+  reg allowed_pulse;
+  reg check_failed_pulse;
+  reg token_dropped_pulse;
+  reg response_dropped_pulse;
+
+  wire [2:0] drops_total = {1'b0, drops_pending} + {1'b0, drops};
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      drops_pending <= 2'd0;
+      allowed_pulse <= 1'b0;
+      check_failed_pulse <= 1'b0;
+      token_dropped_pulse <= 1'b0;
+      response_dropped_pulse <= 1'b0;
+    end else begin
+      drops_pending <= (drops_total > 3'd3) ? 2'd3 : ((drops_total == 3'd0) ? 2'd0 : drops_total[1:0] - 2'd1);
+      allowed_pulse <= insert_done;
+      check_failed_pulse <= result_valid & check_failed;
+      token_dropped_pulse <= refused;
+      response_dropped_pulse <= (drops_total != 3'd0);
+    end
+  end
+
+  assign ev_allowed = allowed_pulse;
+  assign ev_check_failed = check_failed_pulse;
+  assign ev_token_dropped = token_dropped_pulse;
+  assign ev_response_dropped = response_dropped_pulse;
+
 endmodule
