@@ -17,9 +17,11 @@
     "rtl/config_regs_counter.v",
     "rtl/config_regs_word.v",
     "rtl/conn_table.v",
+    "rtl/conn_table_contexts.v",
     "rtl/conn_table_entries.v",
     "rtl/conn_table_fifo.v",
     "rtl/conn_table_lookup.v",
+    "rtl/conn_table_synack.v",
     "rtl/conn_table_wait.v",
     "rtl/egress.v",
     "rtl/front_end.v",
@@ -44,7 +46,9 @@
     "rtl/timebase.v",
     "rtl/tredegar_che.v"
   ],
-  "inc": ["rtl"],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

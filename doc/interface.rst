@@ -354,8 +354,7 @@ bytes    content
 24-59    0
 =======  ==========================================================
 
-Replies are 60 bytes long. They keep their order among themselves, and their
-order against SYN-ACKs and 302s is free.
+Replies are 60 bytes long.
 
 Registers
 ~~~~~~~~~
@@ -499,7 +498,12 @@ tb_rst_n   The ticks stop while it is low and start again after it. The epoch   
            assertion.
 =========  ===================================================================  =====================
 
-After ``rst_n`` rises, the engine clears its tables. This initialization takes
+A core reset ends two rising edges of ``clk`` after ``rst_n`` rises, when its
+synchronizer releases the core. A query presented before that is not answered.
+A timebase reset ends likewise two rising edges of ``tb_clk`` after
+``tb_rst_n`` rises.
+
+After the core reset ends, the engine clears its tables. This initialization takes
 2,100 cycles at most. Until it ends, ``ing_tready`` stays low and queries are
 answered with ``alr_hit`` = 0. ``STATUS`` bit 0 is then set. After the core
 reset the engine drops every ingress beat up to and including the first beat
@@ -517,15 +521,21 @@ Where requests meet
   state that the one before it left, with no gap between them.
 * A key write while tokens are computed: a token keeps the key that it started
   with. A write to ``KEY_SELECT``, ``EPOCH`` or ``EPOCH_SHIFT`` takes effect for
-  tokens that start after it.
+  tokens that start after it. A token for a segment whose last beat was taken
+  less than 100 cycles before the configuration frame's first beat may use the
+  old or the new value.
 * A template write while a response is built: see Registers.
 * An early segment stored while another is taken from the store: the two use
   different memories, so neither waits, and neither is lost.
 * The inject stream carries SYN-ACKs, 302s and read replies. A frame is never
-  interleaved with another. SYN-ACKs and 302s leave in the order of the
-  segments that caused them. Read replies keep their own order.
+  interleaved with another. The responses to the segments of one connection
+  leave in the order of those segments. Responses to different connections,
+  and read replies against responses, may leave in any order. Read replies
+  keep their own order.
 * Overload: tokens and responses wait in bounded queues. When a queue is full,
-  the new item is dropped and counted (0x0088, 0x0089). Verdicts and connection
+  the new item is dropped and counted (0x0088, 0x0089). The response queue
+  holds 8 records, of which 2 are kept for the ends of requests, so a burst of
+  SYN-ACKs and 302s at the bus rate can be cut short. Verdicts and connection
   entries never wait for a token or a response. A dropped token computation of
   a check leaves its entry unmade, and a dropped response leaves its entry
   closed.

@@ -46,8 +46,8 @@ module beat_pipe (
   wire [WIDTH-1:0] tail = stage[WIDTH*LAST +: WIDTH];
   wire             tail_first = tail[297];
 
-  // Every term is a register, so that advance can fan out to the stage gates
-  // and the front end within the cycle.
+  // Each term comes from a register, so that advance can fan out to the stage
+  // gates and the front end within the cycle.
   assign advance = egress_room && !scan_hold && !(valid[LAST] && tail_first && !vd_valid);
 
   // stages

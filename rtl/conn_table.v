@@ -90,7 +90,8 @@ module conn_table (
   assign ct_init_done = init_done;
 
   // unit wiring
-  wire          fd_candidate;
+  wire          fd_connection;
+  wire [95:0]   issue_fields;
   wire          room_ok;
   wire          ticket_ok;
   wire [2:0]    ticket;
@@ -124,7 +125,6 @@ module conn_table (
   wire          s2_syn_action;
   wire          s2_ack_action;
   wire          s2_payload;
-  wire          s2_candidate;
   wire [6:0]    s2_record;
   wire          s2_live;
   wire          s2_pend;
@@ -171,7 +171,7 @@ module conn_table (
     .fd_offset          (fd_offset),
     .fd_user            (fd_user),
     .fd_ctx             (fd_ctx[530:0]),
-    .fd_candidate       (fd_candidate),
+    .fd_connection      (fd_connection),
     .room_ok            (room_ok),
     .ticket_ok          (ticket_ok),
     .ticket             (ticket),
@@ -179,6 +179,7 @@ module conn_table (
     .port_ok            (port_ok),
     .sram_read          (sram_read),
     .sram_set           (sram_set),
+    .issue_fields       (issue_fields),
     .sram_rdata         (sram_rdata),
     .search_set         (search_set),
     .search_tag         (search_tag),
@@ -204,7 +205,6 @@ module conn_table (
     .s2_syn_action      (s2_syn_action),
     .s2_ack_action      (s2_ack_action),
     .s2_payload         (s2_payload),
-    .s2_candidate       (s2_candidate),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
     .s2_pend            (s2_pend),
@@ -311,7 +311,6 @@ module conn_table (
     .s2_syn_action      (s2_syn_action),
     .s2_ack_action      (s2_ack_action),
     .s2_payload         (s2_payload),
-    .s2_candidate       (s2_candidate),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
     .s2_pend            (s2_pend),
@@ -330,8 +329,7 @@ module conn_table (
   );
 
   // SRAM ports
-  // Scan reads come first, then a drain when six items are taken, then
-  // lookups, and other drains take the cycles that lookups leave.
+  // Scan reads first, then drains once six items are taken, then lookups.
   assign port_ok = init_done && !rd_sram && !(drain_force && drain_ready);
   assign drain_go = init_done && drain_ready && (drain_force || !sram_read);
 
@@ -406,33 +404,33 @@ module conn_table (
   assign job_offset = job_head[13:3];
 
   // contexts
-  // Only frames that can become a scan job or a SYN-ACK keep their context,
-  // and it is read at the head of the job queue. A TCP frame has at least
-  // two beats, so at most 11 of them lie between the descriptor and the
-  // scanner at stage 17, and 12 words are enough.
+  // A connection frame has two beats at least, so no more than ten lie
+  // between descriptor and scanner, and twelve words are kept.
   wire [530:0] context_head;
 
-  conn_table_fifo #(
-    .WIDTH (531),
-    .DEPTH (12),
-    .INDEX (4)
-  ) u_contexts (
-    .clk        (clk),
-    .core_rst_n (core_rst_n),
-    .scan_en    (scan_en),
-    .push       (fd_valid && fd_candidate),
-    .push_data  (fd_ctx[530:0]),
-    .pop        (job_pop && job_head[2]),
-    .empty      (),
-    .full       (),
-    .head       (context_head)
+  conn_table_contexts u_contexts (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .push         (fd_valid && fd_connection),
+    .push_context (fd_ctx[530:0]),
+    .issue_take   (sram_read),
+    .issue_fields (issue_fields),
+    .job_take     (job_pop && job_head[2]),
+    .job_context  (context_head)
   );
 
   assign job_ctx = {job_head[0], context_head};
 
-  // SYN-ACK requests leave when the scanner takes the SYN, which keeps
-  // them in order with the 302s of the segments ahead of it.
-  assign syn_valid = job_pop && job_head[1] && control_enable && control_respond;
-  assign syn_ctx = job_ctx;
+  // SYN-ACK requests
+  conn_table_synack u_synack (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .take         (job_pop && job_head[1] && control_enable && control_respond),
+    .take_context (job_ctx),
+    .syn_valid    (syn_valid),
+    .syn_ctx      (syn_ctx)
+  );
 
 endmodule

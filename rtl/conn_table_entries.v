@@ -90,11 +90,15 @@ module conn_table_entries (
   reg           rd_stage_sram;
   reg  [9:0]    rd_stage_handle;
   wire          rd_rsp_clk;
+  reg           wb_stage_valid;
+  reg           wb_stage_stale;
+  reg  [9:0]    wb_stage_handle;
+  reg  [127:0]  wb_stage_entry;
+  wire          wb_stage_clk;
 
-  // A way holds at most one ordinary item and one pending allocation. The
-  // allocation is the newer of the two, so it wins every search. When its
-  // check passes the ordinary item is freed, and when the check fails or
-  // is cancelled the ordinary item shows again.
+  // A way holds at most one ordinary item and one pending allocation, and
+  // the allocation wins every search. A pass frees the ordinary item, and
+  // a failure or cancel leaves it in place.
 
   // check table
   reg  [7:0]   check_unconfirmed;
@@ -213,15 +217,9 @@ module conn_table_entries (
   wire [7:0] fail_item = result_item & {8{!result_pass}};
 
   // write-back stage
-  // A write-back whose tag differs from the ordinary item of its way, or
-  // that meets the pass of an allocation in its way, belongs to a
-  // connection that was replaced, so it is dropped.
-  reg          wb_stage_valid;
-  reg          wb_stage_stale;
-  reg  [9:0]   wb_stage_handle;
-  reg  [127:0] wb_stage_entry;
-  wire         wb_stage_clk;
-
+  // Drop a write-back whose tag differs from the ordinary item of its way,
+  // or that meets a passing allocation there, because its connection has
+  // been replaced.
   always @(posedge clk) begin
     if (!core_rst_n)
       wb_stage_valid <= 1'b0;
@@ -286,11 +284,19 @@ module conn_table_entries (
   endgenerate
 
   // drain
-  // A drained item stays when it is rewritten in the same cycle or when a
-  // scan read skipped the SRAM because of it.
-  wire [7:0] drainable = used & ~pending;
+  // Free a drained item a cycle late to keep the port grant out of the free
+  // logic. It stays when rewritten, or when a scan read skipped the SRAM.
+  reg  [7:0] drained;
+  wire [7:0] drainable = used & ~pending & ~drained;
   wire [7:0] drain_pick = drainable & (~drainable + 8'd1);
-  wire [7:0] drain_free = (drain_go ? drain_pick : 8'd0) & ~rd_match & ~write_wb;
+  wire [7:0] drain_free = drained & ~rd_match & ~write_wb;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      drained <= 8'd0;
+    else
+      drained <= (drain_go ? drain_pick : 8'd0) & ~write_wb;
+  end
 
   always @* begin
     drain_handle = 10'd0;
@@ -301,7 +307,7 @@ module conn_table_entries (
     end
   end
 
-  assign drain_ready = (|drainable) && !(rd_sram && rd_req_handle[1:0] == drain_handle[1:0]);
+  assign drain_ready = (|drainable) && !(rd_req_valid && rd_req_handle[1:0] == drain_handle[1:0]);
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -332,9 +338,8 @@ module conn_table_entries (
   end
 
   // lookup search
-  // Items that fail or are cancelled in this cycle still show as pending.
-  // That only keeps their way out of the victim choice, and the lookup
-  // stage clears a pending hit on a cancelled allocation a cycle later.
+  // An allocation that fails or is cancelled in this cycle still shows as
+  // pending. The lookup stage clears such a hit a cycle later.
   wire wb_search = wb_forward && wb_stage_handle[9:2] == search_set;
 
   generate
@@ -383,9 +388,8 @@ module conn_table_entries (
   endgenerate
 
   // scan read port
-  // An allocation that was pending when the request came and is gone a
-  // cycle later has failed or been cancelled. The SRAM was not read for
-  // it, so the answer says pending and the scanner asks again.
+  // When a pending allocation vanishes between request and answer, the SRAM
+  // was not read, so the answer says pending and the scanner asks again.
   assign rd_sram = rd_req_valid && !(|rd_match);
 
   always @(posedge clk) begin
@@ -403,20 +407,17 @@ module conn_table_entries (
     rd_stage_handle <= rd_req_handle;
   end
 
-  reg [127:0] rd_pend_entry;
+  wire       rd_late_pending = |(rd_late_match & pending);
+  wire       rd_late_ordinary = |(rd_late_match & ~pending);
+  wire [7:0] rd_select = rd_late_match & (pending | {8{!rd_late_pending}});
   reg [127:0] rd_item_entry;
 
   always @* begin
-    rd_pend_entry = 128'd0;
     rd_item_entry = 128'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      rd_pend_entry = rd_pend_entry | (item_entries[i*128 +: 128] & {128{rd_late_match[i] && pending[i]}});
-      rd_item_entry = rd_item_entry | (item_entries[i*128 +: 128] & {128{rd_late_match[i] && !pending[i]}});
-    end
+    for (i = 0; i < 8; i = i + 1)
+      rd_item_entry = rd_item_entry | (item_entries[i*128 +: 128] & {128{rd_select[i]}});
   end
 
-  wire rd_late_pending = |(rd_late_match & pending);
-  wire rd_late_ordinary = |(rd_late_match & ~pending);
   wire rd_wb_forward = wb_forward && wb_stage_handle == rd_stage_handle;
 
   clock_gate u_rd_gate (
@@ -428,7 +429,7 @@ module conn_table_entries (
 
   always @(posedge rd_rsp_clk) begin
     if (rd_late_pending) begin
-      rd_rsp_entry <= rd_pend_entry;
+      rd_rsp_entry <= rd_item_entry;
       rd_rsp_pending <= 1'b1;
     end else if (rd_wb_forward) begin
       rd_rsp_entry <= wb_stamped;

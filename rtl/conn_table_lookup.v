@@ -12,7 +12,7 @@ module conn_table_lookup (
   input  wire [10:0]   fd_offset,
   input  wire [7:0]    fd_user,
   input  wire [530:0]  fd_ctx,
-  output wire          fd_candidate,
+  output wire          fd_connection,
 
   input  wire          room_ok,
   input  wire          ticket_ok,
@@ -21,6 +21,7 @@ module conn_table_lookup (
   input  wire          port_ok,
   output wire          sram_read,
   output wire [7:0]    sram_set,
+  input  wire [95:0]   issue_fields,
   input  wire [511:0]  sram_rdata,
 
   output wire [7:0]    search_set,
@@ -49,7 +50,6 @@ module conn_table_lookup (
   output wire          s2_syn_action,
   output wire          s2_ack_action,
   output wire          s2_payload,
-  output wire          s2_candidate,
   output wire [6:0]    s2_record,
   output wire          s2_live,
   output wire          s2_pend,
@@ -87,17 +87,12 @@ module conn_table_lookup (
   localparam Q_SYN = 2;
   localparam Q_ACK = 3;
   localparam Q_PAYLOAD = 4;
-  localparam Q_CANDIDATE = 5;
-  localparam Q_RECORD = 6;
-  localparam Q_SET = 13;
-  localparam Q_TAG = 21;
-  localparam Q_OFFSET = 45;
-  localparam Q_SOURCE = 56;
-  localparam Q_SPORT = 184;
-  localparam Q_DPORT = 200;
-  localparam Q_SEQ = 216;
-  localparam Q_CHECK = 248;
-  localparam Q_WIDTH = 280;
+  localparam Q_RECORD = 5;
+  localparam Q_SET = 12;
+  localparam Q_TAG = 20;
+  localparam Q_OFFSET = 44;
+  localparam Q_SOURCE = 55;
+  localparam Q_WIDTH = 183;
 
   integer i;
   integer j;
@@ -108,7 +103,6 @@ module conn_table_lookup (
   wire [15:0]  sport = fd_ctx[CTX_SPORT +: 16];
   wire [15:0]  dport = fd_ctx[CTX_DPORT +: 16];
   wire [31:0]  folded = source[127:96] ^ source[95:64] ^ source[63:32] ^ source[31:0] ^ {sport, dport};
-  wire [31:0]  check_number = fd_ctx[CTX_ACK +: 32] - 32'd1;
 
   wire         is_protected = (fd_kind == 3'd3) || (fd_kind == 3'd4);
   wire         challenge = control_enable && is_protected;
@@ -122,19 +116,22 @@ module conn_table_lookup (
   wire [2:0]   frame_class = is_protected ? (control_enable ? 3'd3 : 3'd4) : fd_kind;
   wire [6:0]   record = {fd_user[0], fd_ctx[CTX_VLANS +: 2], fd_ctx[CTX_IPV6], frame_class};
 
-  assign fd_candidate = connection && (syn_action || (ack_action && payload));
+  assign fd_connection = connection;
 
-  wire [Q_WIDTH-1:0] arrival_word = {check_number, fd_ctx[CTX_SEQ +: 32], dport, sport, source, fd_offset, folded[31:8], folded[7:0] ^ folded[31:24], record, fd_candidate, payload, ack_action, syn_action, connection, challenge};
+  wire [Q_WIDTH-1:0] arrival_word = {source, fd_offset, folded[31:8], folded[7:0] ^ folded[31:24], record, payload, ack_action, syn_action, connection, challenge};
 
   // input queue
+  // Twenty words cover one-beat unresolved frames at one a cycle, whose
+  // lookups leave at half that rate until the beat pipe stalls. Ports and
+  // sequence numbers wait in the context store to keep the word narrow.
   wire               queue_empty;
   wire [Q_WIDTH-1:0] queue_head;
   wire               issue;
 
   conn_table_fifo #(
     .WIDTH (Q_WIDTH),
-    .DEPTH (8),
-    .INDEX (3)
+    .DEPTH (20),
+    .INDEX (5)
   ) u_queue (
     .clk        (clk),
     .core_rst_n (core_rst_n),
@@ -160,6 +157,7 @@ module conn_table_lookup (
 
   // stage 1, SRAM words arrive
   reg  [Q_WIDTH-1:0] s1_word;
+  reg  [95:0]        s1_fields;
   reg  [2:0]         s1_ticket;
   wire               s1_clk;
 
@@ -172,6 +170,7 @@ module conn_table_lookup (
 
   always @(posedge s1_clk) begin
     s1_word <= queue_head;
+    s1_fields <= issue_fields;
     s1_ticket <= ticket;
   end
 
@@ -190,7 +189,7 @@ module conn_table_lookup (
   assign search_set = s1_word[Q_SET +: 8];
   assign search_tag = s1_word[Q_TAG +: 24];
 
-  // request stage registers, declared here for the forwards below
+  // request stage registers
   reg        request_missed;
   reg [23:0] request_tag;
   reg [31:0] request_seq;
@@ -201,8 +200,8 @@ module conn_table_lookup (
   assign sh_a_tag = {3'd0, alloc_check};
 
   // snapshot of the set
-  // An allocation that commits in this cycle is not yet in the in-flight
-  // table, so it is merged here.
+  // An allocation that commits in this cycle is merged here, because the
+  // in-flight table shows it only from the next cycle.
   wire [3:0]  merged_valid;
   wire [3:0]  merged_match;
   wire [3:0]  merged_pending;
@@ -241,6 +240,10 @@ module conn_table_lookup (
 
   // stage 2, decision
   reg  [Q_WIDTH-1:0] s2_word;
+  reg  [15:0]        s2_sport;
+  reg  [15:0]        s2_dport;
+  reg  [31:0]        s2_seq;
+  reg  [31:0]        s2_check_number;
   wire               s2_clk;
   reg  [3:0]         snap_valid;
   reg  [3:0]         snap_match;
@@ -260,6 +263,10 @@ module conn_table_lookup (
 
   always @(posedge s2_clk) begin
     s2_word <= s1_word;
+    s2_sport <= s1_fields[15:0];
+    s2_dport <= s1_fields[31:16];
+    s2_seq <= s1_fields[63:32];
+    s2_check_number <= s1_fields[95:64] - 32'd1;
     s2_ticket <= s1_ticket;
     if (s1_word[Q_CONNECTION]) begin
       snap_valid <= merged_valid;
@@ -278,7 +285,6 @@ module conn_table_lookup (
   assign s2_syn_action = s2_word[Q_SYN];
   assign s2_ack_action = s2_word[Q_ACK];
   assign s2_payload = s2_word[Q_PAYLOAD];
-  assign s2_candidate = s2_word[Q_CANDIDATE];
   assign s2_record = s2_word[Q_RECORD +: 7];
   assign s2_tag = s2_word[Q_TAG +: 24];
   assign s2_offset = s2_word[Q_OFFSET +: 11];
@@ -357,7 +363,6 @@ module conn_table_lookup (
   wire request = want && (|eligible) && (|check_free) && room;
 
   // ack check request
-  wire [31:0] s2_check_number = s2_word[Q_CHECK +: 32];
   wire [31:0] check_epoch = (s2_check_number[30] == epoch[0]) ? epoch : epoch - 32'd1;
   wire        request_load = s2_valid && request;
   wire        request_clk;
@@ -385,8 +390,8 @@ module conn_table_lookup (
     sh_a_slot <= s2_check_number[31];
     sh_a_epoch_word <= {1'b0, check_epoch[30:0]};
     sh_a_source <= s2_word[Q_SOURCE +: 128];
-    sh_a_sport <= s2_word[Q_SPORT +: 16];
-    sh_a_dport <= s2_word[Q_DPORT +: 16];
+    sh_a_sport <= s2_sport;
+    sh_a_dport <= s2_dport;
     alloc_handle <= {s2_word[Q_SET +: 8], victim_index};
     alloc_check <= check_index;
     alloc_gen <= !check_gen[check_index];
@@ -394,7 +399,7 @@ module conn_table_lookup (
     alloc_expect <= s2_check_number[29:0];
     alloc_victim_valid <= victim_valid;
     request_tag <= s2_tag;
-    request_seq <= s2_word[Q_SEQ +: 32];
+    request_seq <= s2_seq;
   end
 
 endmodule

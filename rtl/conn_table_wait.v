@@ -27,7 +27,6 @@ module conn_table_wait (
   input  wire          s2_syn_action,
   input  wire          s2_ack_action,
   input  wire          s2_payload,
-  input  wire          s2_candidate,
   input  wire [6:0]    s2_record,
   input  wire          s2_live,
   input  wire          s2_pend,
@@ -53,15 +52,14 @@ module conn_table_wait (
   localparam W_SYN = 5;
   localparam W_ACK = 6;
   localparam W_PAYLOAD = 7;
-  localparam W_CANDIDATE = 8;
-  localparam W_RECORD = 9;
-  localparam W_LIVE = 16;
-  localparam W_PEND_CHECK = 17;
-  localparam W_PEND_GEN = 20;
-  localparam W_HANDLE = 21;
-  localparam W_TAG = 31;
-  localparam W_OFFSET = 55;
-  localparam W_WIDTH = 66;
+  localparam W_RECORD = 8;
+  localparam W_LIVE = 15;
+  localparam W_PEND_CHECK = 16;
+  localparam W_PEND_GEN = 19;
+  localparam W_HANDLE = 20;
+  localparam W_TAG = 30;
+  localparam W_OFFSET = 54;
+  localparam W_WIDTH = 65;
 
   genvar  k;
 
@@ -80,7 +78,7 @@ module conn_table_wait (
   reg  [3:0]         count;
   reg  [7:0]         pend;
   wire [W_WIDTH*8-1:0] words;
-  wire [W_WIDTH-1:0] push_word = {s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_candidate, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
+  wire [W_WIDTH-1:0] push_word = {s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
   wire [W_WIDTH-1:0] head = words[read_index*W_WIDTH +: W_WIDTH];
 
   assign room_ok = (count + {3'd0, s1_valid} + {3'd0, s2_valid}) < 4'd8;
@@ -139,7 +137,7 @@ module conn_table_wait (
   wire syn = head_connection && head[W_SYN] && !admit;
 
   assign verdict_word = {admit, head[W_RECORD +: 7]};
-  assign job_word = {scan, head[W_HANDLE +: 10], head[W_TAG +: 24], head[W_OFFSET +: 11], head[W_CANDIDATE], syn, allow_way};
+  assign job_word = {scan, head[W_HANDLE +: 10], head[W_TAG +: 24], head[W_OFFSET +: 11], head_connection, syn, allow_way};
 
   wire consume = decide && head_challenge;
 

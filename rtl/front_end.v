@@ -10,6 +10,8 @@ module front_end (
   input  wire [31:0]  ingress_keep,
   input  wire [7:0]   ingress_user,
   input  wire         ingress_last,
+  input  wire [3:0]   ingress_tags,
+  input  wire         ingress_config,
   output wire         ingress_pop,
   output reg          ingress_hold,
   output reg          config_release,
@@ -68,7 +70,6 @@ module front_end (
   reg        config_closing;
 
   wire at_start = index == 2'd0 && !config_active;
-  wire config_sign = ingress_user[0] && {b[12], b[13]} == 16'h88B5;
   wire first = index == 2'd0;
 
   // Two descriptors never go out in consecutive cycles. Only a one-beat frame
@@ -77,11 +78,11 @@ module front_end (
 
   wire pop_discard = ingress_valid && discarding;
   wire pop_data = ingress_valid && !discarding && !config_active && advance
-                  && !(at_start && (config_sign || pace));
+                  && !(at_start && (ingress_config || pace));
 
   // The commands of a configuration frame wait until every earlier frame has
   // left the beat pipe, so that no earlier verdict sees the new settings.
-  wire start_config = ingress_valid && !discarding && at_start && config_sign
+  wire start_config = ingress_valid && !discarding && at_start && ingress_config
                       && pipe_empty && !front_valid;
 
   // command slots
@@ -231,18 +232,19 @@ module front_end (
   wire [15:0] word12 = {b[12], b[13]};
   wire [15:0] word16 = {b[16], b[17]};
   wire [15:0] word20 = {b[20], b[21]};
-  wire        tag0 = word12 == 16'h8100 || word12 == 16'h88A8;
-  wire        tag1 = tag0 && (word16 == 16'h8100 || word16 == 16'h88A8);
-  wire        tag2 = tag1 && (word20 == 16'h8100 || word20 == 16'h88A8);
-  wire [15:0] ethertype = tag1 ? word20 : (tag0 ? word16 : word12);
-  wire [1:0]  vlans = tag1 ? 2'd2 : {1'b0, tag0};
+  wire        untagged = ingress_tags[0];
+  wire        tag0 = ingress_tags[1];
+  wire        tag1 = ingress_tags[2];
+  wire        tag2 = ingress_tags[3];
+  wire [15:0] ethertype = ({16{tag1}} & word20) | ({16{tag0}} & word16) | ({16{untagged}} & word12);
+  wire [1:0]  vlans = {tag1, tag0};
 
   // network header, from beat 0
   wire [7:0] l3 [0:9];
 
   generate
     for (n = 0; n < 10; n = n + 1) begin : network
-      assign l3[n] = tag1 ? b[22+n] : (tag0 ? b[18+n] : b[14+n]);
+      assign l3[n] = ({8{tag1}} & b[22+n]) | ({8{tag0}} & b[18+n]) | ({8{untagged}} & b[14+n]);
     end
   endgenerate
 
@@ -264,17 +266,18 @@ module front_end (
 
   wire [2:0] early_kind = unresolved ? 3'd4 : ((ipv4 || ipv6) ? 3'd1 : 3'd0);
 
-  // The TCP header starts at byte 34 + 4 * position (0 to 12), which is all
-  // the data offset mux below needs to know.
+  // the TCP header starts at byte 34 + 4 * position (0 to 12)
   wire [3:0] position = {2'b00, vlans} + (ipv4 ? ihl - 4'd5 : 4'd5);
 
-  // IP payload and its end in the frame
+  // IP payload and its last byte in the frame
   wire [5:0]  header_bytes = {ihl, 2'b00};
   wire [15:0] ip_length = ipv4 ? total_length - {10'd0, header_bytes} : payload_length;
   wire        ip_short = ipv4 && total_length < {10'd0, header_bytes};
-  wire [4:0]  l3_offset = 5'd14 + {1'b0, vlans, 2'b00};
-  wire [16:0] ip_end = {12'd0, l3_offset} + (ipv4 ? {1'b0, total_length} : {1'b0, payload_length} + 17'd40);
-  wire [16:0] ip_last = ip_end - 17'd1;
+  wire [5:0]  v4_last_offset = 6'd13 + {2'b00, vlans, 2'b00};
+  wire [5:0]  v6_last_offset = 6'd53 + {2'b00, vlans, 2'b00};
+  wire [16:0] v4_last = {1'b0, total_length} + {11'd0, v4_last_offset};
+  wire [16:0] v6_last = {1'b0, payload_length} + {11'd0, v6_last_offset};
+  wire [16:0] ip_last = ipv4 ? v4_last : v6_last;
   wire [6:0]  tcp_end = 7'd47 + {1'b0, position, 2'b00};
 
   // beat 0 registers
@@ -287,16 +290,11 @@ module front_end (
   reg         frame_tcp;
   reg [2:0]   frame_kind;
   reg [3:0]   frame_position;
-  reg [12:0]  frame_select;
   reg [15:0]  frame_ip_length;
   reg         frame_ip_short;
-  reg [9:0]   length_high_less;
-  reg         length_high_zero;
   reg [1:0]   tcp_end_beat;
   reg [4:0]   tcp_end_byte;
-  reg [2:0]   ip_past_beat;
-  reg [2:0]   ip_in_beat;
-  reg [4:0]   ip_last_byte;
+  reg [16:0]  frame_ip_last;
   reg [79:0]  saved_bytes;
 
   wire zero_clk;
@@ -319,16 +317,11 @@ module front_end (
     frame_tcp <= tcp;
     frame_kind <= early_kind;
     frame_position <= position;
-    frame_select <= 13'd1 << position;
     frame_ip_length <= ip_length;
     frame_ip_short <= ip_short;
-    length_high_less <= ip_length[15:6] - 10'd1;
-    length_high_zero <= ip_length[15:6] == 10'd0;
     tcp_end_beat <= tcp_end[6:5];
     tcp_end_byte <= tcp_end[4:0];
-    ip_past_beat <= {ip_last[16:5] > 12'd2, ip_last[16:5] > 12'd1, ip_last[16:5] != 12'd0};
-    ip_in_beat <= {ip_last[16:5] == 12'd2, ip_last[16:5] == 12'd1, ip_last[16:5] == 12'd0};
-    ip_last_byte <= ip_last[4:0];
+    frame_ip_last <= ip_last;
     saved_bytes <= ingress_data[255:176];
   end
 
@@ -361,6 +354,7 @@ module front_end (
   reg [127:0] src_ip;
   reg [127:0] dst_ip;
   reg [239:0] beat1_bytes;
+  reg [20:0]  header_select;
 
   // Addresses are cleared at beat 0, so a frame that ends there never carries
   // the source of the frame before it.
@@ -373,6 +367,18 @@ module front_end (
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
+
+  // The TCP header is read from the window {beat, stored beat 1} at 4-byte
+  // steps. It is found in the live beat 1 of a two-beat frame, so beat 0 sets
+  // the select 8 steps further on and beat 1 sets it back.
+  wire [20:0] base_select = ipv4 ? 21'd8 << ihl : 21'd1 << 13;
+
+  always @(posedge address_clk) begin
+    if (beat1)
+      header_select <= 21'd1 << frame_position;
+    else
+      header_select <= base_select << vlans;
+  end
 
   always @(posedge address_clk) begin
     if (beat1 && frame_ipv6) begin
@@ -405,18 +411,19 @@ module front_end (
 
   generate
     for (n = 2; n < 32; n = n + 1) begin : window_low
-      assign window[n] = beat1 ? b[n] : beat1_bytes[8*(n-2) +: 8];
+      assign window[n] = beat1_bytes[8*(n-2) +: 8];
     end
     for (n = 32; n < 64; n = n + 1) begin : window_high
       assign window[n] = b[n-32];
     end
-    for (n = 0; n < 14; n = n + 1) begin : header_select
+    for (n = 0; n < 14; n = n + 1) begin : header_bytes_select
       reg [7:0] value;
       integer k;
       always @(*) begin
         value = 8'd0;
-        for (k = 0; k < 13; k = k + 1)
-          value = value | ({8{frame_select[k]}} & window[2+4*k+n]);
+        for (k = 0; k < 21; k = k + 1)
+          if (2 + 4*k + n < 64)
+            value = value | ({8{header_select[k]}} & window[2+4*k+n]);
       end
       assign header[n] = value;
     end
@@ -445,8 +452,10 @@ module front_end (
   wire [2:0] kind = first ? (tcp ? 3'd4 : early_kind)
                     : (!frame_tcp ? frame_kind : (!tcp_present ? 3'd4 : (|port_hit ? 3'd3 : 3'd2)));
 
-  // The IP payload less the TCP header. The high bits only ever lose one, so
-  // their decrement is made at beat 0.
+  // The IP payload less the TCP header. Its bits above 5 only ever lose one,
+  // so that case is made beside the header mux.
+  wire [9:0]  length_high_less = frame_ip_length[15:6] - 10'd1;
+  wire        length_high_zero = frame_ip_length[15:6] == 10'd0;
   wire [4:0]  length_low = {1'b0, frame_ip_length[5:2]} - {1'b0, data_offset};
   wire        borrow = length_low[4];
   wire        length_negative = frame_ip_short || (borrow && length_high_zero);
@@ -454,9 +463,9 @@ module front_end (
                            : {borrow ? length_high_less : frame_ip_length[15:6], length_low[3:0], frame_ip_length[1:0]};
 
   // clamp to a frame that ends by beat 2
-  wire ip_past = index[1] ? ip_past_beat[2] : (index[0] ? ip_past_beat[1] : ip_past_beat[0]);
-  wire ip_in = index[1] ? ip_in_beat[2] : (index[0] ? ip_in_beat[1] : ip_in_beat[0]);
-  wire ip_beyond = ingress_last && (ip_past || (ip_in && !ingress_keep[ip_last_byte]));
+  wire ip_past = frame_ip_last[16:5] > {10'd0, index};
+  wire ip_in = frame_ip_last[16:5] == {10'd0, index};
+  wire ip_beyond = ingress_last && (ip_past || (ip_in && !ingress_keep[frame_ip_last[4:0]]));
 
   // bytes in the last beat, whose keep is set from bit 0 upwards
   reg [5:0] keep_count;

@@ -74,7 +74,8 @@ module responder (
 
   `include "che_fields.vh"
 
-  localparam RECORDS = 8;
+  localparam INDEX_WIDTH = 3;
+  localparam RECORDS = 1 << INDEX_WIDTH;
 
   // record word: the context up to dport, then the fields of the reply
   localparam RECORD_SEQ = 451;
@@ -96,6 +97,56 @@ module responder (
     hex_digit = (value < 4'd10) ? {4'h3, value} : (8'h57 + {4'h0, value});
   endfunction
 
+  // sums of several words are reduced carry-save to a single two-input
+  // adder, since a chain of + is mapped as one ripple adder
+  function [39:0] add_three;
+    input [39:0] a;
+    input [39:0] b;
+    input [39:0] c;
+    reg [39:0] carry;
+    begin
+      carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
+      add_three = (a ^ b ^ c) + carry;
+    end
+  endfunction
+
+  function [39:0] add_four;
+    input [39:0] a;
+    input [39:0] b;
+    input [39:0] c;
+    input [39:0] d;
+    reg [39:0] sum;
+    reg [39:0] carry;
+    begin
+      sum = a ^ b ^ c;
+      carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
+      add_four = add_three(sum, carry, d);
+    end
+  endfunction
+
+  function [39:0] add_eight;
+    input [127:0] words;
+    reg [39:0] sum_1;
+    reg [39:0] carry_1;
+    reg [39:0] sum_2;
+    reg [39:0] carry_2;
+    reg [39:0] sum_3;
+    reg [39:0] carry_3;
+    reg [39:0] sum_4;
+    reg [39:0] carry_4;
+    begin
+      sum_1 = {24'd0, words[15:0] ^ words[31:16] ^ words[47:32]};
+      carry_1 = {23'd0, (words[15:0] & words[31:16]) | (words[15:0] & words[47:32]) | (words[31:16] & words[47:32]), 1'b0};
+      sum_2 = {24'd0, words[63:48] ^ words[79:64] ^ words[95:80]};
+      carry_2 = {23'd0, (words[63:48] & words[79:64]) | (words[63:48] & words[95:80]) | (words[79:64] & words[95:80]), 1'b0};
+      sum_3 = sum_1 ^ carry_1 ^ sum_2;
+      carry_3 = {(sum_1[38:0] & carry_1[38:0]) | (sum_1[38:0] & sum_2[38:0]) | (carry_1[38:0] & sum_2[38:0]), 1'b0};
+      sum_4 = carry_2 ^ {24'd0, words[111:96]} ^ {24'd0, words[127:112]};
+      carry_4 = {(carry_2[38:0] & {23'd0, words[111:96]}) | (carry_2[38:0] & {23'd0, words[127:112]}) | ({23'd0, words[111:96]} & {23'd0, words[127:112]}), 1'b0};
+      add_eight = add_four(sum_3, carry_3, sum_4, carry_4);
+    end
+  endfunction
+
   wire enabled = control_enable & control_respond;
 
   // record state
@@ -107,9 +158,9 @@ module responder (
   reg [RECORDS-1:0] ready;
   reg [RECORDS-1:0] dead;
   reg [RECORDS-1:0] inserted;
-  reg [2:0] head;
-  reg [2:0] tail;
-  reg [3:0] count;
+  reg [INDEX_WIDTH-1:0] head;
+  reg [INDEX_WIDTH-1:0] tail;
+  reg [INDEX_WIDTH:0] count;
 
   wire [519*RECORDS-1:0] record_headers;
   wire [64*RECORDS-1:0] record_tokens;
@@ -123,13 +174,17 @@ module responder (
   reg syn_held;
   reg [482:0] syn_hold;
 
+  // the last two records are kept for request ends, so that a syn flood
+  // cannot crowd out token checks
   wire from_dec = dec_valid & enabled;
   wire from_syn = syn_held & ~dec_valid;
-  wire queue_full = count[3];
-  wire create = (from_dec | from_syn) & ~queue_full;
+  wire queue_full = count[INDEX_WIDTH];
+  wire syn_queue_full = (count >= RECORDS - 2);
+  wire dropped = (from_dec & queue_full) | (from_syn & syn_queue_full);
+  wire create = (from_dec | from_syn) & ~dropped;
   wire syn_load = syn_valid & enabled & (~syn_held | from_syn);
   wire syn_overflow = syn_valid & enabled & syn_held & ~from_syn;
-  wire [1:0] drops = {1'b0, (from_dec | from_syn) & queue_full} + {1'b0, syn_overflow};
+  wire [1:0] drops = {1'b0, dropped} + {1'b0, syn_overflow};
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -152,17 +207,39 @@ module responder (
   end
 
   wire [1:0] dec_type = dec_token_valid ? TYPE_CHECK : TYPE_FRESH;
-  wire [518:0] new_record = dec_valid ? {control_cookie, dec_type, dec_ctx[CTX_ALLOW_WAY], dec_ack_number, dec_ctx[CTX_ACK +: 32], dec_ctx[450:0]} : {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
+  wire [518:0] dec_record = {control_cookie, dec_type, dec_ctx[CTX_ALLOW_WAY], dec_ack_number, dec_ctx[CTX_ACK +: 32], dec_ctx[450:0]};
+  wire [518:0] syn_record = {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
+  wire [518:0] new_record = dec_valid ? dec_record : syn_record;
 
-  // checksum bases of the new record, three cycles
-  wire [95:0] upper_mask = {96{new_record[CTX_IPV6]}};
-  wire [127:0] new_source = new_record[CTX_SRC_IP +: 128] & {upper_mask, 32'hffffffff};
-  wire [127:0] new_destination = new_record[CTX_DST_IP +: 128] & {upper_mask, 32'hffffffff};
+  // checksum bases of the new record over three cycles. The first sums are
+  // made on both sources and picked afterwards, which keeps the wide
+  // dec_valid select off the adders.
+  function [133:0] first_sums;
+    input [518:0] record;
+    input [15:0] flags_word;
+    reg [127:0] source;
+    reg [127:0] destination;
+    reg [39:0] upper;
+    reg [39:0] words;
+    begin
+      source = record[CTX_SRC_IP +: 128] & {{96{record[CTX_IPV6]}}, 32'hffffffff};
+      destination = record[CTX_DST_IP +: 128] & {{96{record[CTX_IPV6]}}, 32'hffffffff};
+      upper = add_four({8'd0, source[127:96]}, {8'd0, destination[127:96]}, {8'd0, source[95:64]}, {8'd0, destination[95:64]});
+      words = add_four({8'd0, record[CTX_SPORT +: 16], record[CTX_DPORT +: 16]}, {8'd0, record[RECORD_SEQ +: 32]}, {8'd0, record[RECORD_ACK +: 32]}, {24'd0, flags_word});
+      first_sums = {words[33:0], {1'b0, source[31:0]} + {1'b0, destination[31:0]}, {1'b0, source[63:32]} + {1'b0, destination[63:32]}, upper[33:0]};
+    end
+  endfunction
+
+  // the tcp constant is protocol 6, the 20 header bytes of the length and the
+  // offset and flags word
+  wire [133:0] dec_sums = first_sums(dec_record, 16'h5033);
+  wire [133:0] syn_sums = first_sums(syn_record, 16'h502c);
+  wire [133:0] new_sums = dec_valid ? dec_sums : syn_sums;
 
   reg base_stage_1;
   reg base_stage_2;
-  reg [2:0] base_index_1;
-  reg [2:0] base_index_2;
+  reg [INDEX_WIDTH-1:0] base_index_1;
+  reg [INDEX_WIDTH-1:0] base_index_2;
   reg [33:0] address_upper;
   reg [32:0] address_middle;
   reg [32:0] address_lower;
@@ -180,9 +257,10 @@ module responder (
     end
   end
 
-  // the tcp constant is protocol 6, the 20 header bytes of the length and the
-  // offset and flags word, the ipv4 one is the fixed header words and the 40
-  // header bytes of the total length
+  // the ipv4 constant is the fixed header words and the 40 header bytes of
+  // the total length
+  wire [39:0] tcp_words_total = add_four({6'd0, address_upper}, {7'd0, address_middle}, {7'd0, address_lower}, {6'd0, header_words});
+
   wire base_clk_1;
   wire base_clk_2;
 
@@ -202,27 +280,29 @@ module responder (
 
   always @(posedge base_clk_1) begin
     base_index_1 <= tail;
-    address_upper <= {2'd0, new_source[127:96]} + {2'd0, new_destination[127:96]} + {2'd0, new_source[95:64]} + {2'd0, new_destination[95:64]};
-    address_middle <= {1'b0, new_source[63:32]} + {1'b0, new_destination[63:32]};
-    address_lower <= {1'b0, new_source[31:0]} + {1'b0, new_destination[31:0]};
-    header_words <= {2'd0, new_record[CTX_SPORT +: 16], new_record[CTX_DPORT +: 16]} + {2'd0, new_record[RECORD_SEQ +: 32]} + {2'd0, new_record[RECORD_ACK +: 32]} + (dec_valid ? 34'h05033 : 34'h0502c);
+    address_upper <= new_sums[33:0];
+    address_middle <= new_sums[66:34];
+    address_lower <= new_sums[99:67];
+    header_words <= new_sums[133:100];
   end
 
   always @(posedge base_clk_2) begin
     base_index_2 <= base_index_1;
-    tcp_total <= {2'd0, address_upper} + {3'd0, address_middle} + {3'd0, address_lower} + {2'd0, header_words};
+    tcp_total <= tcp_words_total[35:0];
     ip_total <= {1'b0, address_lower} + 34'h0c52e;
   end
 
-  wire [17:0] tcp_base = {2'd0, tcp_total[15:0]} + {2'd0, tcp_total[31:16]} + {14'd0, tcp_total[35:32]};
-  wire [17:0] ip_base = {2'd0, ip_total[15:0]} + {2'd0, ip_total[31:16]} + {16'd0, ip_total[33:32]};
+  wire [39:0] tcp_fold_base = add_three({24'd0, tcp_total[15:0]}, {24'd0, tcp_total[31:16]}, {36'd0, tcp_total[35:32]});
+  wire [17:0] tcp_base = tcp_fold_base[17:0];
+  wire [39:0] ip_fold_base = add_three({24'd0, ip_total[15:0]}, {24'd0, ip_total[31:16]}, {38'd0, ip_total[33:32]});
+  wire [17:0] ip_base = ip_fold_base[17:0];
 
   // token requests, the first one at creation and the second one of a failed
   // check once its record has reached the head
   wire second_at_head = used[head] & need_request[head];
   wire request_from_head = second_at_head & ~create;
   wire select = create | second_at_head;
-  wire [2:0] request_index = create ? tail : head;
+  wire [INDEX_WIDTH-1:0] request_index = create ? tail : head;
   wire [518:0] request_record = create ? new_record : head_record;
   wire [1:0] request_type = request_record[RECORD_TYPE +: 2];
   wire [1:0] request_token = dec_token[63:62];
@@ -236,7 +316,7 @@ module responder (
   reg [127:0] request_source;
   reg [15:0] request_sport;
   reg [15:0] request_dport;
-  reg [2:0] request_tag;
+  reg [INDEX_WIDTH-1:0] request_tag;
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -269,13 +349,13 @@ module responder (
   assign sh_b_source = request_source;
   assign sh_b_sport = request_sport;
   assign sh_b_dport = request_dport;
-  assign sh_b_tag = {3'd0, request_tag};
+  assign sh_b_tag = {{(6-INDEX_WIDTH){1'b0}}, request_tag};
 
   wire refused = request_valid & ~sh_b_accept;
 
   // results are captured, checked, then summed over three cycles
   reg result_valid;
-  reg [2:0] result_index;
+  reg [INDEX_WIDTH-1:0] result_index;
   reg [61:0] result_hash;
 
   always @(posedge clk) begin
@@ -295,7 +375,7 @@ module responder (
   );
 
   always @(posedge result_clk) begin
-    result_index <= sh_res_tag[2:0];
+    result_index <= sh_res_tag[INDEX_WIDTH-1:0];
     result_hash <= sh_res_hash[61:0];
   end
 
@@ -312,9 +392,9 @@ module responder (
   reg finish_stage_1;
   reg finish_stage_2;
   reg finish_stage_3;
-  reg [2:0] finish_index_1;
-  reg [2:0] finish_index_2;
-  reg [2:0] finish_index_3;
+  reg [INDEX_WIDTH-1:0] finish_index_1;
+  reg [INDEX_WIDTH-1:0] finish_index_2;
+  reg [INDEX_WIDTH-1:0] finish_index_3;
   reg [1:0] finish_kind_1;
   reg [1:0] finish_kind_2;
   reg [1:0] finish_kind_3;
@@ -407,13 +487,16 @@ module responder (
     end
   endgenerate
 
+  wire [39:0] digit_total = add_eight(words);
+  wire [39:0] tcp_total_2 = add_three({22'd0, finish_tcp_base}, {24'd0, payload_sum}, {29'd0, payload_length});
+
   always @(posedge finish_clk_2) begin
     finish_index_2 <= finish_index_1;
     finish_kind_2 <= finish_kind_1;
     finish_cookie_2 <= finish_cookie_1;
     finish_token_2 <= finish_token_1;
-    digit_words <= {3'd0, words[15:0]} + {3'd0, words[31:16]} + {3'd0, words[47:32]} + {3'd0, words[63:48]} + {3'd0, words[79:64]} + {3'd0, words[95:80]} + {3'd0, words[111:96]} + {3'd0, words[127:112]};
-    tcp_partial <= {2'd0, finish_tcp_base} + {4'd0, payload_sum} + {9'd0, payload_length};
+    digit_words <= digit_total[18:0];
+    tcp_partial <= tcp_total_2[19:0];
     ip_partial <= {1'b0, finish_ip_base} + {8'd0, payload_length};
     ip_length_2 <= (finish_ipv6 ? 11'd20 : 11'd40) + payload_length;
   end
@@ -479,12 +562,12 @@ module responder (
       ready <= {RECORDS{1'b0}};
       dead <= {RECORDS{1'b0}};
       inserted <= {RECORDS{1'b0}};
-      head <= 3'd0;
-      tail <= 3'd0;
-      count <= 4'd0;
+      head <= {INDEX_WIDTH{1'b0}};
+      tail <= {INDEX_WIDTH{1'b0}};
+      count <= {(INDEX_WIDTH+1){1'b0}};
     end else begin
       for (record_index = 0; record_index < RECORDS; record_index = record_index + 1) begin
-        if (create & (tail == record_index[2:0])) begin
+        if (create & (tail == record_index[INDEX_WIDTH-1:0])) begin
           used[record_index] <= 1'b1;
           need_request[record_index] <= 1'b0;
           second[record_index] <= 1'b0;
@@ -492,29 +575,29 @@ module responder (
           dead[record_index] <= 1'b0;
           inserted[record_index] <= 1'b0;
         end
-        if (release_head & (head == record_index[2:0]))
+        if (release_head & (head == record_index[INDEX_WIDTH-1:0]))
           used[record_index] <= 1'b0;
-        if (request_from_head & (head == record_index[2:0]))
+        if (request_from_head & (head == record_index[INDEX_WIDTH-1:0]))
           need_request[record_index] <= 1'b0;
-        if (result_valid & need_second & (result_index == record_index[2:0])) begin
+        if (result_valid & need_second & (result_index == record_index[INDEX_WIDTH-1:0])) begin
           need_request[record_index] <= 1'b1;
           second[record_index] <= 1'b1;
         end
-        if (refused & (request_tag == record_index[2:0]))
+        if (refused & (request_tag == record_index[INDEX_WIDTH-1:0]))
           dead[record_index] <= 1'b1;
-        if (finish_stage_3 & (finish_index_3 == record_index[2:0]))
+        if (finish_stage_3 & (finish_index_3 == record_index[INDEX_WIDTH-1:0]))
           ready[record_index] <= 1'b1;
-        if (insert_done & (head == record_index[2:0]))
+        if (insert_done & (head == record_index[INDEX_WIDTH-1:0]))
           inserted[record_index] <= 1'b1;
       end
       if (create)
-        tail <= tail + 3'd1;
+        tail <= tail + 1'b1;
       if (release_head)
-        head <= head + 3'd1;
+        head <= head + 1'b1;
       if (create & ~release_head)
-        count <= count + 4'd1;
+        count <= count + 1'b1;
       else if (release_head & ~create)
-        count <= count - 4'd1;
+        count <= count - 1'b1;
     end
   end
 

@@ -71,6 +71,14 @@ module responder_frame (
     end
   endfunction
 
+  // three words reduced carry-save to one adder
+  function [10:0] add_three;
+    input [10:0] a;
+    input [10:0] b;
+    input [10:0] c;
+    add_three = (a ^ b ^ c) + {(a[9:0] & b[9:0]) | (a[9:0] & c[9:0]) | (b[9:0] & c[9:0]), 1'b0};
+  endfunction
+
   function [31:0] below;
     input [5:0] limit;
     integer position;
@@ -203,7 +211,7 @@ module responder_frame (
   wire [10:0] head_token_offset = template_token[11*template_select +: 11];
   wire [4:0] token_column = head_token_offset[4:0];
 
-  wire [10:0] frame_end = 11'd13 + {7'd0, vlans, 2'd0} + (head_ipv6 ? 11'd40 : 11'd0) + head_ip_length;
+  wire [10:0] frame_end = add_three(head_ipv6 ? 11'd53 : 11'd13, {7'd0, vlans, 2'd0}, head_ip_length);
   wire [2:0] head_shift_words = (head_ipv6 ? 3'd2 : 3'd5) + {1'b0, vlans};
   wire [11:0] length_rounded = {1'b0, head_length} + 12'd31;
 
@@ -344,9 +352,9 @@ module responder_frame (
     arrival_header <= start_reply ? reply_beat : ((step & sending_reply) ? 256'd0 : header_data);
   end
 
-  // token digits over the row, then the row shifted behind the header; the
-  // row is forced to zero when no read was made, so rd_out is only looked at
-  // in the cycle after a read
+  // token digits over the row, then the row shifted behind the header. The
+  // row is forced to zero when no read was made, so that rd_out is only
+  // looked at in the cycle after a read.
   wire [255:0] row_data = template_data & {256{arrival_row}};
   wire [255:0] overlaid;
 

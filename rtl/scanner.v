@@ -50,8 +50,7 @@ module scanner (
 
   `include "che_fields.vh"
 
-  // search state: url and cookie partial matches (indexed by the bytes still
-  // missing), digit count, end-of-headers progress, collecting, closed
+  // search state fields
   localparam ST_URL     = 0;
   localparam ST_COOKIE  = 7;
   localparam ST_COUNT   = 14;
@@ -59,8 +58,8 @@ module scanner (
   localparam ST_COLLECT = 20;
   localparam ST_CLOSED  = 21;
 
-  // partial matches: the entry keeps bit j-1 for j bytes matched, the search
-  // keeps bit o for o+1 bytes missing
+  // the entry keeps partial matches by bytes matched, the search by bytes
+  // still missing, which makes a span test a single and gate
   function [6:0] to_missing;
     input [6:0] matched;
     input [3:0] length;
@@ -113,17 +112,43 @@ module scanner (
     end
   endfunction
 
+  // seq 1 to 65535 bytes ahead
   function ahead;
     input [31:0] seq;
     input [31:0] next;
-    reg [31:0] distance;
+    reg [16:0] low;
+    reg [15:0] high_next;
     begin
-      distance = seq - next;
-      ahead = (distance[31:16] == 16'd0) & (distance[15:0] != 16'd0);
+      low = {1'b0, seq[15:0]} - {1'b0, next[15:0]};
+      high_next = next[31:16] + 16'd1;
+      ahead = (low[15:0] != 16'd0) & (low[16] ? (seq[31:16] == high_next) : (seq[31:16] == next[31:16]));
     end
   endfunction
 
-  // field of one of the three records
+  function [4:0] first_set;
+    input [31:0] bits;
+    reg   [31:0] below;
+    reg   [31:0] lowest;
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1)
+        below[k] = |(bits & ((32'd1 << k) - 32'd1));
+      lowest = bits & ~below;
+      for (k = 0; k < 5; k = k + 1)
+        first_set[k] = |(lowest & index_mask(k));
+    end
+  endfunction
+
+  function [31:0] index_mask;
+    input integer bit_index;
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1)
+        index_mask[k] = ((k >> bit_index) & 1) != 0;
+    end
+  endfunction
+
+  // record field select
   function [531:0] pick_ctx;
     input [1595:0] all;
     input [1:0]    index;
@@ -189,7 +214,6 @@ module scanner (
   endfunction
 
   genvar r;
-  integer n;
 
   // record outputs
   wire [2:0]    record_busy;
@@ -212,11 +236,13 @@ module scanner (
   wire [2:0]    record_taken;
   wire [2:0]    record_early_store;
   wire [2:0]    record_early_seen;
+  wire [2:0]    record_closing;
   wire [2:0]    record_finishing;
+  wire [2:0]    record_store_wait;
   wire [95:0]   record_same_handle;
   wire [95:0]   record_successor;
 
-  // frame at the scanner tap and its job
+  // frame and job at the tap
 
   reg       frame_open;
   reg [5:0] beat_index;
@@ -244,8 +270,8 @@ module scanner (
   assign job_pop = pop;
 
   wire [15:0] job_len = job_ctx[CTX_LEN +: 16];
-  wire [11:0] job_end = {1'b0, job_offset} + job_len[11:0] - 12'd1;
-  wire [7:0]  job_rows = job_len[7:0] + 8'd31;
+  wire [10:0] job_end = job_offset + job_len[10:0] - 11'd1;
+  wire [2:0]  job_rows = job_len[7:5] + {2'd0, job_len[4:0] != 5'd0};
   wire        slot_free_found;
   wire [4:0]  slot_free;
   wire        reserve = allocate & (job_len <= 16'd128) & slot_free_found;
@@ -277,18 +303,18 @@ module scanner (
       current_head_stop <= (job_end[10:5] == job_offset[10:5]) ? job_len[4:0] - 5'd1 : ~job_offset[4:0];
       current_store <= reserve;
       current_slot <= slot_free;
-      current_rows <= job_rows[7:5];
+      current_rows <= job_rows;
     end
   end
 
-  // payload beats of the current segment
+  // payload beats of the segment
   wire in_window = (beat_index >= current_first) & (beat_index <= current_last);
   wire beat_item = sb_valid & frame_open & current_scan & in_window;
   wire beat_item_first = beat_index == current_first;
   wire beat_item_last = beat_index == current_last;
   wire [5:0] next_index = move_index + 6'd1;
 
-  // the segment's beats turned so that its first payload byte is byte 0
+  // beats turned to the payload start
   wire [255:0] turn1 = current_start[0] ? {sb_data[7:0], sb_data[255:8]} : sb_data;
   wire [255:0] turn2 = current_start[1] ? {turn1[15:0], turn1[255:16]} : turn1;
   wire [255:0] turn3 = current_start[2] ? {turn2[31:0], turn2[255:32]} : turn2;
@@ -299,7 +325,11 @@ module scanner (
   // segment store
 
   reg         replay_run;
+  reg         replay_wait;
   reg         replay_setup;
+  reg         replay_sized;
+  reg [7:0]   replay_len;
+  reg [23:0]  replay_seq_carry;
   reg         replay_killed;
   reg [1:0]   replay_drain;
   reg [4:0]   replay_slot;
@@ -317,6 +347,9 @@ module scanner (
   reg         replay_bank_pending;
   reg [31:0]  replay_successor;
   reg [531:0] replay_ctx;
+
+  wire [8:0]  replay_low = {1'b0, replay_seq[7:0]} + {1'b0, replay_len};
+  wire        replay_start;
 
   wire replay_busy = replay_run | (replay_drain != 2'd0);
   wire replay_read;
@@ -343,7 +376,7 @@ module scanner (
     .row_data     (row_data)
   );
 
-  // match pipeline: the input stage takes a payload beat or a stored row
+  // match pipeline input
 
   reg         first_valid;
   reg         first_replay;
@@ -360,6 +393,8 @@ module scanner (
   reg         third_valid;
   reg         third_replay;
   reg         third_head;
+  reg         loop_replay;
+  reg         loop_head;
   reg         third_tail;
   reg [1:0]   third_record;
 
@@ -392,6 +427,8 @@ module scanner (
       second_record <= first_record;
       third_replay <= second_replay;
       third_head <= second_head;
+      loop_replay <= second_replay;
+      loop_head <= second_head;
       third_tail <= second_tail;
       third_record <= second_record;
     end
@@ -426,7 +463,7 @@ module scanner (
   wire [2:0]   carry_shift;
   wire [15:0]  digits_token;
   wire         digits_continue;
-  wire [4:0]   payload_stop;
+  wire [3:0]   payload_stop;
   wire [31:0]  item_hex;
   wire [127:0] item_nibble;
 
@@ -463,8 +500,7 @@ module scanner (
     .nibble             (item_nibble)
   );
 
-  // hold: a job owed to a frame that has started, or a segment whose entry is
-  // not known when its first payload beat reaches the select
+  // hold for an owed job or an unknown entry
 
   wire next_valid = freeze | second_valid;
   wire next_head = freeze ? third_head : second_head;
@@ -504,11 +540,11 @@ module scanner (
 
   assign scan_hold = hold;
 
-  // stored rows go into cycles that cannot carry a payload beat
+  // replay reads in free cycles
   wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & next_in_window) : (frame_open & current_scan & in_window));
-  assign replay_read = replay_run & !replay_setup & !replay_killed & (replay_row < replay_rows) & !freeze_next & (hold_next | !payload_possible);
+  assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next & (hold_next | !payload_possible);
 
-  // scan read port: a new segment asks at once, a pending answer asks again
+  // scan read port
 
   wire [1:0] asking_record = record_need_read[0] ? 2'd0 : record_need_read[1] ? 2'd1 : 2'd2;
   wire [2:0] read_granted_record;
@@ -547,7 +583,7 @@ module scanner (
   wire [21:0] answer_state = entry_state(rd_rsp_entry, url_marker_len, cookie_marker_len);
   wire [31:0] answer_next = rd_rsp_entry[ENTRY_NEXT_SEQ +: 32];
 
-  // write-back register and its search state
+  // write-back register
   reg         wb_pending;
   reg         wb_replay;
   reg [1:0]   wb_record;
@@ -561,6 +597,10 @@ module scanner (
   wire [31:0] bank_handle_match;
   wire [31:0] bank_seq_match;
   wire commit_valid;
+  reg [9:0]  finishing_handle;
+  reg [31:0] finishing_seq;
+  reg [7:0]  finishing_len;
+  reg [4:0]  finishing_slot;
   wire [1:0] finishing_record;
   wire [2:0] first_select;
   wire first_take;
@@ -625,27 +665,28 @@ module scanner (
         .early_store       (record_early_store[r]),
         .early_seen        (record_early_seen[r]),
         .last_select       (last_select[r]),
+        .closing           (record_closing[r]),
         .finishing         (record_finishing[r]),
+        .store_wait        (record_store_wait[r]),
         .bank_load         (bank_grant[r]),
         .bank_handle_match (bank_handle_match),
         .bank_seq_match    (bank_seq_match),
         .commit_valid      (commit_valid),
         .commit_slot       (finishing_slot),
-        .commit_handle     (pick10(record_handle, finishing_record)),
-        .commit_seq        (pick32(record_seq, finishing_record)),
+        .commit_handle     (finishing_handle),
+        .commit_seq        (finishing_seq),
         .same_handle       (record_same_handle[r*32 +: 32]),
         .successor         (record_successor[r*32 +: 32])
       );
     end
   endgenerate
 
-  // segment of the item in each stage
+  // segment of each stage item
 
   wire [9:0]  third_handle = third_replay ? replay_handle : pick10(record_handle, third_record);
   wire [23:0] third_tag = third_replay ? replay_tag : pick24(record_tag, third_record);
   wire [31:0] third_end_next = third_replay ? replay_end_next : pick32(record_end_next, third_record);
   wire        third_killed = third_replay ? replay_killed : record_killed[third_record];
-  wire        third_taken = third_replay | record_taken[third_record];
 
   reg         late_valid;
   reg         late_replay;
@@ -658,7 +699,6 @@ module scanner (
   reg [5:0]   late_shift;
   reg [3:0]   late_base;
   reg [1:0]   late_source;
-  reg         late_trigger;
   reg [31:0]  late_hex;
   reg [127:0] late_nibble;
 
@@ -670,15 +710,15 @@ module scanner (
   reg [21:0] frame_state;
   reg [21:0] replay_state;
 
-  // entry at the start of the segment whose first item selects next: the
-  // newest own write-back not yet seen by its read, else its read answer
+  // the next segment starts from the newest own write-back that its read
+  // cannot have seen, else from the read answer
 
   wire [9:0]  target_handle = pick10(record_handle, next_record);
   wire [23:0] target_tag = pick24(record_tag, next_record);
   wire [31:0] target_seq = pick32(record_seq, next_record);
   wire        target_known = record_known_valid[next_record];
 
-  wire from_loop = third_valid & !freeze & third_tail & third_taken & !third_killed & (third_handle == target_handle);
+  wire from_loop = third_valid & !freeze & third_replay & third_tail & !replay_killed & (replay_handle == target_handle);
   wire from_late = late_valid & late_tail & late_go & !late_killed & (late_handle == target_handle);
   wire from_wb = wb_valid & (wb_handle_q == target_handle);
 
@@ -691,7 +731,6 @@ module scanner (
   wire        chosen_digits_from_wb = from_late;
 
   reg         start_loop;
-  reg         start_loop_replay;
   reg         start_loop_ok;
   reg         start_loop_in_order;
   reg [31:0]  start_loop_next;
@@ -703,10 +742,9 @@ module scanner (
 
   always @(posedge clk) begin
     start_loop <= from_loop;
-    start_loop_replay <= third_replay;
-    start_loop_ok <= third_tag == target_tag;
-    start_loop_in_order <= third_end_next == target_seq;
-    start_loop_next <= third_end_next;
+    start_loop_ok <= replay_tag == target_tag;
+    start_loop_in_order <= replay_end_next == target_seq;
+    start_loop_next <= replay_end_next;
     start_state <= chosen_state;
     start_ok <= chosen_ok;
     start_in_order <= chosen_next == target_seq;
@@ -714,22 +752,24 @@ module scanner (
     start_digits_from_wb <= chosen_digits_from_wb;
   end
 
-  // the select: one item a cycle through the search state of its context
+  // search select
 
   wire select = third_valid & !freeze;
   wire head_frame = third_head & !third_replay;
-  wire use_loop_frame = head_frame & start_loop & !start_loop_replay;
-  wire use_loop_replay = head_frame & start_loop & start_loop_replay;
+  wire use_loop = head_frame & start_loop;
   wire use_start = head_frame & !start_loop;
 
-  wire [21:0] context_state = third_replay ? replay_state : frame_state;
-  wire [21:0] state_in = use_loop_frame ? frame_state : use_loop_replay ? replay_state : use_start ? start_state : context_state;
+  // the loop has its own copies of these stage bits because the originals
+  // fan out widely
+  wire loop_head_frame = loop_head & !loop_replay;
+  wire [21:0] context_state = loop_replay ? replay_state : frame_state;
+  wire [21:0] state_in = (loop_head_frame & start_loop) ? replay_state : loop_head_frame ? start_state : context_state;
 
   wire head_ok = start_loop ? start_loop_ok : start_ok;
   wire head_in_order = start_loop ? start_loop_in_order : start_in_order;
-  wire replay_waiting = replay_run & (replay_handle == pick10(record_handle, third_record));
-  wire record_go = !record_killed[third_record] & (third_head ? (head_ok & head_in_order & !replay_waiting) : record_taken[third_record]);
-  wire enable = third_replay ? !replay_killed : record_go;
+  wire replay_waiting = use_loop ? replay_start : (replay_run & !replay_wait & (replay_handle == pick10(record_handle, third_record)));
+  wire record_go = !record_killed[third_record] & (loop_head ? (head_ok & head_in_order & !replay_waiting) : record_taken[third_record]);
+  wire enable = loop_replay ? !replay_killed : record_go;
 
   wire        next_closed;
   wire        next_collect;
@@ -795,37 +835,84 @@ module scanner (
 
   assign first_take = take;
 
-  // stored segment that starts where this segment ends
+  // successor in the store
   wire [31:0] holder = third_replay ? replay_successor : pick32(record_successor, third_record);
   wire [31:0] replay_onehot = replay_run ? (32'd1 << replay_slot) : 32'd0;
-  wire [31:0] following = holder & slot_valid & ~replay_onehot;
+  wire [31:0] committing = commit_valid ? (32'd1 << finishing_slot) : 32'd0;
+  wire        commit_follows = (finishing_handle == third_handle) & (finishing_seq == third_end_next);
+  wire [31:0] following = (holder & slot_valid & ~replay_onehot) | (commit_follows ? committing : 32'd0);
   wire        following_any = |following;
-  reg  [4:0]  following_slot;
-
-  always @(*) begin
-    following_slot = 5'd0;
-    for (n = 31; n >= 0; n = n - 1)
-      if (following[n])
-        following_slot = n;
-  end
+  wire [4:0]  following_slot = first_set(following);
 
   wire segment_done = select & third_tail & segment_go & !third_killed;
-  wire replay_start = segment_done & !next_closed & following_any & (third_replay | !replay_busy);
-  wire [31:0] drop_mask = (segment_done & following_any & !replay_start) ? following : 32'd0;
-  wire replay_end = select & third_tail & third_replay & !replay_start;
-  wire replay_items = (first_valid & first_replay) | (second_valid & second_replay) | (third_valid & third_replay);
-  wire replay_kill_done = replay_run & replay_killed & !replay_setup & !replay_arriving & !replay_items;
+
+  // the trigger acts a cycle after the select, when the state after the
+  // segment sits in its context register, to keep it off the loop
+  reg         trigger;
+  reg         trigger_replay;
+  reg         trigger_chain_end;
+  reg [1:0]   trigger_record;
+  reg [9:0]   trigger_handle;
+  reg [23:0]  trigger_tag;
+  reg [31:0]  trigger_end_next;
+  reg [31:0]  trigger_following;
+  reg [4:0]   trigger_slot;
 
   always @(posedge clk) begin
-    if (select) begin
-      if (third_replay | replay_start)
-        replay_state <= state_out;
-      if (!third_replay)
-        frame_state <= state_out;
+    if (!core_rst_n) begin
+      trigger <= 1'b0;
+      trigger_chain_end <= 1'b0;
+    end else begin
+      trigger <= segment_done & following_any;
+      trigger_chain_end <= select & third_tail & third_replay;
     end
   end
 
-  // first-item decisions are finished a cycle later, off the loop
+  always @(posedge clk) begin
+    if (select) begin
+      trigger_replay <= third_replay;
+      trigger_record <= third_record;
+      trigger_handle <= third_handle;
+      trigger_tag <= third_tag;
+      trigger_end_next <= third_end_next;
+      trigger_following <= following;
+      trigger_slot <= following_slot;
+    end
+  end
+
+  wire trigger_closed = trigger_replay ? replay_state[ST_CLOSED] : frame_state[ST_CLOSED];
+  wire replay_handover = replay_wait & (trigger_handle == replay_handle);
+  assign replay_start = trigger & !trigger_closed & (trigger_replay | !replay_busy | replay_handover);
+  wire [31:0] drop_mask = (trigger & !replay_start) ? (trigger_following & slot_valid) : 32'd0;
+  wire replay_end = trigger_chain_end & !replay_start;
+  wire replay_copy = replay_start & !trigger_replay;
+
+  // a replay that runs out of stored segments waits while segments of its
+  // connection counted as early are still to be committed, so that none is
+  // left behind
+  wire [2:0] record_same_replay;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : same_replay
+      assign record_same_replay[r] = record_busy[r] & record_store_wait[r] & !record_killed[r] & (record_handle[r*10 +: 10] == replay_handle);
+    end
+  endgenerate
+
+  wire replay_held = |record_same_replay;
+  wire replay_resume = (replay_wait | replay_end) & !replay_start & commit_valid & (finishing_handle == replay_handle) & (finishing_seq == replay_end_next);
+  wire replay_items = (first_valid & first_replay) | (second_valid & second_replay) | (third_valid & third_replay);
+  wire replay_kill_done = replay_run & replay_killed & !replay_setup & !replay_sized & !replay_arriving & !replay_items;
+
+  always @(posedge clk) begin
+    if (select & loop_replay)
+      replay_state <= state_out;
+    else if (replay_copy)
+      replay_state <= frame_state;
+    if (select & !loop_replay)
+      frame_state <= state_out;
+  end
+
+  // first-item decision, off the loop
   reg         decide_pending;
   reg [1:0]   decide_index;
   reg         decide_ok;
@@ -833,6 +920,7 @@ module scanner (
   reg         decide_in_order;
   reg         decide_waiting;
   reg [31:0]  decide_next;
+  reg [31:0]  decide_seq;
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -848,9 +936,10 @@ module scanner (
     decide_in_order <= head_in_order;
     decide_waiting <= replay_waiting;
     decide_next <= start_loop ? start_loop_next : start_next;
+    decide_seq <= pick32(record_seq, third_record);
   end
 
-  wire decide_ahead = ahead(pick32(record_seq, decide_index), decide_next);
+  wire decide_ahead = ahead(decide_seq, decide_next);
   wire decide_live = decide_ok & !decide_closed;
 
   generate
@@ -862,7 +951,7 @@ module scanner (
   assign decide_store = decide_live & decide_ahead & record_slot_valid[decide_index];
   assign decide_early = decide_live & (decide_ahead | (decide_waiting & decide_in_order));
 
-  // digits: aligned into the token the cycle after the select
+  // token digits
 
   reg  [63:0] digits_frame;
   reg  [63:0] digits_replay;
@@ -894,15 +983,14 @@ module scanner (
     late_write <= digit_write;
     late_shift <= digit_shift;
     late_base <= digit_base;
-    late_source <= use_loop_frame ? 2'd1 : use_loop_replay ? 2'd2 : use_start ? 2'd3 : 2'd0;
-    late_trigger <= replay_start & !third_replay;
+    late_source <= {use_start, use_loop};
     late_hex <= item_hex;
     late_nibble <= item_nibble;
     start_digits <= start_digits_from_wb ? wb_entry_q[ENTRY_FIELD +: 60] : pick60(record_known_digits, third_record);
   end
 
   wire [63:0] context_digits = late_replay ? digits_replay : digits_frame;
-  wire [63:0] digits_in = (late_source == 2'd1) ? digits_frame : (late_source == 2'd2) ? digits_replay : (late_source == 2'd3) ? {start_digits, 4'd0} : context_digits;
+  wire [63:0] digits_in = late_source[0] ? digits_replay : late_source[1] ? {start_digits, 4'd0} : context_digits;
   wire [63:0] digits_out;
 
   scanner_digits u_digits (
@@ -917,14 +1005,14 @@ module scanner (
 
   always @(posedge clk) begin
     if (late_valid) begin
-      if (late_replay | late_trigger)
+      if (late_replay | replay_copy)
         digits_replay <= digits_out;
       if (!late_replay)
         digits_frame <= digits_out;
     end
   end
 
-  // write-back at the end of a taken segment
+  // write-back
   wire [21:0] written_state = late_replay ? replay_state : frame_state;
   wire        written_collect = written_state[ST_COLLECT] & !written_state[ST_CLOSED];
   wire [3:0]  written_count = written_collect ? written_state[ST_COUNT +: 4] : 4'd0;
@@ -1005,26 +1093,51 @@ module scanner (
   assign dec_ack_number = dec_ack_q;
   assign dec_ctx = dec_replay ? replay_ctx : pick_ctx(record_ctx, dec_record);
 
-  // early segment commit, two cycles after the last item of its segment
+  // early segment commit
 
   assign finishing_record = record_finishing[0] ? 2'd0 : record_finishing[1] ? 2'd1 : 2'd2;
   wire finishing_any = |record_finishing;
-  wire [31:0] finishing_same = pick32(record_same_handle, finishing_record) & slot_valid;
-  reg  [5:0]  finishing_held;
 
-  always @(*) begin
-    finishing_held = 6'd0;
-    for (n = 0; n < 32; n = n + 1)
-      finishing_held = finishing_held + {5'd0, finishing_same[n]};
+  // slots held by the connection
+  wire [1:0]  closing_record = record_closing[0] ? 2'd0 : record_closing[1] ? 2'd1 : 2'd2;
+  wire [31:0] closing_same = pick32(record_same_handle, closing_record) & slot_valid;
+  wire [31:0] pair_count;
+  wire [23:0] quad_count;
+  wire [15:0] octet_count;
+  wire [9:0]  half_count;
+  wire [5:0]  closing_held;
+  reg         room;
+
+  generate
+    for (r = 0; r < 16; r = r + 1) begin : count_pairs
+      assign pair_count[r*2 +: 2] = {1'b0, closing_same[2*r]} + {1'b0, closing_same[2*r + 1]};
+    end
+    for (r = 0; r < 8; r = r + 1) begin : count_quads
+      assign quad_count[r*3 +: 3] = {1'b0, pair_count[r*4 +: 2]} + {1'b0, pair_count[r*4 + 2 +: 2]};
+    end
+    for (r = 0; r < 4; r = r + 1) begin : count_octets
+      assign octet_count[r*4 +: 4] = {1'b0, quad_count[r*6 +: 3]} + {1'b0, quad_count[r*6 + 3 +: 3]};
+    end
+    for (r = 0; r < 2; r = r + 1) begin : count_halves
+      assign half_count[r*5 +: 5] = {1'b0, octet_count[r*8 +: 4]} + {1'b0, octet_count[r*8 + 4 +: 4]};
+    end
+  endgenerate
+
+  assign closing_held = {1'b0, half_count[4:0]} + {1'b0, half_count[9:5]};
+
+  always @(posedge clk)
+    room <= closing_held < 6'd8;
+
+  always @(posedge clk) begin
+    finishing_handle <= pick10(record_handle, closing_record);
+    finishing_seq <= pick32(record_seq, closing_record);
+    finishing_len <= pick8(record_len, closing_record);
+    finishing_slot <= pick5(record_slot, closing_record);
   end
 
-  wire [9:0] finishing_handle = pick10(record_handle, finishing_record);
-  wire [31:0] finishing_seq = pick32(record_seq, finishing_record);
-  wire [7:0] finishing_len = pick8(record_len, finishing_record);
-  wire [4:0] finishing_slot = pick5(record_slot, finishing_record);
   wire finishing_replaced = repl_valid & (repl_handle == finishing_handle);
   wire finishing_live = finishing_any & !record_killed[finishing_record] & !finishing_replaced;
-  assign commit_valid = finishing_live & record_early_store[finishing_record] & (finishing_held < 6'd8);
+  assign commit_valid = finishing_live & record_early_store[finishing_record] & room;
   wire release_valid = finishing_any & record_slot_valid[finishing_record] & !commit_valid;
 
   reg stored_pulse;
@@ -1066,23 +1179,46 @@ module scanner (
     .len_out           (slot_len)
   );
 
-  // one bank search a cycle, for a new record or a new stored segment
-  reg [2:0] bank_pending;
+  // successor bank search
+  reg [2:0]  bank_pending;
+  reg        bank_valid;
+  reg        bank_replay;
+  reg [1:0]  bank_target;
+  reg [9:0]  bank_handle_q;
+  reg [31:0] bank_seq_q;
+
   wire [1:0] bank_record = bank_pending[0] ? 2'd0 : bank_pending[1] ? 2'd1 : 2'd2;
   wire bank_for_record = |bank_pending;
   wire bank_for_replay = !bank_for_record & replay_bank_pending;
-  assign bank_handle = bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
-  assign bank_seq = bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
+
+  assign bank_handle = bank_handle_q;
+  assign bank_seq = bank_seq_q;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      bank_valid <= 1'b0;
+    else
+      bank_valid <= bank_for_record | bank_for_replay;
+  end
+
+  always @(posedge clk) begin
+    bank_replay <= !bank_for_record;
+    bank_target <= bank_record;
+    bank_handle_q <= bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
+    bank_seq_q <= bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
+  end
+
+  wire bank_replay_load = bank_valid & bank_replay;
 
   generate
     for (r = 0; r < 3; r = r + 1) begin : bank_for
-      assign bank_grant[r] = bank_for_record & (bank_record == r);
+      assign bank_grant[r] = bank_valid & !bank_replay & (bank_target == r);
       always @(posedge clk) begin
         if (!core_rst_n)
           bank_pending[r] <= 1'b0;
         else if (allocate & (free_record == r))
           bank_pending[r] <= 1'b1;
-        else if (bank_grant[r])
+        else if (bank_for_record & (bank_record == r))
           bank_pending[r] <= 1'b0;
       end
     end
@@ -1093,25 +1229,31 @@ module scanner (
   always @(posedge clk) begin
     if (!core_rst_n) begin
       replay_run <= 1'b0;
+      replay_wait <= 1'b0;
       replay_setup <= 1'b0;
+      replay_sized <= 1'b0;
       replay_killed <= 1'b0;
       replay_drain <= 2'd0;
       replay_arriving <= 1'b0;
       replay_bank_pending <= 1'b0;
     end else begin
-      if (replay_start) begin
+      replay_setup <= replay_start | replay_resume;
+      if (replay_start | replay_resume) begin
         replay_run <= 1'b1;
-        replay_setup <= 1'b1;
-        if (!third_replay)
+        replay_wait <= 1'b0;
+        if (replay_copy)
           replay_killed <= 1'b0;
-      end else if (replay_end | replay_kill_done) begin
+      end else if (replay_end & replay_held & !replay_killed) begin
+        replay_wait <= 1'b1;
+      end else if (replay_end | replay_kill_done | (replay_wait & !replay_held)) begin
         replay_run <= 1'b0;
+        replay_wait <= 1'b0;
         replay_drain <= 2'd2;
       end else if (replay_drain != 2'd0) begin
         replay_drain <= replay_drain - 2'd1;
       end
-      if (replay_setup) begin
-        replay_setup <= 1'b0;
+      replay_sized <= replay_setup;
+      if (replay_sized) begin
         replay_bank_pending <= 1'b1;
       end else if (bank_for_replay) begin
         replay_bank_pending <= 1'b0;
@@ -1124,16 +1266,24 @@ module scanner (
 
   always @(posedge clk) begin
     if (replay_start) begin
-      replay_slot <= following_slot;
-      replay_seq <= third_end_next;
-      replay_handle <= third_handle;
-      replay_tag <= third_tag;
+      replay_slot <= trigger_slot;
+      replay_seq <= trigger_end_next;
+      replay_handle <= trigger_handle;
+      replay_tag <= trigger_tag;
+      replay_row <= 3'd0;
+      replay_rows <= 3'd0;
+    end else if (replay_resume) begin
+      replay_slot <= finishing_slot;
+      replay_seq <= replay_end_next;
       replay_row <= 3'd0;
       replay_rows <= 3'd0;
     end else if (replay_setup) begin
-      replay_end_next <= replay_seq + {24'd0, slot_len};
-      replay_rows <= slot_len[7:5] + {2'd0, slot_len[4:0] != 5'd0};
-      replay_stop <= slot_len[4:0] - 5'd1;
+      replay_len <= slot_len;
+      replay_seq_carry <= replay_seq[31:8] + 24'd1;
+    end else if (replay_sized) begin
+      replay_end_next <= {replay_low[8] ? replay_seq_carry : replay_seq[31:8], replay_low[7:0]};
+      replay_rows <= replay_len[7:5] + {2'd0, replay_len[4:0] != 5'd0};
+      replay_stop <= replay_len[4:0] - 5'd1;
     end else if (replay_read & read_granted) begin
       replay_row <= replay_row + 3'd1;
     end
@@ -1146,11 +1296,11 @@ module scanner (
   generate
     for (i = 0; i < 32; i = i + 1) begin : replay_match
       always @(posedge clk) begin
-        if (replay_start)
+        if (replay_start | replay_resume)
           replay_successor[i] <= 1'b0;
         else if (replay_commit_same & (finishing_slot == i))
           replay_successor[i] <= 1'b1;
-        else if (bank_for_replay)
+        else if (bank_replay_load)
           replay_successor[i] <= bank_seq_match[i];
       end
     end
@@ -1160,13 +1310,13 @@ module scanner (
 
   clock_gate u_replay_ctx_gate (
     .clk         (clk),
-    .enable      (replay_start & !third_replay),
+    .enable      (replay_copy),
     .test_enable (scan_en),
     .gated_clk   (replay_ctx_clk)
   );
 
   always @(posedge replay_ctx_clk)
-    replay_ctx <= pick_ctx(record_ctx, third_record);
+    replay_ctx <= pick_ctx(record_ctx, trigger_record);
 
   // event pulses
   always @(posedge clk) begin

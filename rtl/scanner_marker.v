@@ -9,7 +9,7 @@ module scanner_marker (
 );
 
   // positions are offset by 8, and the 8 bytes before the item count as
-  // matching so that a carried partial match decides them
+  // matching, so that a carried partial match decides them
   wire [319:0] byte_match;
   wire [279:0] pair_match;
   wire [199:0] quad_match;
@@ -28,7 +28,7 @@ module scanner_marker (
         end
       end
 
-      // pairs and quads of marker bytes ending here
+      // pairs and quads ending here
       if (q < 1) begin : no_pair
         assign pair_match[q*7 +: 7] = 7'h7F;
       end else begin : pair
@@ -45,7 +45,7 @@ module scanner_marker (
         end
       end
 
-      // the first L marker bytes end at this byte, L = 1 to 8
+      // first L marker bytes end here
       if (q >= 8) begin : prefix
         assign prefix_match[(q-8)*8 + 0] = byte_match[q*8];
         assign prefix_match[(q-8)*8 + 1] = pair_match[q*7];
@@ -59,8 +59,7 @@ module scanner_marker (
     end
   endgenerate
 
-  // whole markers, spans that finish a carried match, and the partial
-  // matches left at the stop byte
+  // whole markers, spans and tails
   wire [7:0] length_onehot;
 
   generate
@@ -70,7 +69,7 @@ module scanner_marker (
 
     for (q = 0; q < 32; q = q + 1) begin : end_byte
       assign ends[q] = |(prefix_match[q*8 +: 8] & length_onehot);
-      assign full[q] = ends[q] & (marker_len <= q + 1) & (q <= stop);
+      assign full[q] = ends[q] & ({1'b0, marker_len} <= q + 1) & (q <= stop);
     end
 
     for (i = 0; i < 7; i = i + 1) begin : carried
@@ -78,7 +77,11 @@ module scanner_marker (
       for (q = 0; q < 32; q = q + 1) begin : stop_select
         assign at_stop[q] = prefix_match[q*8 + i] & (stop == q);
       end
-      assign span[i] = ends[i] & (marker_len >= i + 2) & (stop >= i);
+      if (i == 0) begin : first_span
+        assign span[i] = ends[i] & (marker_len >= i + 2);
+      end else begin : later_span
+        assign span[i] = ends[i] & (marker_len >= i + 2) & (stop >= i);
+      end
       assign tail[i] = (|at_stop) & (marker_len >= i + 2);
     end
   endgenerate

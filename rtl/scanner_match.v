@@ -29,12 +29,12 @@ module scanner_match (
   output reg  [2:0]   carry_shift,
   output reg  [15:0]  digits_token,
   output reg          digits_continue,
-  output reg  [4:0]   payload_stop,
+  output reg  [3:0]   payload_stop,
   output reg  [31:0]  hex,
   output reg  [127:0] nibble
 );
 
-  // first stage: byte compares, the payload runs from byte 0 to stop
+  // first stage
 
   wire [31:0] url_full;
   wire [6:0]  url_span;
@@ -76,7 +76,11 @@ module scanner_match (
       wire [7:0] value = data[q*8 +: 8];
       wire decimal = (value[7:4] == 4'h3) & (value[3:0] <= 4'd9);
       wire letter = (value[7:6] == 2'b01) & (value[4:3] == 2'b00) & (value[2:0] != 3'd0) & (value[2:0] != 3'd7);
-      assign past_stop[q] = stop < q;
+      if (q == 0) begin : first_byte
+        assign past_stop[q] = 1'b0;
+      end else begin : later_byte
+        assign past_stop[q] = stop < q;
+      end
       assign at_stop[q] = stop == q;
       assign byte_hex[q] = (decimal | letter) & !past_stop[q];
       assign byte_nibble[q*4 +: 4] = decimal ? value[3:0] : {1'b0, value[2:0]} + 4'd9;
@@ -85,21 +89,22 @@ module scanner_match (
     end
   endgenerate
 
-  // sixteen digits from each byte, digits only up to the stop byte, end of
-  // headers completed at or before each byte
-  wire [16:0] run_sixteen;
+  // digit runs and end of headers
+  wire [16:1] run_sixteen;
   wire [31:0] run_ok = byte_hex | past_stop;
-  wire [31:0] run_to_end;
+  wire [31:1] run_to_end;
   wire [31:0] eoh_at;
   wire [31:0] eoh_upto;
   wire [15:0] start_run;
 
   generate
-    for (q = 0; q < 17; q = q + 1) begin : sixteen
+    for (q = 1; q < 17; q = q + 1) begin : sixteen
       assign run_sixteen[q] = &byte_hex[q +: 16];
     end
-    for (q = 0; q < 32; q = q + 1) begin : to_end
+    for (q = 1; q < 32; q = q + 1) begin : to_end
       assign run_to_end[q] = &run_ok[31:q];
+    end
+    for (q = 0; q < 32; q = q + 1) begin : headers_end
       if (q < 3) begin : too_early
         assign eoh_at[q] = 1'b0;
       end else begin : complete
@@ -112,7 +117,7 @@ module scanner_match (
     end
   endgenerate
 
-  // end of headers finished from a carried progress
+  // end of headers from carried progress
   wire eoh_lf = byte_lf[0];
   wire eoh_crlf = byte_cr[0] & byte_lf[1] & (stop != 5'd0);
   wire eoh_lfcrlf = byte_lf[0] & byte_cr[1] & byte_lf[2] & (stop > 5'd1);
@@ -150,8 +155,8 @@ module scanner_match (
   reg [6:0]   cookie_tail_q;
   reg [31:0]  hex_q;
   reg [127:0] nibble_q;
-  reg [16:0]  run_sixteen_q;
-  reg [31:0]  run_to_end_q;
+  reg [16:1]  run_sixteen_q;
+  reg [31:1]  run_to_end_q;
   reg [31:0]  eoh_upto_q;
   reg         eoh_lf_q;
   reg         eoh_crlf_q;
@@ -184,7 +189,7 @@ module scanner_match (
     stop_q <= stop;
   end
 
-  // second stage: the first whole marker, and spans before it
+  // first whole marker
 
   wire [31:0] full_any = url_full_q | cookie_full_q;
   wire [31:0] full_upto;
@@ -201,8 +206,7 @@ module scanner_match (
     end
   endgenerate
 
-  // partial matches are kept by the number of bytes still missing, so the
-  // marker length picks the tail bit and whether a carried bit is needed
+  // the marker length picks the tail bit and whether a carried bit is needed
   wire [6:0] url_tail_missing;
   wire [6:0] url_carry_needed;
   wire [6:0] cookie_tail_missing;
@@ -212,17 +216,17 @@ module scanner_match (
   genvar o;
   generate
     for (o = 0; o < 7; o = o + 1) begin : missing
-      wire [3:0] url_index = url_marker_len - 4'd2 - o;
-      wire [3:0] cookie_index = cookie_marker_len - 4'd2 - o;
-      assign url_tail_missing[o] = (url_marker_len >= o + 2) & url_tail_q[url_index[2:0]];
-      assign cookie_tail_missing[o] = (cookie_marker_len >= o + 2) & cookie_tail_q[cookie_index[2:0]];
+      wire [2:0] url_index = url_marker_len[2:0] - 3'd2 - o;
+      wire [2:0] cookie_index = cookie_marker_len[2:0] - 3'd2 - o;
+      assign url_tail_missing[o] = (url_marker_len >= o + 2) & url_tail_q[url_index];
+      assign cookie_tail_missing[o] = (cookie_marker_len >= o + 2) & cookie_tail_q[cookie_index];
       assign url_carry_needed[o] = {2'b00, url_marker_len} > byte_count + o + 1;
       assign cookie_carry_needed[o] = {2'b00, cookie_marker_len} > byte_count + o + 1;
     end
   endgenerate
 
-  // outcome of a collection that starts after a marker ending at byte k
-  // (k = 0 to 6, ends of spans) or after the first whole marker (k = 7)
+  // collection after each candidate marker end (k = 0 to 6 for spans, 7 for
+  // the first whole marker)
   wire [7:0]  token;
   wire [7:0]  continues;
   wire [31:0] count;
@@ -230,10 +234,10 @@ module scanner_match (
 
   generate
     for (o = 0; o < 7; o = o + 1) begin : span_outcome
-      wire [4:0] left = stop_q - o;
+      wire [3:0] left = stop_q[3:0] - o;
       assign token[o] = run_sixteen_q[o + 1];
       assign continues[o] = run_to_end_q[o + 1] & !run_sixteen_q[o + 1];
-      assign count[o*4 +: 4] = left[3:0];
+      assign count[o*4 +: 4] = left;
       assign eoh_before[o*4 + 0] = eoh_upto_q[o];
       assign eoh_before[o*4 + 1] = eoh_upto_q[o] | (eoh_lfcrlf_q & (o >= 2));
       assign eoh_before[o*4 + 2] = eoh_upto_q[o] | (eoh_crlf_q & (o >= 1));
@@ -269,7 +273,7 @@ module scanner_match (
   assign eoh_before[30] = full_eoh | (eoh_crlf_q & full_beyond_first);
   assign eoh_before[31] = full_eoh | eoh_lf_q | (eoh_lfcrlf_q & full_beyond_second);
 
-  // end of headers and its progress for each carried progress value
+  // end of headers for each carried progress
   wire eoh_full = eoh_upto_q[31];
   wire [3:0] eoh_complete = {eoh_full | eoh_lf_q | eoh_lfcrlf_q, eoh_full | eoh_crlf_q, eoh_full | eoh_lfcrlf_q, eoh_full};
   wire one_byte = stop_q == 5'd0;
@@ -288,7 +292,7 @@ module scanner_match (
     end
   endgenerate
 
-  // a carried collection completes when its remaining digits are here
+  // carried collection completion
   wire [15:0] carried_token;
 
   generate
@@ -326,7 +330,7 @@ module scanner_match (
     carry_shift <= (stop_q > 5'd5) ? 3'd7 : byte_count[2:0];
     digits_token <= carried_token;
     digits_continue <= all_hex_q;
-    payload_stop <= stop_q;
+    payload_stop <= stop_q[3:0];
     hex <= hex_q;
     nibble <= nibble_q;
   end

@@ -53,7 +53,9 @@ module scanner_record (
   output reg          early_store,
   output reg          early_seen,
   input  wire         last_select,
+  output reg          closing,
   output reg          finishing,
+  output reg          store_wait,
 
   input  wire         bank_load,
   input  wire [31:0]  bank_handle_match,
@@ -69,7 +71,6 @@ module scanner_record (
   `include "che_fields.vh"
 
   reg window;
-  reg last_seen;
 
   wire [31:0] seq = job_ctx[CTX_SEQ +: 32];
   wire [15:0] len = job_ctx[CTX_LEN +: 16];
@@ -95,7 +96,7 @@ module scanner_record (
     slot <= reserve_slot;
   end
 
-  // life of the record
+  // record life
   always @(posedge clk) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
@@ -107,8 +108,9 @@ module scanner_record (
       taken <= 1'b0;
       early_store <= 1'b0;
       early_seen <= 1'b0;
-      last_seen <= 1'b0;
+      closing <= 1'b0;
       finishing <= 1'b0;
+      store_wait <= 1'b0;
     end else if (allocate) begin
       busy <= 1'b1;
       slot_valid <= reserve;
@@ -119,8 +121,9 @@ module scanner_record (
       taken <= 1'b0;
       early_store <= 1'b0;
       early_seen <= 1'b0;
-      last_seen <= 1'b0;
+      closing <= 1'b0;
       finishing <= 1'b0;
+      store_wait <= 1'b0;
     end else begin
       if (finishing) begin
         busy <= 1'b0;
@@ -135,20 +138,27 @@ module scanner_record (
       // an answer read before the replacement is stale, so the segment is dropped
       if (replaced & resolved)
         killed <= 1'b1;
+      // a segment that may be stored is waited for by a replay of its
+      // connection until it has been committed
       if (first_select) begin
         window <= 1'b0;
         taken <= first_take;
+        store_wait <= !first_take;
       end
       if (decide) begin
         early_store <= decide_store;
         early_seen <= decide_early;
+        if (!decide_store)
+          store_wait <= 1'b0;
       end
-      last_seen <= last_select;
-      finishing <= last_seen;
+      if (finishing)
+        store_wait <= 1'b0;
+      closing <= last_select;
+      finishing <= closing;
     end
   end
 
-  // newest known entry value: own write-backs win over the read answer
+  // newest known entry
   always @(posedge clk) begin
     if (!core_rst_n)
       known_valid <= 1'b0;
@@ -175,7 +185,7 @@ module scanner_record (
     known_next <= capture ? wb_next : answer_next;
   end
 
-  // stored segments of the connection, kept current as slots are committed
+  // stored segments of the connection
   wire commit_same = commit_valid & (commit_handle == handle);
   wire commit_follows = commit_same & (commit_seq == end_next);
 

@@ -25,7 +25,7 @@ module scanner_select (
   input  wire [2:0]  carry_shift,
   input  wire [15:0] digits_token,
   input  wire        digits_continue,
-  input  wire [4:0]  payload_stop,
+  input  wire [3:0]  payload_stop,
 
   output wire        next_closed,
   output wire        next_collect,
@@ -43,7 +43,7 @@ module scanner_select (
 
   wire active = enable & !closed;
 
-  // end of headers for the carried progress
+  // end of headers
   wire headers_here = eoh_found[eoh];
   wire [1:0] progress = eoh_progress[eoh*2 +: 2];
   wire [7:0] eoh_before;
@@ -55,7 +55,7 @@ module scanner_select (
     end
   endgenerate
 
-  // first marker end, spans before the first whole marker
+  // first marker end
   wire [7:0] candidate = {full_found, (url & span_url) | (cookie & span_cookie)};
   wire [7:0] candidate_upto;
   wire [7:0] chosen;
@@ -87,15 +87,15 @@ module scanner_select (
     end
   endgenerate
 
-  // partial matches left at the end when no marker ended
+  // partial matches left
   wire [6:0] url_shifted = url >> carry_shift;
   wire [6:0] cookie_shifted = cookie >> carry_shift;
   wire [6:0] url_left = tail_url & (~carry_url | url_shifted);
   wire [6:0] cookie_left = tail_cookie & (~carry_cookie | cookie_shifted);
 
-  // a carried collection
+  // carried collection
   wire collect_token = digits_token[count];
-  wire [3:0] collect_count = count + payload_stop[3:0] + 4'd1;
+  wire [3:0] collect_count = count + payload_stop + 4'd1;
 
   wire token_here = collect ? collect_token : search_token;
   wire headers_here_first = headers_here & !token_here;
@@ -112,7 +112,7 @@ module scanner_select (
   assign next_url = !active ? url : (collect | found) ? 7'd0 : url_left;
   assign next_cookie = !active ? cookie : (collect | found) ? 7'd0 : cookie_left;
 
-  // digits go to slots from base on, the byte for slot i at i + shift - 15
+  // slot i takes byte i + shift - 15
   wire [5:0] span_shift;
 
   generate

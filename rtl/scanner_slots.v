@@ -93,20 +93,34 @@ module scanner_slots (
     end
   end
 
-  // next free slot, in the store that is not replaying when there is one
-  wire [31:0] open = ~valid_next & ~reserved_next;
+  function [4:0] first_set;
+    input [31:0] bits;
+    reg   [31:0] below;
+    reg   [31:0] lowest;
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1)
+        below[k] = |(bits & ((32'd1 << k) - 32'd1));
+      lowest = bits & ~below;
+      for (k = 0; k < 5; k = k + 1)
+        first_set[k] = |(lowest & index_mask(k));
+    end
+  endfunction
+
+  function [31:0] index_mask;
+    input integer bit_index;
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1)
+        index_mask[k] = ((k >> bit_index) & 1) != 0;
+    end
+  endfunction
+
+  // next free slot, off the replaying store
+  wire [31:0] open = ~valid & ~reserved;
   wire [31:0] other_store = replay_slot[0] ? 32'h55555555 : 32'hAAAAAAAA;
   wire [31:0] preferred = replay_active ? (open & other_store) : open;
   wire [31:0] candidates = (|preferred) ? preferred : open;
-  reg  [4:0]  lowest;
-  integer n;
-
-  always @(*) begin
-    lowest = 5'd0;
-    for (n = 31; n >= 0; n = n - 1)
-      if (candidates[n])
-        lowest = n;
-  end
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -114,7 +128,7 @@ module scanner_slots (
       free_slot <= 5'd0;
     end else begin
       free_found <= |open;
-      free_slot <= lowest;
+      free_slot <= first_set(candidates);
     end
   end
 

@@ -24,8 +24,8 @@ module scanner_store (
   reg [4:0]   flush_slot;
   reg         read_store;
 
-  // beats arrive rotated so that the payload start is byte 0, and a row is
-  // the tail of one beat followed by the head of the next
+  // beats arrive turned to the payload start, so a row is the tail of one
+  // beat followed by the head of the next
   wire [31:0] head_bytes;
 
   genvar m;
@@ -47,10 +47,10 @@ module scanner_store (
   wire [255:0] aligned = !write_beat ? previous : (beat_start == 5'd0) ? beat_data : merged;
 
   wire beat_write = write_beat & ((beat_start == 5'd0) | (beat_index != 3'd0));
-  wire [2:0] beat_row = (beat_start == 5'd0) ? beat_index : beat_index - 3'd1;
+  wire [1:0] beat_row = (beat_start == 5'd0) ? beat_index[1:0] : beat_index[1:0] - 2'd1;
   wire write = beat_write | (flush_pending & !write_beat);
   wire [4:0] write_slot = write_beat ? beat_slot : flush_slot;
-  wire [1:0] write_row = write_beat ? beat_row[1:0] : flush_row;
+  wire [1:0] write_row = write_beat ? beat_row : flush_row;
   wire [5:0] write_addr = {write_slot[4:1], write_row};
 
   wire previous_clk;
@@ -65,7 +65,7 @@ module scanner_store (
   always @(posedge previous_clk)
     previous <= beat_data;
 
-  // last row, when the payload runs past the start offset of the last beat
+  // last row flush
   always @(posedge clk) begin
     if (!core_rst_n) begin
       flush_pending <= 1'b0;
@@ -78,7 +78,7 @@ module scanner_store (
     end
   end
 
-  // a replay read waits for a write to its store
+  // replay read after writes
   wire write_even = write & !write_slot[0];
   wire write_odd = write & write_slot[0];
   wire read_odd = read_slot[0];

@@ -20,7 +20,7 @@ module timebase (
   reg  tick;
   reg  wrap;
   reg  [30:0] tick_count;
-  reg  [30:0] shift_mask;
+  wire [30:0] shift_mask;
 
   // tick toggle
   reset_sync u_tb_reset (
@@ -54,8 +54,7 @@ module timebase (
   generate
     for (i = 0; i < 31; i = i + 1) begin : mask
       localparam [4:0] BIT = i;
-      always @(posedge clk)
-        shift_mask[i] <= epoch_shift > BIT;
+      assign shift_mask[i] = epoch_shift > BIT;
     end
   endgenerate
 

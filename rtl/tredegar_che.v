@@ -85,6 +85,8 @@ module tredegar_che #(
   wire [31:0]  ingress_keep;
   wire [7:0]   ingress_user;
   wire         ingress_last;
+  wire [3:0]   ingress_tags;
+  wire         ingress_config;
   wire         ingress_pop;
   wire         ingress_hold;
   wire         config_release;
@@ -263,6 +265,8 @@ module tredegar_che #(
     .ingress_keep   (ingress_keep),
     .ingress_user   (ingress_user),
     .ingress_last   (ingress_last),
+    .ingress_tags   (ingress_tags),
+    .ingress_config (ingress_config),
     .ingress_pop    (ingress_pop)
   );
 
@@ -276,6 +280,8 @@ module tredegar_che #(
     .ingress_keep    (ingress_keep),
     .ingress_user    (ingress_user),
     .ingress_last    (ingress_last),
+    .ingress_tags    (ingress_tags),
+    .ingress_config  (ingress_config),
     .ingress_pop     (ingress_pop),
     .ingress_hold    (ingress_hold),
     .config_release  (config_release),
