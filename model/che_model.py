@@ -26,15 +26,9 @@ ASSUME = {
     # a frame with a third VLAN tag shows 2 in verdict bits 5:4 and has no
     # source address, so it is never taken as allowed
     "third_tag_vlan_count": 2,
-    # a write to EPOCH may count as an epoch advance for the segment store and
-    # the aging epoch, so the model widens both by one on every such write
-    "epoch_write_may_advance": True,
     # a stored segment is taken only when the next expected sequence number
     # reaches exactly its own
     "stored_taken_on_exact_fill": True,
-    # with CONTROL.respond at 0 a valid token still puts the source on the
-    # allow-list, and only the 302 is left out
-    "insert_without_respond": True,
     # the 302 of a replayed segment takes MACs, VLAN tags and addresses from
     # the segment that filled its gap
     "replay_headers_from_filler": True,
@@ -768,6 +762,8 @@ class Engine:
         entry.closed = True
         entry.collecting = False
         self.touch(entry)
+        if not self.control & CONTROL_RESPOND:
+            return
         response_ack = (seq + length) & M32
         if digits is not None:
             token = int(digits, 16)
@@ -775,8 +771,7 @@ class Engine:
             epoch = check_epoch(self.need_epoch(), parity)
             expected = http_token(key_bytes(self.keys[slot]), slot, epoch, p.source, p.destination_port)
             if (expected ^ token) & ((1 << 62) - 1) == 0:
-                if self.control & CONTROL_RESPOND or ASSUME["insert_without_respond"]:
-                    self.insert(p.source)
+                self.insert(p.source)
                 self.count(CNT_INSERTS)
                 self.redirect(KIND_ALLOWED, p, ack, response_ack)
                 return
@@ -841,7 +836,8 @@ class Engine:
         frame = ethernet_header(p.source_mac, p.destination_mac, p.tags, ethertype) + ip + tcp + payload
         if len(frame) > 1518:
             raise Ambiguous("response longer than 1518 bytes")
-        self.inject.append({"kind": kind, "data": frame, "frame": self.frame_id})
+        connection = (bytes(p.source), bytes(p.destination), p.source_port, p.destination_port)
+        self.inject.append({"kind": kind, "data": frame, "frame": self.frame_id, "connection": connection})
         if kind == KIND_SYN_ACK:
             self.count(CNT_SYN_ACKS)
         elif kind == KIND_REDIRECT:
@@ -947,13 +943,7 @@ class Engine:
                 self.epoch = None
                 self.aging.high += 1
         elif address == REG_EPOCH:
-            if self.running():
-                self.epoch = None
-            else:
-                self.epoch = value
-            if ASSUME["epoch_write_may_advance"]:
-                self.advance_store(0, 1)
-                self.aging.high += 1
+            self.epoch = None if self.running() else value
         elif address == REG_KEY_SELECT:
             self.key_select = value & 1
         elif address == REG_ALLOW_MAX_AGE:

@@ -117,6 +117,7 @@ module tb_tredegar_che;
   logic [335:0] records [0:RECORDS-1];
   int egress_list [0:RECORDS-1];
   int inject_list [0:RECORDS-1];
+  bit inject_done [0:RECORDS-1];
   int reply_list [0:RECORDS-1];
   int egress_total = 0;
   int inject_total = 0;
@@ -165,6 +166,37 @@ module tb_tredegar_che;
 
   always @(posedge tb_clk) if (tb_rst_n) ticks <= ticks + 1;
 
+  // end of each reset
+
+  int core_releases = 0;
+  int timebase_releases = 0;
+  int core_edges = 0;
+  int timebase_edges = 0;
+  bit core_live = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_edges <= 0;
+      core_live <= 1'b0;
+    end else if (core_edges < 2) begin
+      core_edges <= core_edges + 1;
+      if (core_edges == 1) begin
+        core_live <= 1'b1;
+        core_releases <= core_releases + 1;
+      end
+    end
+  end
+
+  always @(posedge tb_clk or negedge tb_rst_n) begin
+    if (!tb_rst_n)
+      timebase_edges <= 0;
+    else if (timebase_edges < 2) begin
+      timebase_edges <= timebase_edges + 1;
+      if (timebase_edges == 1)
+        timebase_releases <= timebase_releases + 1;
+    end
+  end
+
   // failure
 
   bit failed = 1'b0;
@@ -196,8 +228,6 @@ module tb_tredegar_che;
   longint tick_mark = 0;
   int allowed_first_beats = 0;
   longint last_output_cycle = 0;
-  int core_releases = 0;
-  int timebase_releases = 0;
   int max_latency = 0;
   int latency_checks = 0;
   int answers_checked = 0;
@@ -418,6 +448,26 @@ module tb_tredegar_che;
     return int'(field_d(header)[7:0]);
   endfunction
 
+  function automatic int connection_of(int header);
+    return int'(field_d(header)[63:32]);
+  endfunction
+
+  function automatic int inject_likeness(int header);
+    int beats = expected_beats(header) < inject_beats ? expected_beats(header) : inject_beats;
+    int same = 0;
+    for (int i = 0; i < beats; i++)
+      for (int k = 0; k < 32; k++)
+        if (field_c(header + 1 + i)[k] && field_d(header + 1 + i)[8*k +: 8] === inject_data[i][8*k +: 8])
+          same++;
+    return same;
+  endfunction
+
+  task automatic inject_taken(int position);
+    inject_done[position] = 1'b1;
+    while (inject_next < inject_total && inject_done[inject_next])
+      inject_next++;
+  endtask
+
   task automatic count_skipped_response(int header);
     case (response_kind(header))
       1: skipped_syn_acks++;
@@ -426,28 +476,47 @@ module tb_tredegar_che;
     endcase
   endtask
 
+  // responses keep their order only within one connection, so a frame may
+  // match the oldest outstanding response of any connection. An optional
+  // response passed over by a later one of its connection was dropped.
   task automatic response_frame_done();
-    int position = inject_next;
+    bit blocked [int];
+    int best = -1;
+    int best_likeness = -1;
     inject_frames++;
-    while (position < inject_total) begin
+    for (int position = inject_next; position < inject_total; position++) begin
       int header = inject_list[position];
+      int connection;
+      int likeness;
       if (int'(field_a(header)) > section)
         break;
+      if (inject_done[position])
+        continue;
+      connection = connection_of(header);
+      if (blocked.exists(connection))
+        continue;
       if (inject_difference(header, 1'b0) < 0) begin
         for (int q = inject_next; q < position; q++)
-          count_skipped_response(inject_list[q]);
-        inject_next = position + 1;
+          if (!inject_done[q] && connection_of(inject_list[q]) == connection) begin
+            count_skipped_response(inject_list[q]);
+            inject_taken(q);
+          end
+        inject_taken(position);
         return;
       end
+      likeness = inject_likeness(header);
+      if (likeness > best_likeness) begin
+        best = position;
+        best_likeness = likeness;
+      end
       if (!flags_of(header)[0])
-        break;
-      position++;
+        blocked[connection] = 1'b1;
     end
-    if (inject_next >= inject_total || int'(field_a(inject_list[inject_next])) > section) begin
+    if (best < 0) begin
       $display("  seen beat 0 %s", beat_text(inject_data[0], inject_keep[0], {8'd0, inject_kind}, inject_beats == 1));
       fail($sformatf("unexpected inject frame of kind %0d", inject_kind));
     end else begin
-      report_inject(inject_list[inject_next], "inject", inject_next);
+      report_inject(inject_list[best], "inject", best);
       fail("inject mismatch");
     end
   endtask
@@ -568,7 +637,14 @@ module tb_tredegar_che;
     rst_n = 1'b0;
     section++;
     skip_to_section("egress", egress_next, egress_total, egress_list);
-    skip_to_section("inject", inject_next, inject_total, inject_list);
+    for (int q = inject_next; q < inject_total && int'(field_a(inject_list[q])) < section; q++)
+      if (!inject_done[q]) begin
+        if (!flags_of(inject_list[q])[0])
+          fail($sformatf("inject item %0d (from ingress frame %0d) lost before core reset", q,
+                         source_frame(inject_list[q])));
+        count_skipped_response(inject_list[q]);
+        inject_taken(q);
+      end
     skip_to_section("read reply", reply_next, reply_total, reply_list);
     skipped_syn_acks = 0;
     skipped_redirects = 0;
@@ -615,14 +691,13 @@ module tb_tredegar_che;
   endfunction
 
   // queries are driven an eighth of a cycle after the falling edge, so that a
-  // reset released on that edge is seen first and a query can follow in the
-  // first cycle after it
+  // query can follow in the first cycle after a reset ends
   initial begin
     forever begin
       @(negedge clk);
       #(period_ns / 8.0);
       alq_valid = 1'b0;
-      if (query_head != query_tail && rst_n) begin
+      if (query_head != query_tail && core_live) begin
         automatic int slot = query_head % QUERIES;
         automatic int index = query_records[slot];
         automatic logic [7:0] how = flags_of(index);
@@ -667,7 +742,7 @@ module tb_tredegar_che;
       pipe_tag[i] = pipe_tag[i-1];
       pipe_expect[i] = pipe_expect[i-1];
     end
-    pipe_valid[0] = alq_valid && rst_n;
+    pipe_valid[0] = alq_valid && core_live;
     pipe_tag[0] = alq_tag;
     pipe_expect[0] = issue_expect;
     if (!rst_n) begin
@@ -721,7 +796,6 @@ module tb_tredegar_che;
         repeat (count) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
-        core_releases++;
       end
     join_none
   endtask
@@ -735,7 +809,6 @@ module tb_tredegar_che;
         repeat (delay) @(posedge clk);
         @(negedge clk);
         tb_rst_n = 1'b1;
-        timebase_releases++;
       end
     join_none
   endtask
@@ -814,6 +887,13 @@ module tb_tredegar_che;
     return 1'b1;
   endfunction
 
+  function automatic bit responses_optional_up_to(int upto);
+    for (int q = inject_next; q < upto; q++)
+      if (!inject_done[q] && !flags_of(inject_list[q])[0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic drain(int index);
     logic [255:0] d = field_d(index);
     int egress_target = int'(d[31:0]);
@@ -829,12 +909,14 @@ module tb_tredegar_che;
         break;
       if (cycle - last_output_cycle > idle && cycle - start > idle
           && optional_up_to(egress_list, egress_next, egress_target)
-          && optional_up_to(inject_list, inject_next, inject_target)
+          && responses_optional_up_to(inject_target)
           && optional_up_to(reply_list, reply_next, reply_target)) begin
         for (int q = inject_next; q < inject_target; q++)
-          count_skipped_response(inject_list[q]);
+          if (!inject_done[q]) begin
+            count_skipped_response(inject_list[q]);
+            inject_taken(q);
+          end
         if (egress_next < egress_target) egress_next = egress_target;
-        if (inject_next < inject_target) inject_next = inject_target;
         if (reply_next < reply_target) reply_next = reply_target;
         break;
       end
@@ -917,10 +999,8 @@ module tb_tredegar_che;
     repeat (4) @(posedge tb_clk);
     @(negedge clk);
     tb_rst_n = 1'b1;
-    timebase_releases++;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    core_releases++;
 
     while (index <= last) begin
       op = op_of(index);

@@ -63,6 +63,11 @@ TEMPLATE_TEXT = [
 ]
 TEMPLATE_ROWS = [0, 4, 8]
 
+# a token for a segment taken less than this many cycles before a write to
+# one of these registers may use the old or the new value
+TOKEN_SETTLE = 100
+TOKEN_REGISTERS = (m.REG_KEY_SELECT, m.REG_EPOCH, m.REG_EPOCH_SHIFT)
+
 
 def record(op, flags=0, a=0, b=0, c=0, d=0):
     return (op << 328) | (flags << 320) | (a << 304) | (b << 288) | (c << 256) | d
@@ -190,6 +195,8 @@ class Case:
         self.allowed_count = 0
         self.sequence = 0x0100
         self.polls = 0
+        self.connections = {}
+        self.idle_cycles = 0
         self.emit(record(OP_WATCHDOG, c=watchdog))
         self.send(bytes(60), gap=4)
 
@@ -214,8 +221,10 @@ class Case:
             self.emit(record(OP_BEAT, flags=flags, a=(beat_user << 8) | (gap if i == 0 else 0),
                              b=self.frame_id & 0xFFFF, c=keep, d=word))
 
-    def send(self, data, user=0, gap=0, behind=False, later_user=None, latency=True):
+    def send(self, data, user=0, gap=0, behind=False, later_user=None, latency=True, data_frame=True):
         self.beats(data, user, gap, later_user)
+        if data_frame:
+            self.idle_cycles = 0
         self.engine.frame_id = self.frame_id
         result = self.engine.frame(data, user, behind)
         if behind:
@@ -227,6 +236,7 @@ class Case:
         return result
 
     def partial(self, data, count):
+        self.idle_cycles = 0
         for i, (word, keep) in enumerate(split_beats(data)[:count]):
             self.emit(record(OP_BEAT, flags=2 if i == 0 else 0, b=self.frame_id & 0xFFFF, c=keep, d=word))
         self.frame_id += 1
@@ -249,9 +259,10 @@ class Case:
             item = e.inject[self.seen[1]]
             self.seen[1] += 1
             beats = split_beats(item["data"])
+            connection = self.connections.setdefault(item["connection"], len(self.connections) + 1)
             self.undrained.append(len(self.lines))
             self.emit(record(OP_INJECT_FRAME, flags=1 if self.optional_responses else 0, a=self.section,
-                             b=len(beats), c=item["frame"] & 0xFFFF, d=item["kind"]))
+                             b=len(beats), c=item["frame"] & 0xFFFF, d=item["kind"] | (connection << 32)))
             for i, (word, keep) in enumerate(beats):
                 self.emit(record(OP_INJECT_BEAT, flags=1 if i == len(beats) - 1 else 0, a=item["kind"],
                                  c=keep, d=word))
@@ -306,10 +317,13 @@ class Case:
         return self.sequence
 
     def config(self, commands, checks=None, sequence=None, trailer=b"", user=1, gap=0):
+        changes_tokens = any(c[0] == m.OP_WRITE and c[1] in TOKEN_REGISTERS for c in commands)
+        if changes_tokens and self.idle_cycles < TOKEN_SETTLE:
+            self.wait(TOKEN_SETTLE)
         self.checks = dict(checks or {})
         data = m.config_frame(ENGINE_MAC, CONFIG_MAC, self.next_sequence() if sequence is None else sequence,
                               commands, trailer)
-        self.send(data, user=user, gap=gap)
+        self.send(data, user=user, gap=gap, data_frame=False)
         if self.checks:
             raise ValueError("checks for registers that were not read: %r" % self.checks)
         return data
@@ -340,10 +354,12 @@ class Case:
         self.emit(record(OP_DRAIN, c=settle, d=self.counts[0] | (self.counts[1] << 32)
                          | (self.counts[2] << 64) | (idle << 96)))
         self.undrained = []
+        self.idle_cycles += settle
 
     def wait(self, cycles):
         self.emit(record(OP_WAIT, c=cycles))
         self.engine.wait(cycles)
+        self.idle_cycles += cycles
 
     def ready(self, egress=ALL_READY, inject=ALL_READY, hold=0):
         self.emit(record(OP_READY, c=egress, d=inject | (hold << 32)))
@@ -1613,6 +1629,7 @@ def case_workload():
         source = allowed[index % 8] if index % 2 == 0 else strangers[index % 8]
         case.query(source.source)
     case.measure(True)
+    case.optional_responses = True
     for name, item in plan:
         if name == "syn" or name == "flood":
             case.send(item.syn())
@@ -1638,10 +1655,11 @@ def case_workload():
             case.send(item.frame(1, 2, m.ACK | m.PSH, b"ssh..."))
     case.measure(False)
     case.drain()
+    case.optional_responses = False
     for host in allowed + strangers:
         case.query(host.source)
     case.drain()
-    read_counters(case)
+    read_counters(case, checks=drop_checks(case))
     case.write_file()
 
 
