@@ -72,6 +72,36 @@ module responder (
   output wire                ev_response_dropped
 );
 
+  // request ends are registered on entry, because the scanner's context
+  // select and the checksum adders do not fit one cycle together
+  reg dec_valid_q;
+  reg dec_token_valid_q;
+  reg [63:0] dec_token_q;
+  reg [31:0] dec_ack_number_q;
+  reg [531:0] dec_ctx_q;
+  wire dec_clk;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      dec_valid_q <= 1'b0;
+    else
+      dec_valid_q <= dec_valid;
+  end
+
+  clock_gate u_dec_gate (
+    .clk         (clk),
+    .enable      (dec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dec_clk)
+  );
+
+  always @(posedge dec_clk) begin
+    dec_token_valid_q <= dec_token_valid;
+    dec_token_q <= dec_token;
+    dec_ack_number_q <= dec_ack_number;
+    dec_ctx_q <= dec_ctx;
+  end
+
   `include "che_fields.vh"
 
   localparam INDEX_WIDTH = 3;
@@ -176,8 +206,8 @@ module responder (
 
   // the last two records are kept for request ends, so that a syn flood
   // cannot crowd out token checks
-  wire from_dec = dec_valid & enabled;
-  wire from_syn = syn_held & ~dec_valid;
+  wire from_dec = dec_valid_q & enabled;
+  wire from_syn = syn_held & ~dec_valid_q;
   wire queue_full = count[INDEX_WIDTH];
   wire syn_queue_full = (count >= RECORDS - 2);
   wire dropped = (from_dec & queue_full) | (from_syn & syn_queue_full);
@@ -206,14 +236,14 @@ module responder (
     syn_hold <= {syn_ctx[CTX_SEQ +: 32] + 32'd1, syn_ctx[450:0]};
   end
 
-  wire [1:0] dec_type = dec_token_valid ? TYPE_CHECK : TYPE_FRESH;
-  wire [518:0] dec_record = {control_cookie, dec_type, dec_ctx[CTX_ALLOW_WAY], dec_ack_number, dec_ctx[CTX_ACK +: 32], dec_ctx[450:0]};
+  wire [1:0] dec_type = dec_token_valid_q ? TYPE_CHECK : TYPE_FRESH;
+  wire [518:0] dec_record = {control_cookie, dec_type, dec_ctx_q[CTX_ALLOW_WAY], dec_ack_number_q, dec_ctx_q[CTX_ACK +: 32], dec_ctx_q[450:0]};
   wire [518:0] syn_record = {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
-  wire [518:0] new_record = dec_valid ? dec_record : syn_record;
+  wire [518:0] new_record = dec_valid_q ? dec_record : syn_record;
 
   // checksum bases of the new record over three cycles. The first sums are
   // made on both sources and picked afterwards, which keeps the wide
-  // dec_valid select off the adders.
+  // dec_valid_q select off the adders.
   function [133:0] first_sums;
     input [518:0] record;
     input [15:0] flags_word;
@@ -234,7 +264,7 @@ module responder (
   // offset and flags word
   wire [133:0] dec_sums = first_sums(dec_record, 16'h5033);
   wire [133:0] syn_sums = first_sums(syn_record, 16'h502c);
-  wire [133:0] new_sums = dec_valid ? dec_sums : syn_sums;
+  wire [133:0] new_sums = dec_valid_q ? dec_sums : syn_sums;
 
   reg base_stage_1;
   reg base_stage_2;
@@ -305,7 +335,7 @@ module responder (
   wire [INDEX_WIDTH-1:0] request_index = create ? tail : head;
   wire [518:0] request_record = create ? new_record : head_record;
   wire [1:0] request_type = request_record[RECORD_TYPE +: 2];
-  wire [1:0] request_token = dec_token[63:62];
+  wire [1:0] request_token = dec_token_q[63:62];
   wire check_first = create & (request_type == TYPE_CHECK);
   wire same_parity = (request_token[0] == epoch[0]);
   wire [30:0] check_epoch = same_parity ? epoch[30:0] : epoch[30:0] - 31'd1;
@@ -525,7 +555,7 @@ module responder (
         .scan_en       (scan_en),
         .create        (create & (tail == index)),
         .create_header (new_record),
-        .create_token  (dec_token),
+        .create_token  (dec_token_q),
         .base_write    (base_stage_2 & (base_index_2 == index)),
         .base_sums     ({14'd0, ip_base, tcp_base}),
         .finish        (finish_stage_3 & (finish_index_3 == index)),

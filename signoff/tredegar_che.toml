@@ -25,3 +25,23 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the clock and reset pins in the functional mode, which the locked port
+# entries leave out: the same driver and load as every other pin
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tb_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
