@@ -66,7 +66,8 @@ frames of 14 to 1,518 bytes on ingress and never sends a frame longer than
 
 ``ing_tready`` and ``egr_tvalid`` and ``inj_tvalid`` come from registers. The
 engine takes one ingress beat in every cycle while egress is not
-back-pressured. When ``egr_tready`` is held low, ingress stops within a few
+back-pressured, except that frames of a single beat are taken at most one
+every two cycles. When ``egr_tready`` is held low, ingress stops within a few
 cycles, and no beat is lost. Admitted frames leave on egress in their ingress
 order, with every byte, ``tkeep`` and ``tlast`` unchanged. ``egr_tuser`` holds
 the frame's verdict record on every beat. Frames that are not admitted never

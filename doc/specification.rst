@@ -72,8 +72,8 @@ cycle  event
 8      ACK check handed to SipHash
 10     connection-table result, scan job queued
 12     allow-list result, verdict queued (3 cycles of wait included)
-21     ACK check result (12 rounds at 6 stages, 1 cycle to enter and leave)
 20     beat 0 at the scanner (stage 17)
+21     ACK check result (12 rounds at 6 stages, 1 cycle to enter and leave)
 23     beat 0 at the last stage, verdict applied, egress register loaded
 24     ``egr_tvalid``
 =====  ==================================================================
@@ -375,5 +375,48 @@ edge. The answer comes back from the 166.6 um SRAM strips within the 6 cycles:
 input register, hash and address, SRAM, read data register near the data pins,
 compare and merge with the insert queue, output register.
 
-Cell counts and ``SIPHASH_STAGES`` are recorded below after the first
-synthesis.
+Cell counts
+-----------
+
+The first synthesis of the whole RTL (run 2 of the run table, at the slow
+corner with LVT cells) gave these counts against the plan's estimates.
+
+==============================  ==========  ========  ============================================
+unit                            estimate    cells     main cause of the difference
+==============================  ==========  ========  ============================================
+``ingress`` and ``front_end``   5,000       8,213     skid buffer and context registers
+``beat_pipe``                   4,500       12,398    20 stages of 297 bits, not 13
+``conn_table``                  5,000       44,124    20-word descriptor queue, 12 stored contexts,
+                                                      in-flight table with whole entries
+``siphash``                     11,000      39,022    two 64-bit adders in series a stage, 3,800
+                                                      cells a stage against 1,700
+``scanner``                     16,000      45,175    512 byte compares, three segment records and
+                                                      a replay context of 532 bits each
+``allow_list``                  3,500       3,548
+``responder``                   6,000       39,960    8 records of 633 bits and their read muxes
+``config_regs``                 3,000       6,865     counters and register word gates
+``egress`` and ``inject``       2,500       4,570
+``timebase``                    100         496
+total                           56,000      204,394   47,888 flip-flops, each with an inverter
+                                                      behind its QN output
+==============================  ==========  ========  ============================================
+
+Every unit but the allow-list is far from its estimate, and the total is four
+times the requirement's 50,000 cells. ``SIPHASH_STAGES`` stays at 6, the
+smallest count that meets the verdict rate, because no legal count brings the
+block near 50,000. The stored 532-bit segment contexts (in the connection
+table, the scanner and the responder) are the largest single cost, and are
+the first place to cut.
+
+Floorplan
+---------
+
+The outline is 1.6 times as wide as high and sized so that the standard-cell
+area of the scan-ready netlist is 50% of the core less the macros. For run 2
+that is a core of 361.15 x 225.72 um (die 363.31 x 227.88 um) for 32,274 um2
+of cells and 17,060 um2 of macros. The macros are placed as the plan's bands
+describe: the allow-list strips in the north-west facing a 12 um channel with
+segment store A east of them, the connection-table strips as two facing pairs
+in the south with segment store B east of them, and the template memory at the
+east end of the middle band. The outline is not frozen, because the cell count
+must come down first.

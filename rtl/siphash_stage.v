@@ -38,16 +38,16 @@ module siphash_stage #(
   wire [63:0] word = in_message[63:0];
 
   // steps of this round, decoded one stage early to keep them off the adders.
-  // The word that goes into v3 before a block (in_steps[0]) is already in
-  // in_state, because the stage before adds it at its output, so that its
+  // The word that goes into v3 before a block (in_steps[0]) and the 0xff that
+  // goes into v2 before the finalization (in_steps[2]) are already in
+  // in_state, because the stage before adds them at its output, so that their
   // fanout stays off the first adders.
   wire inject_after = in_steps[1];
-  wire finalize = in_steps[2];
 
   wire [3:0] next_round = in_round + 4'd1;
   wire [2:0] next_steps = {next_round == 4'd8, ~next_round[3] & next_round[0], ~next_round[3] & ~next_round[0]};
 
-  wire [63:0] v2_in = {v2[63:8], v2[7:0] ^ {8{finalize}}};
+  wire [63:0] v2_in = v2;
   wire [63:0] v3_in = v3;
 
   // sipround
@@ -104,9 +104,11 @@ module siphash_stage #(
 
   assign continuing = in_live & ~finishing;
 
-  // v3 with the word of the next block where the next round starts one
+  // v3 with the word of the next block where the next round starts one, and
+  // v2 with 0xff where the next round starts the finalization
   wire [63:0] load_v3 = entry_state[255:192] ^ entry_message[63:0];
   wire [63:0] carried_v3 = next_v3 ^ (next_message[63:0] & {64{next_steps[0]}});
+  wire [63:0] carried_v2 = {next_v2[63:8], next_v2[7:0] ^ {8{next_steps[2]}}};
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -129,7 +131,7 @@ module siphash_stage #(
   always @(posedge stage_clk) begin
     out_round <= entry_load ? 4'd0 : next_round;
     out_steps <= entry_load ? 3'b001 : next_steps;
-    out_state <= entry_load ? {load_v3, entry_state[191:0]} : {carried_v3, next_v2, next_v1, next_v0};
+    out_state <= entry_load ? {load_v3, entry_state[191:0]} : {carried_v3, carried_v2, next_v1, next_v0};
     out_message <= entry_load ? entry_message : next_message;
     out_label <= entry_load ? entry_label : in_label;
   end

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is a run of ``make place`` from a clean build folder at 8 threads
+(run 1 at 6). WNS and TNS are setup figures at the slow corner with ideal
+clocks after detailed placement. Hold is not timed before the clock tree, and
+no run has been routed, so those columns are empty. Area is the core area.
+Run 2 ran on commit 9581b21 with the ABC script and the responder register of
+cda9920 already in the working tree, and run 3 ran on cda9920 itself.
+
+=====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
+run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        core (um2)   record
+=====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
+1      9581b21  placed    -509.0      -340.4                0                  79,196       run-01-first-placement.rst
+2      9581b21  placed    -79.8       -10.8                 0                  81,519       run-02-delay-mapping.rst
+3      cda9920  placed    -123.1      -0.92                 0                  81,714       run-03-step-flags.rst
+=====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
