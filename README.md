@@ -8,7 +8,7 @@ once the source has brought a valid token back. It is one flat ASAP7 block at
 1.0 GHz with 9 SRAM macros, closed as a base revision and again as a final
 revision that adds a header-token mode.
 
-![placed layout, run 2](runs/run-02-place.png)
+![placed layout, run 3](runs/run-03-place.png)
 
 The design is not signed off. The RTL passes its testbench, and the layout has
 been taken through detailed placement only.
@@ -17,11 +17,11 @@ been taken through detailed placement only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -79.8 ps, TNS -10.8 ns (slow corner, ideal clocks) | run 2, commit cda9920 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -123.1 ps, TNS -0.92 ns, 55 endpoints, all but two in the SipHash loop (slow corner, ideal clocks) | run 3, commit cda9920 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.000 cycles | bench workload, commit 4444b53 |
 | ingress rate | 1 beat a cycle | 1.000 beat a cycle | bench workload, commit 4444b53 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 4444b53 |
-| size | about 50,000 cells | 204,394 cells after synthesis | run 2, commit cda9920 |
+| size | about 50,000 cells | 204,394 cells after synthesis | run 2 |
 | utilization | 50% of core less macros | 50.1% | run 2 |
 | aspect ratio | 1.6 | 1.600, core 361.15 x 225.72 um | run 2 |
 | region density | 65% at the final revision's size | 57.7% worst (middle band) | run 2 |
@@ -32,7 +32,7 @@ been taken through detailed placement only.
 
 Open items stand in `signoff/pending` and in the run table
 (`runs/runs.rst`). The main ones: the cell count is four times the
-requirement, setup is 80 ps short at placement, and the mutation check cannot
+requirement, setup is 123 ps short at placement, and the mutation check cannot
 start because one bench run fails on the RTL as Yosys reads it.
 
 ## Layout of the repository
