@@ -14,4 +14,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 1      9581b21  placed    -509.0      -340.4                0                  79,196       run-01-first-placement.rst
 2      9581b21  placed    -79.8       -10.8                 0                  81,519       run-02-delay-mapping.rst
 3      cda9920  placed    -123.1      -0.92                 0                  81,714       run-03-step-flags.rst
+4      f2177ed  placed    -88.1       -0.198                                   81,714       run-04-finalization-early.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

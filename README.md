@@ -17,7 +17,7 @@ been taken through detailed placement only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -123.1 ps, TNS -0.92 ns, 55 endpoints, all but two in the SipHash loop (slow corner, ideal clocks) | run 3, commit cda9920 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -88.1 ps, TNS -0.198 ns, 9 endpoints, 7 in the SipHash loop (slow corner, ideal clocks) | run 4, commit f2177ed |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.000 cycles | bench workload, commit 4444b53 |
 | ingress rate | 1 beat a cycle | 1.000 beat a cycle | bench workload, commit 4444b53 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 4444b53 |
@@ -32,7 +32,7 @@ been taken through detailed placement only.
 
 Open items stand in `signoff/pending` and in the run table
 (`runs/runs.rst`). The main ones: the cell count is four times the
-requirement, setup is 123 ps short at placement, and the mutation check cannot
+requirement, setup is 88 ps short at placement, and the mutation check cannot
 start because one bench run fails on the RTL as Yosys reads it.
 
 ## Layout of the repository
