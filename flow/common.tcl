@@ -111,9 +111,8 @@ proc check_supplies {{stage placed}} {
     }
   }
 
-  # Cells are off their rows until detailed placement, so the grid alone is
-  # traced at the floorplan, and global placement, which changes no supply
-  # shape, skips the trace.
+  # The grid alone is traced at the floorplan, where cells have no place yet.
+  # Global placement changes no supply shape, so it only counts the pins.
   if {$stage eq "global"} return
   set flags [expr {$stage eq "placed" ? "" : "-floorplanning"}]
   foreach net {VDD VSS} {

@@ -9,8 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_parasitics
 read_constraints constraints/func.sdc
 set_dont_use $dont_use_cells
-# a flow limit, so that scan enable and reset trees are buffered while the
-# functional mode holds scan_en constant
+# a flow limit, so that the reset and enable trees are buffered
 set_max_fanout $max_fanout [current_design]
 
 # Synthesis buffers go, so that timing-driven placement does not move and
@@ -23,6 +22,11 @@ foreach port {scan_en test_mode} {
 }
 
 global_placement -timing_driven -density $place_density -pad_left $place_pad_sites -pad_right $place_pad_sites
+
+# legalized, so that taps and keep-outs can be judged on this database too
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+detailed_placement
+check_placement
 estimate_parasitics -placement
 
 check_macros

@@ -10,8 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_parasitics
 read_constraints constraints/func.sdc
 set_dont_use $dont_use_cells
-# a flow limit, so that scan enable and reset trees are buffered while the
-# functional mode holds scan_en constant
+# a flow limit, so that the reset and enable trees are buffered
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 
