@@ -62,7 +62,13 @@ proc check_macros {} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set pin [$iterm getBBox]; break }
     }
+    # a turned SRAM's M4 pins face north or south, where the router finds
+    # no access point
     set upright [expr {[$inst getOrient] in {R0 R180 MX MY}}]
+    if {!$upright} {
+      utl::warn FLW 15 "$name is turned ([$inst getOrient]), so its pins cannot be reached"
+      incr failures
+    }
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer [expr {$upright ? "M4" : "M5"}]]]
     set tracks [expr {$upright ? [$grid getGridY] : [$grid getGridX]}]
     set center [expr {$upright ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]

@@ -14,9 +14,9 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 # SRAM clock pins off the tree
-# The tree builder gives the SRAMs a macro tree of their own, which is not
-# balanced against the registers, so their clock pins are disconnected here
-# and joined to a leaf of the register tree once it is built.
+# The tree builder would give the SRAMs a macro tree of their own, which is
+# not balanced against the registers, so their clock pins are disconnected
+# here and joined to the register tree once it is built.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
   dict set sram_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
+
+# clock gates split near their registers, and their enables buffered again
+source flow/clock_gates.tcl
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+detailed_placement
 
 # clock tree
 # The clock gates are macro sinks to the tree builder, which by default
@@ -63,15 +70,15 @@ proc tree_nets {net} {
   return $nets
 }
 
-# SRAM clock pins
+# SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net of the
-# register tree whose arrival, with the buffer and its wires, best meets the
-# registers' mean latency. The port budgets count from that mean, and the
-# SRAMs' inputs need 50 ps of hold. Put straight on the nearest leaf, the
+# ungated tree whose arrival, with the buffer and its wires, best meets the
+# registers' mean latency, because the port budgets count from that mean and
+# the SRAM inputs need 50 ps of hold. Put straight on the nearest leaf, the
 # SRAMs were clocked 20 to 90 ps after the mean and their hold was not
-# repaired. The delay of the buffer and its wires is first taken as 60 ps
-# and then measured, and an SRAM more than 15 ps off the mean is moved to
-# another net, for at most three rounds.
+# repaired. The buffer and its wires are first taken as 60 ps and then
+# measured, and an SRAM more than 15 ps off the mean is moved to another net,
+# for at most three rounds.
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -118,8 +125,10 @@ set sram_buffers {}
 dict for {name root} $sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [feed_sram $name 60.0] feed length
-  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_[regsub -all {\W+} $name _]]
-  set net [odb::dbNet_create $block [$buffer getName]]
+  set suffix [regsub -all {\W+} $name _]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$suffix]
+  # a net named as an instance is misread from SPEF
+  set net [odb::dbNet_create $block clknet_sram_$suffix]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
@@ -168,9 +177,11 @@ close $channel
 
 # Setup first, then hold with a margin. The fakeram inputs need 50 ps of hold
 # at every corner, and the slow corner's hold is repaired alongside the fast
-# one.
+# one. A margin of 20 ps put a buffer on nearly every scan link (run 9), so
+# the margin only covers the step from placement to routed parasitics, and
+# what is left after routing is mended on the routed database.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_max_passes
-set hold_margin_ps 20
+set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # legal placement

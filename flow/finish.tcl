@@ -8,12 +8,17 @@ set_thread_count $threads
 read_kit_corners
 read_db $build/5_2_route.odb
 
-# Plain fillers only. The decap cells carry M1 shapes of their own, which
-# could break spacing to the router's wires and patches once routing is done.
-set fillers [lmap name {FILLER FILLERxp5} { string cat ${name}_ASAP7_75t_$primary_vt }]
+# Plain fillers only, in every threshold flavour, since the filler placer
+# matches a gap's implant to its neighbours. The decap cells carry M1 shapes
+# of their own, which could break spacing to the router's wires once routing
+# is done.
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
-check_supplies final
+check_supplies
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -7,6 +7,36 @@ set_thread_count $threads
 
 read_kit_corners
 read_db $build/4_cts.odb
+
+# A tie cell, or an inverter behind one, that drives a wide net gives the
+# gates it feeds input transitions of several ns at global-route parasitics,
+# and no repair touches it. Such a netlist is stopped here, because its
+# timing repair runs for over an hour and still fails.
+set constant_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend constant_nets [$iterm getNet] }
+  }
+}
+foreach net $constant_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend constant_nets [$output getNet] }
+    }
+  }
+}
+set wide {}
+foreach net $constant_nets {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > $max_fanout} { lappend wide "[$net getName] ($loads)" }
+}
+if {[llength $wide]} {
+  utl::error FLW 83 "[llength $wide] constant nets drive more than $max_fanout pins: [join $wide {, }]"
+}
+
 # clock nets stay on M4 and above, as their wire estimate assumed
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_wire_parasitics
@@ -20,7 +50,22 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+# M2 to M4 fill half of their tracks and M5 to M7 a sixth to a third, so the
+# upper layers keep more of their capacity for the long nets. On a trial tree
+# of run 10 this took the router from 17 to 11 extra iterations.
+set_global_routing_layer_adjustment $min_routing_layer-M4 $routing_adjustment
+foreach {layer adjustment} {M5 0.10 M6 0.15 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# time of each step in the log
+set step_start [clock seconds]
+proc step_done {step} {
+  global step_start
+  utl::info FLW 84 "$step: [expr {[clock seconds] - $step_start}] s"
+  set step_start [clock seconds]
+}
+
 utl::teeFileBegin $reports/grt_congestion.txt
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -resistance_aware -verbose} message]} {
   utl::teeFileEnd
@@ -28,14 +73,16 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $repo
   utl::error FLW 80 "global routing failed: $message"
 }
 utl::teeFileEnd
+step_done "global route"
 
 # timing with route parasitics
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_timing_routed.txt routed
 
-# The channel between the allow-list strips can be asked for more cells
-# than it has sites once repair buffers join, so cells that find no site
-# within the default window are moved further out.
+# The address end of the channel between the allow-list strips was 78 to 88%
+# full (with padding) after a trial tree, a fifth of it hold buffers of the
+# SRAM inputs. More hold buffers there can find no site within the default
+# window, so such cells are moved further out.
 proc legalize {} {
   if {[catch {detailed_placement} message]} {
     utl::warn FLW 81 "detailed placement retried with a wider window: $message"
@@ -53,15 +100,19 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 global_route -start_incremental
 legalize
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_design.rpt
+step_done "electrical repair"
 
 # timing repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_max_passes
+step_done "setup repair"
 set hold_margin_ps 10
 repair_timing -hold -hold_margin $hold_margin_ps
+step_done "hold repair"
 global_route -start_incremental
 legalize
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+step_done "incremental route"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
 # the kit changes

@@ -73,32 +73,50 @@ expect 4 $conn_table "connection-table SRAMs"
 expect 1 $template "template SRAMs"
 expect 2 $segments "segment SRAMs"
 
-# north band: allow-list pair at the west, pins facing across their channel,
-# address end west and read data east
-set strip_height [expr {[lindex [edges [lindex $allow_list 0]] 2] - [lindex [edges [lindex $allow_list 0]] 0]}]
-put [lindex $allow_list 0] $core_left [expr {$core_top - $strip_height}] R90
-put [lindex $allow_list 1] $core_left [expr {$core_top - 2 * $strip_height - $allow_channel}] MYR90
+# The fakeram pins are M4 squares on one long edge. Turned by 90 degrees they
+# face north or south, where the router finds no legal access point (DRT-0073),
+# so every SRAM stays upright (R0, R180, MX or MY).
 
-# segment SRAM A across its channel from the allow-list read-data end
+# west column: allow-list pair from the top edge, pins facing across their
+# channel, address and write-data ends at its open south end
+lassign [edges [lindex $allow_list 0]] left bottom right top
+set strip_width [expr {$right - $left}]
+set strip_height [expr {$top - $bottom}]
+put [lindex $allow_list 0] $core_left [expr {$core_top - $strip_height}] R180
+put [lindex $allow_list 1] [expr {$core_left + $strip_width + $allow_channel}] [expr {$core_top - $strip_height}] MX
+set column_end [lindex [edges [lindex $allow_list 1]] 2]
+
+# The global placer may fill only half of the channel, so that the hold
+# buffers of the SRAM inputs (about five an input) still fit there after the
+# tree. Legalization ignores a soft blockage and can use all of it.
+lassign [edges [lindex $allow_list 0]] left bottom right top
+set channel [odb::dbBlockage_create [ord::get_db_block] [expr {round($right * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round([lindex [edges [lindex $allow_list 1]] 0] * $dbu)}] [expr {round($top * $dbu)}]]
+$channel setSoft
+$channel setMaxDensity 50
+
+# segment SRAM A across its channel from the allow-list column, moved by half
+# a strap pitch so that no M5 strap runs along its east edge (PDN-0110)
 lassign [edges [lindex $segments 0]] left bottom right top
 set sram_height [expr {$top - $bottom}]
 set sram_width [expr {$right - $left}]
-put [lindex $segments 0] [expr {[lindex [edges [lindex $allow_list 0]] 2] + $segment_channel}] [expr {$core_top - $sram_height}] R0
+put [lindex $segments 0] [expr {$column_end + $segment_channel + [dict get $m5_strap pitch] / 2}] [expr {$core_top - $sram_height}] R0
 
-# south band: connection table as two facing pairs, read-data ends meeting
-# in the middle of the table
-set table_height [expr {[lindex [edges [lindex $conn_table 0]] 2] - [lindex [edges [lindex $conn_table 0]] 0]}]
-set upper_row [expr {$core_bottom + $table_height + $table_channel}]
-put [lindex $conn_table 0] $core_left $core_bottom MYR90
-put [lindex $conn_table 1] $core_left $upper_row R90
-put [lindex $conn_table 2] [lindex [edges [lindex $conn_table 0]] 2] $core_bottom R270
-put [lindex $conn_table 3] [lindex [edges [lindex $conn_table 1]] 2] $upper_row MXR90
+# south band: connection table as two facing pairs, backs together in the
+# middle. The row starts just east of the clock and test pins in the middle
+# of the south edge, so that the clock input buffer and the ingress logic
+# south of the allow-list column keep open ground to the middle band.
+lassign [edges [lindex $conn_table 0]] left bottom right top
+set table_width [expr {$right - $left}]
+set table_left [expr {($core_left + $core_right) / 2 + $table_offset}]
+put [lindex $conn_table 0] $table_left $core_bottom MY
+put [lindex $conn_table 1] [expr {$table_left + $table_width + $table_channel}] $core_bottom R0
+put [lindex $conn_table 2] [expr {$table_left + 2 * $table_width + $table_channel}] $core_bottom MY
+put [lindex $conn_table 3] [expr {$table_left + 3 * $table_width + 2 * $table_channel}] $core_bottom R0
 
 # segment SRAM B across its channel from the table
-set table_end [expr {max([lindex [edges [lindex $conn_table 2]] 2], [lindex [edges [lindex $conn_table 3]] 2])}]
+set table_end [lindex [edges [lindex $conn_table 3]] 2]
 put [lindex $segments 1] [expr {$table_end + $segment_channel}] $core_bottom R0
 
 # middle band: template SRAM with its back on the east edge
-set band_bottom [lindex [edges [lindex $conn_table 1]] 3]
-set band_top [lindex [edges [lindex $allow_list 1]] 1]
-put $template [expr {$core_right - $sram_width}] [expr {($band_bottom + $band_top - $sram_height) / 2}] R0
+put $template [expr {$core_right - $sram_width}] [expr {($core_bottom + $core_top - $sram_height) / 2}] R0

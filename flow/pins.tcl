@@ -69,13 +69,11 @@ proc line_up {edge low high names} {
 }
 
 lassign [edges $template] template_left template_bottom template_right template_top
-set north_allow [lindex $allow_list 0]
-set south_allow [lindex $allow_list 1]
+lassign [edges [lindex $allow_list 1]] column_left column_bottom column_right column_top
+lassign [edges [lindex $segments 0]] segment_left segment_bottom segment_right segment_top
 
-# ingress on the west edge of the middle band
-set band_bottom [lindex [edges [lindex $conn_table 1]] 3]
-set band_top [lindex [edges $south_allow] 1]
-line_up left [expr {$band_bottom + 1}] [expr {$band_top - 1}] \
+# ingress on the west edge, south of the allow-list column
+line_up left [expr {$core_bottom + 1}] [expr {$column_bottom - 1}] \
   [ports ing_tdata* ing_tkeep* ing_tuser* ing_tlast ing_tvalid ing_tready]
 
 # egress south and inject north of the template
@@ -84,12 +82,14 @@ line_up right [expr {$core_bottom + 1}] [expr {$template_bottom - 1}] \
 line_up right [expr {$template_top + 1}] [expr {$core_top - 1}] \
   [ports inj_tdata* inj_tkeep* inj_tuser* inj_tlast inj_tvalid inj_tready]
 
-# query over the allow-list address end, answer over its read-data end
-lassign [pin_span $north_allow addr_in* x] address_left address_right
-line_up top [expr {$core_left + 1}] [expr {$address_right + 2}] [ports alq_valid alq_tag* alq_source*]
-lassign [pin_span $north_allow rd_out* x] data_left data_right
-set data_middle [expr {($data_left + $data_right) / 2}]
+# The answer leaves over the read-data end of the allow-list pair, at the
+# north end of their channel. The query enters just east of the column, where
+# its input registers have room, and its hash runs down to the address end.
+lassign [pin_span [lindex $allow_list 0] rd_out* x] data_left data_right
+lassign [pin_span [lindex $allow_list 1] rd_out* x] other_left other_right
+set data_middle [expr {(min($data_left, $other_left) + max($data_right, $other_right)) / 2}]
 line_up top [expr {$data_middle - 2}] [expr {$data_middle + 2}] [ports alr_valid alr_hit alr_tag*]
+line_up top [expr {$column_right + 1}] [expr {$segment_left - 1}] [ports alq_valid alq_tag* alq_source*]
 
 # clock in the middle of the south edge, the timebase, resets and test pins
 # on either side

@@ -262,6 +262,19 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 }
 set removed [remove_unloaded [lsort -unique [concat $tie_nets $old_nets]]]
 
+# A tie net that still holds other constant outputs keeps the name of the
+# scan_out port it lost, and write_verilog would then drive that port from
+# the tie as well as from its buffer. Such nets are renamed.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} continue
+  set name [string map {\[ _ \] ""} [$net getName]]_net
+  if {![$net rename $name]} {
+    utl::error FLW 78 "net [$net getName] holds no port of its name and cannot be renamed to $name"
+  }
+  utl::info FLW 79 "net [$port getName] renamed to $name, the port is on [[$port getNet] getName]"
+}
+
 # checks
 set stitched 0
 set tied {}

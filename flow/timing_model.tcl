@@ -5,8 +5,8 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 set_thread_count $threads
 
-# One corner a session: with both loaded, the fast view took the slow
-# clock-to-output.
+# Each corner's view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output.
 read_kit_corner $corner
 read_db $build/6_final.odb
 set_wire_parasitics

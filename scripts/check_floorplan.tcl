@@ -86,8 +86,11 @@ item utilization {
 
 # regions: the free area of each band of the plan
 item region_density {
-  set north [lindex [macro_boxes fakeram7_2048x39] end 1]
   set south [lindex [macro_boxes fakeram_256x128] 0 3]
+  set north $core_top
+  foreach box [macro_boxes fakeram7_64x256] {
+    if {[lindex $box 3] >= $core_top - 0.5} { set north [expr {min($north, [lindex $box 1])}] }
+  }
   set regions {}
   foreach {band y0 y1} [list south $core_bottom $south middle $south $north north $north $core_top] {
     dict set regions $band [list $core_left $y0 $core_right $y1]
@@ -159,13 +162,18 @@ proc pin_check {pattern edge low high} {
   if {!$count} { error "no port matches $pattern" }
   verdict [expr {![llength $wrong]}] "pins $pattern" [expr {[llength $wrong] ? "[llength $wrong] of $count off $edge $low..$high, such as [lindex $wrong 0]" : "$count on $edge [format %.1f $low]..[format %.1f $high]"}]
 }
-set allow [lindex [macro_boxes fakeram7_2048x39] 0]
+set column [lindex [macro_boxes fakeram7_2048x39] 0]
+foreach box [macro_boxes fakeram7_2048x39] {
+  set column [list [expr {min([lindex $column 0], [lindex $box 0])}] [expr {min([lindex $column 1], [lindex $box 1])}] \
+    [expr {max([lindex $column 2], [lindex $box 2])}] [expr {max([lindex $column 3], [lindex $box 3])}]]
+}
+set channel_middle [expr {([lindex $column 0] + [lindex $column 2]) / 2}]
 set middle [expr {($die_left + $die_right) / 2}]
-item "pins ing_*" { pin_check ing_* left [lindex [macro_boxes fakeram_256x128] 0 3] [lindex [macro_boxes fakeram7_2048x39] end 1] }
+item "pins ing_*" { pin_check ing_* left $core_bottom [lindex $column 1] }
 item "pins egr_*" { pin_check egr_* right $core_bottom [lindex $template 1] }
 item "pins inj_*" { pin_check inj_* right [lindex $template 3] $core_top }
-item "pins alq_*" { pin_check alq_* top [lindex $allow 0] [expr {[lindex $allow 0] + 0.25 * ([lindex $allow 2] - [lindex $allow 0])}] }
-item "pins alr_*" { pin_check alr_* top [expr {[lindex $allow 0] + 0.5 * ([lindex $allow 2] - [lindex $allow 0])}] [lindex $allow 2] }
+item "pins alq_*" { pin_check alq_* top [lindex $column 2] [expr {[lindex $column 2] + 25}] }
+item "pins alr_*" { pin_check alr_* top [expr {$channel_middle - 3}] [expr {$channel_middle + 3}] }
 item "pins clk" { pin_check clk bottom [expr {$middle - 1}] [expr {$middle + 1}] }
 foreach pattern {tb_clk *rst_n scan_* test_mode} {
   item "pins $pattern" { pin_check $pattern bottom $core_left $core_right }
@@ -175,11 +183,11 @@ item macro_orientation {
   set wrong {}
   dict for {name data} $macros {
     lassign $data master orientation
-    set allowed [expr {$master eq "fakeram7_64x256" ? {R0 MY} : {R90 R270 MXR90 MYR90}}]
+    set allowed [expr {$master eq "fakeram7_64x256" ? {R0 MY} : {R0 R180 MX MY}}]
     if {$orientation ni $allowed} { lappend wrong "$name $orientation" }
   }
   verdict [expr {![llength $wrong]} && [dict size $macros] == 9] macro_orientation \
-    [expr {[llength $wrong] ? "wrong: [join $wrong {, }]" : "[dict size $macros] macros, 64x256 upright, strips rotated"}]
+    [expr {[llength $wrong] ? "wrong: [join $wrong {, }]" : "[dict size $macros] macros, all upright"}]
 }
 
 item routing_layers {

@@ -1,0 +1,93 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set build $::env(BUILD)
+set reports $build/reports
+set_thread_count $threads
+
+read_kit_corners
+read_db $build/5_2_route.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_routed.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+report_corner_slack $reports/eco_routed.txt routed
+
+# cells and their nets before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+  }
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+
+# repair
+# Setup is repaired without taking buffers out, so that every net whose
+# pins change belongs to a cell that is new, moved or resized.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_passes $repair_max_passes
+repair_timing -hold -hold_margin 0
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+detailed_placement
+
+# The router keeps a net's old wires where its pins have changed, so the
+# wires of every net on a new, moved or resized cell are taken off and the
+# net is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+dict for {name record} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  foreach net_name [lindex $record 2] { dict set touched $net_name 1 }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 95 "[dict size $touched] nets touched by the repair, $rerouted of them had wires taken off"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+check_placement -verbose
+check_supplies
+
+set channel [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+if {![design_is_routed -verbose]} {
+  write_db $build/5_3_eco_failed.odb
+  utl::error FLW 96 "nets are left unrouted after the repair"
+}
+write_db $build/5_3_eco.odb
+if {$violations} {
+  utl::error FLW 97 "$violations router violations after the repair, see $reports/eco_drc.rpt"
+}
