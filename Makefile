@@ -86,16 +86,17 @@ OWN_CHECKS = utilization vt_share clock_tree outline
 TIMED = /usr/bin/time -f '%e s, %M kB peak' -o
 FINAL_VIEWS = $(addprefix $(BUILD)/6_final,.gds .v .sdc .lef _slow.spef _fast.spef _slow.lib _fast.lib)
 
-.PHONY: cts global-route route final gds own-checks signoff
+.PHONY: cts global-route route eco final gds own-checks signoff
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(FINAL_VIEWS) $(BUILD)/reports/6_final_timing_slow.txt $(BUILD)/reports/6_final_timing_fast.txt
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/stamps/cts: $(BUILD)/$(CTS_INPUT) FORCE
-	$(call stamp,$(BUILD)/$(CTS_INPUT) flow/cts.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(CTS_INPUT))
+	$(call stamp,$(BUILD)/$(CTS_INPUT) flow/cts.tcl flow/clock_gates.tcl flow/scan_reorder.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(CTS_INPUT))
 
 $(BUILD)/stamps/global_route: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
@@ -103,8 +104,11 @@ $(BUILD)/stamps/global_route: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
 
-$(BUILD)/stamps/finish: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+
+$(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
 	CTS_INPUT=$(CTS_INPUT) $(TIMED) $(BUILD)/logs/4_cts.time $(OPENROAD) flow/cts.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/4_cts.log || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
@@ -115,6 +119,10 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route
 # line-buffered, so that the router's iterations can be followed in the log
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 	$(TIMED) $(BUILD)/logs/5_2_route.time $(OPENROAD) flow/detail_route.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_2_route.log || { tail -20 $(BUILD)/logs/5_2_route.log; exit 1; }
+
+# the last setup and hold misses, repaired on the routed database
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
+	$(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
@@ -160,10 +168,11 @@ $(BUILD)/stamps/scan: $(BUILD)/3_place.odb FORCE
 $(BUILD)/3_5_scan.odb: $(BUILD)/stamps/scan
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/3_5_scan.log || { tail -20 $(BUILD)/logs/3_5_scan.log; exit 1; }
 
-# shift simulation through every chain of the stitched netlist
+# shift simulation through every chain of the final netlist, whose links the
+# clock tree stage has reordered
 .PHONY: scan-sim
-scan-sim: $(BUILD)/3_5_scan.odb
-	$(PYTHON_EXE) scripts/scan_shift_sim.py --build $(BUILD)
+scan-sim: $(BUILD)/6_final.v
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --build $(BUILD) --netlist $(BUILD)/6_final.v
 
 # four-state simulation of the RTL from reset, every control output known
 .PHONY: xprop

@@ -226,3 +226,32 @@ checked against the design with the test named in the last column.
      - Bit 7 of ``egr_tuser`` and ``inj_tuser`` marks the first beat of a
        frame, and a receiver discards an unfinished frame when it sees it.
      - bench: resets
+
+Upright SRAMs
+-------------
+
+The first detailed route stopped in pin access on every turned SRAM, which
+changed the floorplan. The new arrangement was then read again in the same
+way as the plan, by a reader who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-25
+     - serious
+     - The fakeram pins are 24 nm M4 squares on one long edge. Turned into the
+       R90 family, that edge faces north or south, where M4 may not leave the
+       pin and a via up to M5 reaches 11 nm past the macro's outline, so the
+       router finds no access point (DRT-0073) on any of the six turned
+       strips.
+     - Every SRAM stands upright. The allow-list pair is a column against the
+       west edge, and the connection table a row on the south edge. The
+       floorplan script refuses a turned SRAM.
+     - pin access on the new floorplan, all 2,833 macro pins; floorplan
+       check, macro orientation

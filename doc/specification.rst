@@ -487,12 +487,49 @@ Floorplan
 The outline is 1.6 times as wide as high and sized so that the standard-cell
 area of the scan-ready netlist is 50% of the core less the macros. For run 8
 that is a core of 360.72 x 225.45 um (die 362.88 x 227.61 um) for 32,137 um2
-of cells and 17,060 um2 of macros. The macros are placed as the plan's bands
-describe: the allow-list strips in the north-west facing a 12 um channel with
-segment store A east of them, the connection-table strips as two facing pairs
-in the south with segment store B east of them, and the template memory at the
-east end of the middle band. The outline is not frozen, because the cell count
-must come down first.
+of cells and 17,060 um2 of macros. The outline is not frozen, because the cell
+count must come down first.
+
+Every SRAM stands upright (R0, R180, MX or MY). The fakeram pins are M4
+squares on one long edge, and a macro turned by 90 degrees puts them on a
+north or south edge, where the router finds no legal access point (DR-25).
+
+=========================  ============  ==============================================
+macro                      orientation   place
+=========================  ============  ==============================================
+allow-list way 0           R180          west edge, from the north edge down
+allow-list way 1           MX            east of way 0 across a 12 um channel
+segment store A            R0            north edge, 14 um east of the allow-list pair
+connection table ways 0-3  MY R0 MY R0   south edge, from 10 um east of the middle
+segment store B            R0            south edge, 14 um east of the table
+template                   R0            east edge, in the middle
+=========================  ============  ==============================================
+
+The allow-list pair forms a column 166.6 um high against the west edge, with
+its pins facing across the channel between the strips, the read-data ends at
+the north and the address ends at the open south end. The channel holds the
+allow-list logic, and the global placer may fill it only to half, so that the
+hold buffers of the SRAM inputs still find room after the clock tree. The
+connection-table ways stand in two facing pairs, backs together in the middle
+of the row. The row starts east of the clock and test pins, so the ingress
+logic under the allow-list column keeps open ground to the middle of the
+block.
+
+=========  ============  ============================================================
+ports      edge          span
+=========  ============  ============================================================
+``ing_*``  west          south of the allow-list column
+``egr_*``  east          south of the template
+``inj_*``  east          north of the template
+``alq_*``  north         east of the allow-list column, before segment store A
+``alr_*``  north         over the middle of the allow-list channel
+clocks     south         ``clk`` in the middle, the other clock, resets and test pins
+                         beside it
+=========  ============  ============================================================
+
+The floorplan check measures three regions at placement: the south band up to
+the top of the connection table, the north band from the bottom of segment
+store A, and the middle band between them.
 
 Scan
 ----

@@ -159,6 +159,9 @@ for {set round 1} {$round <= 3} {incr round} {
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement
 
+# scan links reordered along the tree, so that most links stay on one leaf
+source flow/scan_reorder.tcl
+
 # timing with the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

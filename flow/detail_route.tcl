@@ -59,8 +59,9 @@ if {![design_is_routed -verbose]} {
   write_db $build/5_2_route_failed.odb
   utl::error FLW 91 "nets are left unrouted"
 }
+# Violations that the router leaves are carried on to sign-off, whose routing
+# and DRC checks then fail with them, so that every other check still runs.
 if {$violations} {
-  write_db $build/5_2_route_failed.odb
-  utl::error FLW 92 "$violations router violations left after $end_iteration iterations, see $reports/route_drc.rpt"
+  utl::warn FLW 92 "$violations router violations left after $end_iteration iterations, see $reports/route_drc.rpt"
 }
 write_db $build/5_2_route.odb

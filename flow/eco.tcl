@@ -87,7 +87,7 @@ if {![design_is_routed -verbose]} {
   write_db $build/5_3_eco_failed.odb
   utl::error FLW 96 "nets are left unrouted after the repair"
 }
-write_db $build/5_3_eco.odb
 if {$violations} {
-  utl::error FLW 97 "$violations router violations after the repair, see $reports/eco_drc.rpt"
+  utl::warn FLW 97 "$violations router violations after the repair, see $reports/eco_drc.rpt"
 }
+write_db $build/5_3_eco.odb

@@ -106,7 +106,7 @@ step_done "electrical repair"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_max_passes
 step_done "setup repair"
-set hold_margin_ps 10
+set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 step_done "hold repair"
 global_route -start_incremental

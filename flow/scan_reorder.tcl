@@ -254,32 +254,28 @@ proc chain_figures {chains} {
   return [list $links $shared $length]
 }
 
-# fast-corner hold slack of every SI pin: count, worst, failing at 0 and 5 ps, total
-proc si_hold {} {
-  set slacks {}
+# fast-corner hold slack of every SI pin: count, worst, total below 0, and
+# the number below each margin
+proc si_hold {margins} {
   set pins [get_pins -hierarchical */SI]
-  foreach end [find_timing_paths -scenes fast -path_delay min -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
-    lappend slacks [sta::time_sta_ui [$end slack]]
-  }
-  set slacks [lsort -real $slacks]
-  set failing 0
-  set marginal 0
+  set ends [find_timing_paths -scenes fast -path_delay min -to $pins -group_path_count [llength $pins] -endpoint_path_count 1]
+  set slacks [lsort -real [lmap end $ends { sta::time_sta_ui [$end slack] }]]
   set total 0.0
   foreach slack $slacks {
-    if {$slack < 0} {
-      incr failing
-      set total [expr {$total + $slack}]
-    }
-    if {$slack < 5} { incr marginal }
+    if {$slack >= 0} break
+    set total [expr {$total + $slack}]
   }
-  return [list [llength $slacks] [lindex $slacks 0] $failing $marginal $total]
+  set counts [lmap margin $margins { expr {[lsearch -real -bisect $slacks [expr {$margin - 1e-6}]] + 1} }]
+  return [list [llength $slacks] [lindex $slacks 0] $total {*}$counts]
 }
 
-proc report_figures {channel stage chains hold} {
+proc report_figures {channel stage chains} {
   lassign [chain_figures $chains] links shared length
-  lassign $hold count worst failing marginal total
-  puts $channel [format "%-7s %6d links, %6d on one leaf, %8.0f um; SI hold at fast: %d pins, worst %.1f ps, %d below 0, %d below 5 ps, total %.1f ps" \
-    $stage $links $shared $length $count $worst $failing $marginal $total]
+  lassign [si_hold {0 5 20}] count worst total below_0 below_5 below_20
+  set line [format "%-6s %6d links, %6d within a leaf, %7.0f um; SI hold at fast, %d pins: worst %.1f ps, total %.1f ps, below 0 / 5 / 20 ps: %d / %d / %d" \
+    $stage $links $shared $length $count $worst $total $below_0 $below_5 $below_20]
+  puts $channel $line
+  utl::info FLW 98 $line
 }
 
 set reorder_channel [open $reports/scan_reorder.txt w]
@@ -287,7 +283,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set stitched [read_chains]
-report_figures $reorder_channel before $stitched [si_hold]
+report_figures $reorder_channel before $stitched
 
 # new order
 set reordered {}
@@ -349,7 +345,7 @@ foreach {first second} $synchronizers {
 }
 
 estimate_parasitics -placement
-report_figures $reorder_channel after $chains [si_hold]
+report_figures $reorder_channel after $chains
 puts $reorder_channel "links relinked $relinked, buffers removed $removed"
 close $reorder_channel
 
