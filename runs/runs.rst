@@ -6,7 +6,9 @@ Each row is a run of ``make place`` from a clean build folder at 8 threads
 clocks after detailed placement. Hold is not timed before the clock tree, and
 no run has been routed, so those columns are empty up to run 8. Run 9's
 figures are with propagated clocks after the tree's setup repair, and its hold
-is the fast corner's before hold repair. Area is the core area.
+is the fast corner's before hold repair. Run 10 is the best of several tree
+trials on run 9's database, and its hold is the fast corner's after hold
+repair. Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
 placed run 5's global placement again with the setup repair of the next
@@ -24,4 +26,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 7      655bb67  placed    -0.4        -0.0004               0                  80,354       run-07-constants-across-units.rst
 8      9275e33  placed    0.0         0.0                   0                  81,324       run-08-second-reading.rst
 9      9275e33  cts       -63.0       -0.35       -112.5                     81,324       run-09-first-tree.rst
+10     9275e33  cts       -2.2        -0.003      -60.7                      81,324       run-10-tree-trials.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
