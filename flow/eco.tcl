@@ -76,13 +76,17 @@ foreach name [dict keys $touched] {
 utl::info FLW 95 "[dict size $touched] nets touched by the repair, $rerouted of them had wires taken off"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+# A detailed route costs about as much as the first one, however small the
+# change, so it runs only when the repair touched a net.
+set violations 0
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  set channel [open $reports/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 check_placement -verbose
 check_supplies
-
-set channel [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
 if {![design_is_routed -verbose]} {
   write_db $build/5_3_eco_failed.odb
   utl::error FLW 96 "nets are left unrouted after the repair"
