@@ -255,3 +255,28 @@ way as the plan, by a reader who had no part in it.
        floorplan script refuses a turned SRAM.
      - pin access on the new floorplan, all 2,833 macro pins; floorplan
        check, macro orientation
+   * - DR-26
+     - serious
+     - ``alr_valid`` is gated by the core reset, whose synchronizer sits by
+       the reset pin in the middle of the south edge, 304 um from the
+       ``alr_*`` pins. At placement the output misses its 650 ps budget by
+       10.9 ps, and ``inj_tvalid`` and ``egr_tvalid`` keep only 2.8 and
+       4.0 ps.
+     - Open. A release point of the core reset near each port group (a
+       flop by the pins, cleared at once by ``rst_n``) is the planned RTL
+       fix. The first full pass carries the miss.
+     - placement of the first full pass, slack of ``alr_valid``
+   * - DR-27
+     - minor
+     - Seven of the scan pins, spread up to 12 um east of the middle of the
+       south edge, lie under connection-table way 0, which starts 10 um east
+       of the middle.
+     - Open. The table moves to 13 um east of the middle at the next
+       floorplan change.
+     - floorplan, pin and macro boxes
+   * - DR-28
+     - minor
+     - The specification placed segment store A 14 um east of the allow-list
+       column, while the script adds half a strap pitch, for 19.4 um.
+     - The specification states 19.4 um and the reason.
+     - floorplan, macro boxes

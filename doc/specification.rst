@@ -499,7 +499,7 @@ macro                      orientation   place
 =========================  ============  ==============================================
 allow-list way 0           R180          west edge, from the north edge down
 allow-list way 1           MX            east of way 0 across a 12 um channel
-segment store A            R0            north edge, 14 um east of the allow-list pair
+segment store A            R0            north edge, 19.4 um east of the allow-list pair
 connection table ways 0-3  MY R0 MY R0   south edge, from 10 um east of the middle
 segment store B            R0            south edge, 14 um east of the table
 template                   R0            east edge, in the middle
@@ -507,8 +507,9 @@ template                   R0            east edge, in the middle
 
 The allow-list pair forms a column 166.6 um high against the west edge, with
 its pins facing across the channel between the strips, the read-data ends at
-the north and the address ends at the open south end. The channel holds the
-allow-list logic, and the global placer may fill it only to half, so that the
+the north and the address ends at the open south end. Segment store A stands 14 um
+plus half a strap pitch east of the column, so that no M5 strap runs along
+its pin edge. The channel holds the allow-list logic, and the global placer may fill it only to half, so that the
 hold buffers of the SRAM inputs still find room after the clock tree. The
 connection-table ways stand in two facing pairs, backs together in the middle
 of the row. The row starts east of the clock and test pins, so the ingress
