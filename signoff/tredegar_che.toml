@@ -68,3 +68,42 @@ modes = ["func"]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The core reset is asserted at once and released through two flip-flops in clk (u_core_reset)."
+
+[[crossing]]
+scheme = "reset"
+from = ["tb_rst_n"]
+modes = ["func"]
+reason = "The timebase reset is asserted at once and released through two flip-flops in tb_clk (u_timebase.u_tb_reset)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.toggle"]
+reason = "The epoch tick is a level toggle in tb_clk that changes once every tick and is taken into clk by two flip-flops (u_timebase.u_tick_sync)."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tb_rst_n"]
+modes = ["shift"]
+reason = "With test_mode high the reset pins drive the register resets directly, so that the tester controls them. They are held steady while the chains shift."
+
+# outputs tied by the specification
+[[allow]]
+what = "constant_output"
+names = ["inj_tuser[3]", "inj_tuser[4]", "inj_tuser[5]", "inj_tuser[6]"]
+reason = "Bits 6 to 3 of inj_tuser are 0 on every beat, as the interface document states, and synthesis ties them low."
+
+# registers that synthesis replaced by constants
+[[retimed]]
+registers = [
+  "u_front_end.tcp_end_byte[0]", "u_front_end.tcp_end_byte[1]", "fd_offset[1]",
+  "u_conn_table.u_entries.compare[*].entry[127]", "u_conn_table.u_entries.wb_stage_entry[127]",
+  "u_conn_table.u_entries.wb_entry[127]",
+]
+reason = "Each of these flip-flops only ever loads one constant and has no reset, so Yosys replaces it with that constant. They can differ from the RTL only before their first load after power-up."
