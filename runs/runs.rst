@@ -27,4 +27,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 8      9275e33  placed    0.0         0.0                   0                  81,324       run-08-second-reading.rst
 9      9275e33  cts       -63.0       -0.35       -112.5                     81,324       run-09-first-tree.rst
 10     9275e33  cts       -2.2        -0.003      -60.7                      81,324       run-10-tree-trials.rst
+11     8cd5011  grt       -83.6       -34.6       -21.8   0                  81,324       run-11-first-pass.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

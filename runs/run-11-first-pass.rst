@@ -1,0 +1,65 @@
+Run 11: first full pass on the upright floorplan
+================================================
+
+Run 11 is ``make scan`` and then ``make signoff`` at 12 threads in a clean
+clone, with a build folder that began empty. The stages up to scan
+stitching ran on commit 0241d8f, and the clone was brought to 8cd5011 before
+the clock tree stage, which changed only the clock tree and later stages.
+It is the first run on the floorplan with every SRAM upright (design review,
+DR-25).
+
+Placement
+---------
+
+Synthesis gave the same netlist as run 8 (202,559 cells). Placement met setup
+on every path but one::
+
+   Startpoint: u_core_reset.stage2$_DFF_PN0_
+   Endpoint: alr_valid (output port clocked by clk)
+                             -10.9   slack (VIOLATED)
+
+``alr_valid`` is gated by the core reset, whose synchronizer sits by the
+reset pin in the middle of the south edge, 304 um from the ``alr_*`` pins on
+the north edge (DR-26). The floorplan check passed, with the south band at
+62.5%, the middle at 50.4% and the north at 49.9%. The congestion estimate
+found no overflow, but needed 26 extra iterations and 23.6 minutes (run 8:
+11 and 4.6 minutes), most of the initial overflow lying in the connection
+table's row.
+
+Clock tree
+----------
+
+The 201 large clock gates were split into 1,097 more copies, and the scan
+links were reordered along the tree::
+
+   [INFO FLW-0098] before  48249 links,  12166 within a leaf,   80374 um; SI hold at fast, 48265 pins: worst -109.6 ps, total -130153.8 ps, below 0 / 5 / 20 ps: 11521 / 21745 / 45426
+   [INFO FLW-0098] after   48249 links,  41084 within a leaf,  143721 um; SI hold at fast, 48265 pins: worst -57.4 ps, total -8919.6 ps, below 0 / 5 / 20 ps: 827 / 1495 / 43138
+
+Hold repair then needed 163 buffers, against 45,287 in run 9 when it
+stopped. Setup is the new problem. The tree left 4,046 endpoints failing, and
+the repair ended at -83.6 ps with 1,322, mostly in the connection table,
+whose logic the placer kept west of its SRAM row::
+
+   final | 281 | 1813 | 35 | 0 | 27 | -0.1% | -83.558 | -6661.1 | -34594.4 | 1322 | u_conn_table.u_synack.slot\[0\].word\[170\]$_DFF_P_/D
+
+Way 3 of the connection table was clocked at 604.5 ps against a register
+mean of 520.6 ps, because no tree net within 60 um met the mean after three
+rounds.
+
+Global route
+------------
+
+Global routing found no overflow in 21 minutes, with M2 at 55.5% and M5 to M7
+at 11 to 31%. Setup at global-route parasitics, before the stage's repair,
+was -109.5 ps (TNS -48.7 ns).
+
+===============================  ============  ============
+figure                           run 9         run 11
+===============================  ============  ============
+floorplan                        SRAMs turned  SRAMs upright
+placed setup WNS (ps)            0.0           -10.9
+gates on the clock tree          303           1,400
+hold buffers at the tree         45,287        163
+setup WNS after the tree (ps)    -63.0         -83.6
+failing setup endpoints          13            1,322
+===============================  ============  ============

@@ -8,43 +8,51 @@ once the source has brought a valid token back. It is one flat ASAP7 block at
 1.0 GHz with 9 SRAM macros, closed as a base revision and again as a final
 revision that adds a header-token mode.
 
-![placed layout, run 8](runs/run-08-place.png)
+![placed layout, run 11](runs/run-11-place.png)
 
 The design is not signed off. The RTL passes its testbench, its mutation check
-and its coverage check. The layout meets setup after detailed placement, and
-the first clock tree (run 9) stopped in hold repair, so nothing has been
-routed and `make signoff` has not yet run to its end.
+and its coverage check. The first full pass (run 11) runs `make signoff` from a
+clean build folder on a floorplan with every SRAM upright, since the router
+finds no access point on a turned fakeram's pins. It has passed placement, the
+clock tree and global routing, and has not reached the sign-off command yet,
+so `make signoff` has not run to its end.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS 0.0 ps, TNS 0.0 (slow corner, ideal clocks) | run 8, commit 9275e33 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -83.6 ps, 1,322 endpoints, after the tree's repair (slow corner, placement parasitics) | run 11 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.000 cycles | bench workload, commit 9275e33 |
 | ingress rate | 1 beat a cycle | 1.000 beat a cycle | bench workload, commit 9275e33 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 9275e33 |
-| size | about 50,000 cells | 202,559 cells after synthesis | run 8 |
-| utilization | 50% of core less macros | 50.0% | run 8 |
-| aspect ratio | 1.6 | 1.600, core 360.72 x 225.45 um | run 8 |
-| region density | 65% at the final revision's size | 57.2% worst (middle band) | run 8 |
-| routing layers | M1 to M7 | M2 to M7 signal, no overflow in global routing | run 8 |
-| SLVT share | 35% of cells at most | 0.1% | run 8 |
+| size | about 50,000 cells | 202,559 cells after synthesis | run 8, run 11 |
+| utilization | 50% of core less macros | 50.0% | run 11 |
+| aspect ratio | 1.6 | 1.600, core 360.72 x 225.45 um | run 11 |
+| region density | 65% at the final revision's size | 62.5% worst (south band) | run 11 |
+| routing layers | M1 to M7 | M2 to M7 signal, no overflow in global routing | run 11 |
+| SLVT share | 35% of cells at most | 0.05% (100 cells) after placement | run 11 |
 | static IR drop | 3% per rail | not measured yet | |
-| hold at FF | met | -112.5 ps before hold repair, 60,606 endpoints; repair stopped at the buffer limit | run 9 |
-| scan | 15 chains in `clk`, one in `tb_clk` | 15 of 3,216 to 3,219 flip-flops and one of 1; the shift simulation fails on chain 0 (96 of 163 bits wrong) and passes on the other 15 | run 9 |
+| hold at FF | met | -21.8 ps after the tree's repair with 163 buffers (placement parasitics) | run 11 |
+| scan | 15 chains in `clk`, one in `tb_clk` | 15 of 3,217 or 3,218 flip-flops and one of 1, reordered along the tree; the shift simulation passed on all 16 chains of run 9's netlist and of its reordered tree, and has not run on run 11's | run 10, run 11 |
 
 Open items stand in `signoff/pending` and in the run table
 (`runs/runs.rst`). The main ones:
 
 * The cell count is four times the requirement, mostly stored 532-bit segment
   contexts, so the outline is not frozen and the RTL freeze is not declared.
-* The clock tree: scan links and short register-to-register paths need tens
-  of thousands of hold buffers, and the clock gates' enables miss setup by
-  63 ps because the gates sit near the root (run 9).
+* Setup after the tree misses by 83.6 ps on 1,322 endpoints, mostly in the
+  connection table, whose logic lies west of its SRAM row on the new
+  floorplan (run 11).
+* ``alr_valid`` is gated by the core reset, whose synchronizer is 304 um from
+  its pin, and misses its output budget by 10.9 ps at placement (DR-26).
+* The rtl check of sign-off is expected to fail: Yosys recodes two registers
+  as state machines, which `synth -nofsm` avoids, and 32 register points of
+  the responder's first two data bytes still differ on a trial (run 10's
+  tree). Neither is fixed yet.
 * A 302 leads to the template's page, not back to the requested URL, because
   no unit keeps the URL (DR-20 in the design review).
-* Not yet run: routing, antennas, fill, GDS, extraction, IR drop, DRC, LVS
-  and the full `signoff run`. The scripts for them are written.
+* Not yet run: detailed routing to its end, the routed repair, fill, GDS,
+  extraction, IR drop, DRC, LVS and the full `signoff run`.
 
 Weaknesses found by the tests and left in place: a malformed frame whose IP
 length runs past a long frame's end can stall the scanner; the allow-list
@@ -52,7 +60,9 @@ loses a lookup when queries exceed 3 in 8 cycles and its queue overflows;
 frames of one beat are taken at one every two cycles; four mutants of the
 draw survive (a counter's bit 24 and an epoch shift of 18 or 19, which a
 short run cannot reach, a label inversion that two passes cancel, and a scrub
-rewind that the interface gives no bound to see).
+rewind that the interface gives no bound to see). Seven scan pins lie under
+connection-table way 0 (DR-27). Scan reordering doubles the scan wire to
+about 144 mm.
 
 ## Layout of the repository
 
@@ -82,8 +92,8 @@ project's sign-off.
 | `make place` | the flow through detailed placement into `build/tredegar_che` |
 | `make check-floorplan` | the floorplan check on the placed database |
 | `make xprop` | four-state Icarus simulation from reset: no control output unknown |
-| `make scan`, `make scan-sim` | scan stitching on the placed database, and the shift simulation through every chain (about 8 minutes) |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with GDS, netlist, SDC, LEF, SPEF and Liberty views |
+| `make scan`, `make scan-sim` | scan stitching on the placed database, and the shift simulation through every chain of the final netlist (about 9 minutes) |
+| `make cts`, `make route`, `make eco`, `make final` | the clock tree with its clock gate split and scan reorder, routing, the repair of the routed database, and the final database with GDS, netlist, SDC, LEF, SPEF and Liberty views |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/tredegar_che.toml` in both modes and the own checks; it has not yet run to its end |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
@@ -96,9 +106,9 @@ Each check is seen to fail once on a bad input.
 
 | check | passes on | seen to fail on |
 |---|---|---|
-| floorplan (`scripts/check_floorplan.tcl`) | run 8's placed database | run 4's global placement before it was legalized, with 502 cells in macro keep-outs |
+| floorplan (`scripts/check_floorplan.tcl`) | run 11's placed database | run 4's global placement before it was legalized, with 502 cells in macro keep-outs |
 | four-state simulation (`make xprop`) | commit 9275e33 | the RTL before tlast was gated, and a copy with the ingress reset removed |
-| scan shift simulation | 16 chains stitched on run 5's placement (8 minutes in Icarus), and 15 of run 9's 16 | a chain list with a wrong length, and two swapped chain links |
+| scan shift simulation | all 16 chains of run 9's netlist once its second driver on `scan_out[0]` was removed, and of run 10's reordered tree (8 to 9 minutes in Icarus) | a chain list with a wrong length, two swapped chain links, and run 9's netlist with the second driver |
 | utilization | run 8, 50.01% | the placed database, whose repair cells give 50.94% |
 | SLVT share | run 8, 0.1% | a database with half its cells swapped to SLVT |
 | outline | run 8, die 362.88 x 227.61 um | a database with a widened die |
