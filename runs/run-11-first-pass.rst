@@ -63,3 +63,35 @@ hold buffers at the tree         45,287        163
 setup WNS after the tree (ps)    -63.0         -83.6
 failing setup endpoints          13            1,322
 ===============================  ============  ============
+
+The stage's repairs then took setup to -25.6 ps (TNS -66.2 ps) at the slow
+corner and hold to +5.0 ps at the fast corner, with 316 more hold buffers, in
+72 minutes (10.1 GB)::
+
+   [INFO FLW-0084] global route: 1258 s
+   [INFO FLW-0084] electrical repair: 1759 s
+   [INFO FLW-0084] setup repair: 458 s
+   [INFO FLW-0084] hold repair: 388 s
+
+Detailed route
+--------------
+
+Pin access found every macro pin on the upright floorplan, and the router
+started its first iteration. It had used 24.1 GB at 10% of that iteration,
+after 2 minutes 42 seconds on 12 threads, when the run was ended from
+outside with the working session, so make stopped on the routing stage. No
+violation count, fill, GDS or sign-off figure exists yet. The databases up to
+``5_1_grt.odb`` are kept, and ``make signoff`` resumes from them.
+
+===============================  ============
+after global route               run 11
+===============================  ============
+setup WNS, slow (ps)             -25.6
+setup TNS, slow (ps)             -66.2
+hold WNS, fast (ps)              +5.0
+global-route overflow            0
+hold buffers, tree and route     479
+===============================  ============
+
+Not run: detailed routing to its end, the routed repair, finishing, GDS, the
+sign-off command and the own checks of the final database.

@@ -8,7 +8,8 @@ no run has been routed, so those columns are empty up to run 8. Run 9's
 figures are with propagated clocks after the tree's setup repair, and its hold
 is the fast corner's before hold repair. Run 10 is the best of several tree
 trials on run 9's database, and its hold is the fast corner's after hold
-repair. Area is the core area.
+repair. Run 11's figures are the slow and fast corners after the global-route
+stage's repair. Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
 placed run 5's global placement again with the setup repair of the next
@@ -27,5 +28,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 8      9275e33  placed    0.0         0.0                   0                  81,324       run-08-second-reading.rst
 9      9275e33  cts       -63.0       -0.35       -112.5                     81,324       run-09-first-tree.rst
 10     9275e33  cts       -2.2        -0.003      -60.7                      81,324       run-10-tree-trials.rst
-11     8cd5011  grt       -83.6       -34.6       -21.8   0                  81,324       run-11-first-pass.rst
+11     8cd5011  grt       -25.6       -0.066      5.0     0                  81,324       run-11-first-pass.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

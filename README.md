@@ -13,15 +13,15 @@ revision that adds a header-token mode.
 The design is not signed off. The RTL passes its testbench, its mutation check
 and its coverage check. The first full pass (run 11) runs `make signoff` from a
 clean build folder on a floorplan with every SRAM upright, since the router
-finds no access point on a turned fakeram's pins. It has passed placement, the
-clock tree and global routing, and has not reached the sign-off command yet,
-so `make signoff` has not run to its end.
+finds no access point on a turned fakeram's pins. It passed placement, the
+clock tree and global routing, and was ended early in detailed routing, so
+`make signoff` has not run to its end and no sign-off verdict exists.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -83.6 ps, 1,322 endpoints, after the tree's repair (slow corner, placement parasitics) | run 11 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -25.6 ps, TNS -66.2 ps after the global-route stage (slow corner, global-route parasitics) | run 11 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.000 cycles | bench workload, commit 9275e33 |
 | ingress rate | 1 beat a cycle | 1.000 beat a cycle | bench workload, commit 9275e33 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 9275e33 |
@@ -32,7 +32,7 @@ so `make signoff` has not run to its end.
 | routing layers | M1 to M7 | M2 to M7 signal, no overflow in global routing | run 11 |
 | SLVT share | 35% of cells at most | 0.05% (100 cells) after placement | run 11 |
 | static IR drop | 3% per rail | not measured yet | |
-| hold at FF | met | -21.8 ps after the tree's repair with 163 buffers (placement parasitics) | run 11 |
+| hold at FF | met | +5.0 ps after the global-route stage, with 479 hold buffers in all | run 11 |
 | scan | 15 chains in `clk`, one in `tb_clk` | 15 of 3,217 or 3,218 flip-flops and one of 1, reordered along the tree; the shift simulation passed on all 16 chains of run 9's netlist and of its reordered tree, and has not run on run 11's | run 10, run 11 |
 
 Open items stand in `signoff/pending` and in the run table
@@ -40,15 +40,16 @@ Open items stand in `signoff/pending` and in the run table
 
 * The cell count is four times the requirement, mostly stored 532-bit segment
   contexts, so the outline is not frozen and the RTL freeze is not declared.
-* Setup after the tree misses by 83.6 ps on 1,322 endpoints, mostly in the
-  connection table, whose logic lies west of its SRAM row on the new
-  floorplan (run 11).
+* Setup misses by 25.6 ps after global routing, mostly in the connection
+  table, whose logic lies west of its SRAM row on the new floorplan (run 11).
 * ``alr_valid`` is gated by the core reset, whose synchronizer is 304 um from
   its pin, and misses its output budget by 10.9 ps at placement (DR-26).
 * The rtl check of sign-off is expected to fail: Yosys recodes two registers
-  as state machines, which `synth -nofsm` avoids, and 32 register points of
-  the responder's first two data bytes still differ on a trial (run 10's
-  tree). Neither is fixed yet.
+  as state machines, which `synth -nofsm` avoids, and the responder's
+  `below_shift` register has no reset while two of its bits always load 1,
+  so synthesis keeps them constant and 32 register points differ before its
+  first load. A trial with both changed passed the rtl check (7 of 7 items).
+  Neither change is in the RTL or flow yet.
 * A 302 leads to the template's page, not back to the requested URL, because
   no unit keeps the URL (DR-20 in the design review).
 * Not yet run: detailed routing to its end, the routed repair, fill, GDS,
