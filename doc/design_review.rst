@@ -262,17 +262,19 @@ way as the plan, by a reader who had no part in it.
        ``alr_*`` pins. At placement the output misses its 650 ps budget by
        10.9 ps, and ``inj_tvalid`` and ``egr_tvalid`` keep only 2.8 and
        4.0 ps.
-     - Open. A release point of the core reset near each port group (a
-       flop by the pins, cleared at once by ``rst_n``) is the planned RTL
-       fix. The first full pass carries the miss.
+     - Fixed in the RTL: each port group (ingress, egress, inject, query
+       answer) gates its valid or ready with a ``reset_sync`` of its own,
+       cleared at once by ``rst_n``, which the placer puts by the pins. The
+       first full pass (run 11) was built before the fix and carries the
+       miss; the next pass measures the new slack.
      - placement of the first full pass, slack of ``alr_valid``
    * - DR-27
      - minor
      - Seven of the scan pins, spread up to 12 um east of the middle of the
        south edge, lie under connection-table way 0, which starts 10 um east
        of the middle.
-     - Open. The table moves to 13 um east of the middle at the next
-       floorplan change.
+     - Fixed: the table starts 13 um east of the middle. Run 11 was built
+       before the change.
      - floorplan, pin and macro boxes
    * - DR-28
      - minor

@@ -41,8 +41,14 @@ pause. The core domain owns the 32-bit epoch and advances it every
 2^``EPOCH_SHIFT`` ticks, so the epoch never steps back.
 
 ``ing_tready``, ``egr_tvalid``, ``inj_tvalid`` and ``alr_valid`` are the AND of
-their register and ``core_rst_n``, whose synchronizer asserts asynchronously.
-No port therefore takes or offers a transfer from the moment ``rst_n`` falls.
+their register and a release point of the core reset: a ``reset_sync`` of
+their own (``u_ingress_reset``, ``u_egress_reset``, ``u_inject_reset``,
+``u_query_reset``), cleared by ``rst_n`` like ``u_core_reset`` and placed by
+the port's pins. It asserts asynchronously, so no port takes or offers a
+transfer from the moment ``rst_n`` falls. It releases in the same cycle as
+``core_rst_n``, or one cycle apart when a first stage resolves differently;
+in either case the port's register is still empty then, because it is held
+by ``core_rst_n``.
 
 Pipeline
 --------
@@ -500,7 +506,7 @@ macro                      orientation   place
 allow-list way 0           R180          west edge, from the north edge down
 allow-list way 1           MX            east of way 0 across a 12 um channel
 segment store A            R0            north edge, 19.4 um east of the allow-list pair
-connection table ways 0-3  MY R0 MY R0   south edge, from 10 um east of the middle
+connection table ways 0-3  MY R0 MY R0   south edge, from 13 um east of the middle
 segment store B            R0            south edge, 14 um east of the table
 template                   R0            east edge, in the middle
 =========================  ============  ==============================================

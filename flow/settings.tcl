@@ -52,7 +52,7 @@ set base_utilization 0.50
 set core_margin 1.08
 set allow_channel 12.0
 set table_channel 13.5
-set table_offset 10.0
+set table_offset 13.0
 set segment_channel 14.0
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L

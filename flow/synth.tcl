@@ -19,7 +19,10 @@ hierarchy -check -top $design_top
 # Constants are carried across the unit boundaries (-hieropt). Without it, a
 # tied-off port keeps its logic, and its tie cell drives hundreds of pins
 # with a slew that spoils the timing of every gate behind it.
-synth -top $design_top -noabc -hieropt
+# No state-machine recoding (-nofsm): it renamed and recoded two registers
+# (arrival_mode, bank_target), which the register-level check then could not
+# match against the RTL.
+synth -top $design_top -noabc -hieropt -nofsm
 opt_clean -purge
 
 # keep register names for equivalence

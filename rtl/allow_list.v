@@ -1,6 +1,7 @@
 module allow_list (
   input  wire                clk,
   input  wire                core_rst_n,
+  input  wire                port_rst_n,  // the core reset, released by a synchronizer near this port's pins
   input  wire                scan_en,
 
   input  wire [5:0]          allow_max_age,
@@ -475,7 +476,7 @@ module allow_list (
     result_way <= chosen_way;
   end
 
-  assign alr_valid = answer_valid && core_rst_n;
+  assign alr_valid = answer_valid && port_rst_n;
   assign alr_hit = answer_hit;
   assign alr_tag = answer_tag;
   assign lk_res_valid = result_valid;

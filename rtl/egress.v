@@ -1,6 +1,7 @@
 module egress (
   input  wire         clk,
   input  wire         core_rst_n,
+  input  wire         port_rst_n,  // the core reset, released by a synchronizer near this port's pins
   input  wire         scan_en,
 
   input  wire         egress_valid,
@@ -34,7 +35,7 @@ module egress (
   assign egr_tkeep = head[287:256];
   assign egr_tuser = head[303:288];
   assign egr_tlast = head[304] && head_valid;
-  assign egr_tvalid = head_valid && core_rst_n;
+  assign egr_tvalid = head_valid && port_rst_n;
 
   // egr_tready reaches only the enables below
   wire skid_any = count != 2'd0;

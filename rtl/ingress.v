@@ -1,6 +1,7 @@
 module ingress (
   input  wire         clk,
   input  wire         core_rst_n,
+  input  wire         port_rst_n,  // the core reset, released by a synchronizer near this port's pins
   input  wire         scan_en,
 
   input  wire [255:0] ing_tdata,
@@ -37,7 +38,7 @@ module ingress (
 
   // The port sees the register only while the core is out of reset, so no
   // beat is taken once rst_n falls.
-  assign ing_tready = ready && core_rst_n;
+  assign ing_tready = ready && port_rst_n;
 
   wire fire = ing_tvalid && ing_tready;
   wire head_free = !ingress_valid || ingress_pop;

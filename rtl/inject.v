@@ -1,6 +1,7 @@
 module inject (
   input  wire         clk,
   input  wire         core_rst_n,
+  input  wire         port_rst_n,  // the core reset, released by a synchronizer near this port's pins
   input  wire         scan_en,
 
   input  wire         rsp_valid,
@@ -47,7 +48,7 @@ module inject (
   assign inj_tkeep = head[287:256];
   assign inj_tuser = head[295:288];
   assign inj_tlast = head[296] && head_valid;
-  assign inj_tvalid = head_valid && core_rst_n;
+  assign inj_tvalid = head_valid && port_rst_n;
 
   // inj_tready reaches only the enables below
   wire skid_any = count != 2'd0;

@@ -169,7 +169,6 @@ module responder_frame (
   reg [5:0] rows;
   reg [5:0] row_start;
   reg [2:0] shift_words;
-  reg [31:0] below_shift;
   reg [5:0] token_row;
   reg token_overlay;
   reg token_wraps;
@@ -274,7 +273,6 @@ module responder_frame (
     rows <= head_kind[1] ? length_rounded[10:5] : 6'd0;
     row_start <= head_start;
     shift_words <= head_shift_words;
-    below_shift <= below({1'b0, head_shift_words, 2'b10});
     token_row <= head_token_offset[10:5];
     token_overlay <= (head_kind == 2'd2);
     token_wraps <= token_column[4] & (token_column[3:0] != 4'd0);
@@ -369,6 +367,7 @@ module responder_frame (
   endgenerate
 
   wire [255:0] shifted = rotate_bytes(overlaid, {shift_words, 2'b10});
+  wire [31:0] below_shift = below({1'b0, shift_words, 2'b10});
 
   // the low bytes of a payload beat come from the row before
   reg [239:0] previous;

@@ -50,6 +50,45 @@ module tredegar_che #(
     .sync_rst_n (core_rst_n)
   );
 
+  // Release points of the core reset for the port handshakes. Each port group
+  // gates its valid or ready with a synchronizer of its own, which the placer
+  // puts by its pins, so that the gating is not a wire across the block from
+  // the core synchronizer. All of them assert at once with rst_n; one may
+  // release a cycle after the core, when no register of the port holds a
+  // transfer yet.
+  wire ingress_rst_n;
+  wire egress_rst_n;
+  wire inject_rst_n;
+  wire query_rst_n;
+
+  reset_sync u_ingress_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (ingress_rst_n)
+  );
+
+  reset_sync u_egress_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (egress_rst_n)
+  );
+
+  reset_sync u_inject_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (inject_rst_n)
+  );
+
+  reset_sync u_query_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (query_rst_n)
+  );
+
   // scan chains are stitched after synthesis
   assign scan_out = 16'd0;
 
@@ -252,6 +291,7 @@ module tredegar_che #(
   ingress u_ingress (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (ingress_rst_n),
     .scan_en        (scan_en),
     .ing_tdata      (ing_tdata),
     .ing_tkeep      (ing_tkeep),
@@ -349,6 +389,7 @@ module tredegar_che #(
   egress u_egress (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .port_rst_n   (egress_rst_n),
     .scan_en      (scan_en),
     .egress_valid (egress_valid),
     .egress_data  (egress_data),
@@ -504,6 +545,7 @@ module tredegar_che #(
   allow_list u_allow_list (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .port_rst_n    (query_rst_n),
     .scan_en       (scan_en),
     .allow_max_age (allow_max_age),
     .epoch_advance (epoch_advance),
@@ -596,6 +638,7 @@ module tredegar_che #(
   inject u_inject (
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .port_rst_n (inject_rst_n),
     .scan_en    (scan_en),
     .rsp_valid  (rsp_valid),
     .rsp_data   (rsp_data),

@@ -74,7 +74,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The core reset is asserted at once and released through two flip-flops in clk (u_core_reset)."
+reason = "The core reset is asserted at once and released through two flip-flops in clk: u_core_reset for the registers, and one synchronizer for each port group's handshake gating (u_ingress_reset, u_egress_reset, u_inject_reset, u_query_reset)."
 
 [[crossing]]
 scheme = "reset"
