@@ -79,9 +79,37 @@ Detailed route
 Pin access found every macro pin on the upright floorplan, and the router
 started its first iteration. It had used 24.1 GB at 10% of that iteration,
 after 2 minutes 42 seconds on 12 threads, when the run was ended from
-outside with the working session, so make stopped on the routing stage. No
-violation count, fill, GDS or sign-off figure exists yet. The databases up to
-``5_1_grt.odb`` are kept, and ``make signoff`` resumes from them.
+outside with the working session, so make stopped on the routing stage.
+
+The stage was then started again on the same ``5_1_grt.odb`` (commit
+3650c75, whose changes after 8cd5011 touch only the eco stage, the sign-off
+configuration and the documents). The router's memory grew with the share of
+the die it had routed, at about 70 MB a second, whatever the thread count or
+the allocator::
+
+   12 threads (make signoff)      Completing 10% with 0 violations.      elapsed time = 00:02:50, memory = 24034.11 (MB).
+                                  Completing 20% with 18102 violations.  elapsed time = 00:06:24, memory = 42909.17 (MB).
+   6 threads                      Completing 10% with 0 violations.      elapsed time = 00:06:10, memory = 22828.45 (MB).
+   12 threads, jemalloc           Completing 10% with 0 violations.      elapsed time = 00:02:59, memory = 22815.90 (MB).
+   8 threads, no DRC report,      Completing 10% with 0 violations.      elapsed time = 00:04:28, memory = 22128.86 (MB).
+     no verbose output
+
+Each run started its first iteration at 5.2 to 7.1 GB. The make run was
+stopped at 42.9 GB of the machine's 47 GB, before the kernel would have ended
+it, and the three probes after their 10% line. The growth follows the share
+routed, not the thread count: half the threads took the same memory to the
+same share, in twice the time. The sign-off command's closing notes (asap7,
+at 20,000 cells and more) give 19 GB for a flat block of 59,000 cells; at the
+same rate per instance, run 11's 240,218 instances (taps, tree and repair
+cells included) need about 77 GB. Detailed routing of this netlist therefore
+does not fit the machine's 48 GB at any thread count, and the first full pass
+cannot run to its end here until the block is much smaller. At the same rate,
+48 GB with room for the database routes about 120,000 instances, which is
+near the locked size of 100,000 cells after synthesis plus the tree, the taps
+and the hold buffers.
+
+No violation count, fill, GDS or sign-off figure exists. The databases up to
+``5_1_grt.odb`` are kept outside the repository.
 
 ===============================  ============
 after global route               run 11
@@ -93,5 +121,6 @@ global-route overflow            0
 hold buffers, tree and route     479
 ===============================  ============
 
-Not run: detailed routing to its end, the routed repair, finishing, GDS, the
+Not run, because detailed routing does not fit the machine's memory at this
+size: detailed routing to its end, the routed repair, finishing, GDS, the
 sign-off command and the own checks of the final database.

@@ -14,8 +14,12 @@ The design is not signed off. The RTL passes its testbench, its mutation check
 and its coverage check. The first full pass (run 11) runs `make signoff` from a
 clean build folder on a floorplan with every SRAM upright, since the router
 finds no access point on a turned fakeram's pins. It passed placement, the
-clock tree and global routing, and was ended early in detailed routing, so
-`make signoff` has not run to its end and no sign-off verdict exists.
+clock tree and global routing. Detailed routing does not fit the machine: the
+router's memory grows with the share routed, to 42.9 GB at a fifth of its
+first iteration, and about 77 GB would be needed for the whole of run 11's
+240,218 instances. So `make signoff` has not run to its end, no sign-off
+verdict exists, and the block must shrink towards its size target before it
+can be routed here.
 
 ## Targets and results
 
@@ -40,16 +44,18 @@ Open items stand in `signoff/pending` and in the run table
 
 * The cell count is four times the requirement, mostly stored 532-bit segment
   contexts, so the outline is not frozen and the RTL freeze is not declared.
+  At this size detailed routing needs more memory than the machine has
+  (run 11); about 120,000 instances would fit.
 * Setup misses by 25.6 ps after global routing, mostly in the connection
   table, whose logic lies west of its SRAM row on the new floorplan (run 11).
-* ``alr_valid`` is gated by the core reset, whose synchronizer is 304 um from
-  its pin, and misses its output budget by 10.9 ps at placement (DR-26).
-* The rtl check of sign-off is expected to fail: Yosys recodes two registers
-  as state machines, which `synth -nofsm` avoids, and the responder's
-  `below_shift` register has no reset while two of its bits always load 1,
-  so synthesis keeps them constant and 32 register points differ before its
-  first load. A trial with both changed passed the rtl check (7 of 7 items).
-  Neither change is in the RTL or flow yet.
+* Run 11 was built before three fixes that are now in the RTL and flow, and
+  carries their misses: ``alr_valid`` was gated by the core reset from a
+  synchronizer 304 um away and missed its output budget by 10.9 ps at
+  placement (DR-26; each port group now has a reset synchronizer of its
+  own); Yosys recoded two registers as state machines (now `synth -nofsm`);
+  and the responder's `below_shift` kept two constant bits without a reset
+  (now derived from `shift_words`). A trial with the last two passed the rtl
+  check (7 of 7 items).
 * A 302 leads to the template's page, not back to the requested URL, because
   no unit keeps the URL (DR-20 in the design review).
 * Not yet run: detailed routing to its end, the routed repair, fill, GDS,
@@ -61,9 +67,9 @@ loses a lookup when queries exceed 3 in 8 cycles and its queue overflows;
 frames of one beat are taken at one every two cycles; four mutants of the
 draw survive (a counter's bit 24 and an epoch shift of 18 or 19, which a
 short run cannot reach, a label inversion that two passes cancel, and a scrub
-rewind that the interface gives no bound to see). Seven scan pins lie under
-connection-table way 0 (DR-27). Scan reordering doubles the scan wire to
-about 144 mm.
+rewind that the interface gives no bound to see). In run 11 seven scan pins
+lie under connection-table way 0 (DR-27, moved since). Scan reordering doubles
+the scan wire to about 144 mm.
 
 ## Layout of the repository
 
