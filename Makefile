@@ -116,13 +116,19 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route
 	$(TIMED) $(BUILD)/logs/5_1_grt.time $(OPENROAD) flow/global_route.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_1_grt.log || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
 
+# The router frees and takes back tens of GB between its batches of workers.
+# With glibc the second batch of run 11 took 5 GB more than the first, so
+# the routing stages run with jemalloc where it is installed.
+JEMALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
+
 # line-buffered, so that the router's iterations can be followed in the log
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
-	$(TIMED) $(BUILD)/logs/5_2_route.time $(OPENROAD) flow/detail_route.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_2_route.log || { tail -20 $(BUILD)/logs/5_2_route.log; exit 1; }
+	$(ROUTER_ENV) $(TIMED) $(BUILD)/logs/5_2_route.time $(OPENROAD) flow/detail_route.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_2_route.log || { tail -20 $(BUILD)/logs/5_2_route.log; exit 1; }
 
 # the last setup and hold misses, repaired on the routed database
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
-	$(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
+	$(ROUTER_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
