@@ -94,22 +94,20 @@ the allocator::
    8 threads, no DRC report,      Completing 10% with 0 violations.      elapsed time = 00:04:28, memory = 22128.86 (MB).
      no verbose output
 
-Each run started its first iteration at 5.2 to 7.1 GB. The make run was
-stopped at 42.9 GB of the machine's 47 GB, before the kernel would have ended
-it, and the three probes after their 10% line. The growth follows the share
-routed, not the thread count: half the threads took the same memory to the
-same share, in twice the time. The sign-off command's closing notes (asap7,
-at 20,000 cells and more) give 19 GB for a flat block of 59,000 cells; at the
-same rate per instance, run 11's 240,218 instances (taps, tree and repair
-cells included) need about 77 GB. Detailed routing of this netlist therefore
-does not fit the machine's 48 GB at any thread count, and the first full pass
-cannot run to its end here until the block is much smaller. At the same rate,
-48 GB with room for the database routes about 120,000 instances, which is
-near the locked size of 100,000 cells after synthesis plus the tree, the taps
-and the hold buffers.
+The router cuts the die into workers of 7 by 7 gcells (5,187 of them here)
+and, in its source, ends the workers of a batch of 1,024 together. The memory
+followed the batches, not the threads, as if each worker kept its grid graph
+(its box and a 2 um margin) until its batch ended. A make run left alone (12 threads, glibc) reached 44.2 GB at
+the end of the first batch, stayed there through the second, and was ended
+by the kernel at 48.9 GB in the third, at 40% of the first iteration::
 
-No violation count, fill, GDS or sign-off figure exists. The databases up to
-``5_1_grt.odb`` are kept outside the repository.
+   Out of memory: Killed process 1807 (openroad.bin) total-vm:49981308kB, anon-rss:48986464kB
+
+The routing stage now runs the iterations one at a time (``-single_step_dr``
+and ``drt::step_dr``) with workers of 5 gcells, whose graphs are about 0.7 as
+large, on the stock sequence of costs and ripup modes, and with jemalloc,
+which hands a batch's memory back when it ends. The first iteration then
+peaked at 34.7 GB at a batch's end and fell to 8.7 GB between batches.
 
 ===============================  ============
 after global route               run 11
@@ -121,6 +119,5 @@ global-route overflow            0
 hold buffers, tree and route     479
 ===============================  ============
 
-Not run, because detailed routing does not fit the machine's memory at this
-size: detailed routing to its end, the routed repair, finishing, GDS, the
-sign-off command and the own checks of the final database.
+Not run yet: detailed routing to its end, the routed repair, finishing,
+GDS, the sign-off command and the own checks of the final database.

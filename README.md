@@ -14,12 +14,10 @@ The design is not signed off. The RTL passes its testbench, its mutation check
 and its coverage check. The first full pass (run 11) runs `make signoff` from a
 clean build folder on a floorplan with every SRAM upright, since the router
 finds no access point on a turned fakeram's pins. It passed placement, the
-clock tree and global routing. Detailed routing does not fit the machine: the
-router's memory grows with the share routed, to 42.9 GB at a fifth of its
-first iteration, and about 77 GB would be needed for the whole of run 11's
-240,218 instances. So `make signoff` has not run to its end, no sign-off
-verdict exists, and the block must shrink towards its size target before it
-can be routed here.
+clock tree and global routing. Detailed routing with the router's stock
+workers passed the machine's 47 GB in its first iteration, so the routing
+stage now runs one iteration at a time with smaller workers (run 11 record).
+`make signoff` has not yet run to its end, and no sign-off verdict exists.
 
 ## Targets and results
 
@@ -44,8 +42,8 @@ Open items stand in `signoff/pending` and in the run table
 
 * The cell count is four times the requirement, mostly stored 532-bit segment
   contexts, so the outline is not frozen and the RTL freeze is not declared.
-  At this size detailed routing needs more memory than the machine has
-  (run 11); about 120,000 instances would fit.
+  At this size the router's stock workers need more memory than the machine
+  has (run 11).
 * Setup misses by 25.6 ps after global routing, mostly in the connection
   table, whose logic lies west of its SRAM row on the new floorplan (run 11).
 * Run 11 was built before three fixes that are now in the RTL and flow, and
