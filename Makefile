@@ -102,10 +102,10 @@ $(BUILD)/stamps/global_route: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/route_steps.tcl $(FLOW_COMMON))
 
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)

@@ -29,53 +29,15 @@ if {$turned_pins} {
 }
 
 # route
-# The router keeps every worker of a batch (1,024 of them) until the batch
-# ends, each with a grid graph over its box and a 2 um margin. With the stock
-# workers of 7 gcells, the first batch took 37 GB and the next one passed
-# the machine's 47 GB (run 11). So the iterations run one at a time, with
-# workers of 5 gcells, whose graphs are about 0.73 as large: the stock
-# sequence of costs and ripup modes, with the offsets that a size of 5
-# allows. A run that has not converged by the last iteration stops with its
-# database and violations saved, rather than grinding on.
+# One iteration at a time with small workers (flow/route_steps.tcl), since
+# the stock workers of run 11 passed the machine's memory. A run that has not
+# converged by the last iteration stops with its database and violations
+# saved, rather than grinding on.
+source flow/route_steps.tcl
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 20}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -single_step_dr -output_drc $reports/route_drc.rpt -verbose 1
-
-# size offset maze_end_iteration drc_cost marker_cost fixed_shape_cost
-# marker_decay ripup_mode (0 violations, 1 all, 2 near violations)
-# follow_guide
-set steps {
-  {5  0 3  8  0  8 0.95 1 1}
-  {5 -2 3  8  8  8 0.95 1 1}
-  {5 -4 3  8  8  8 0.95 1 1}
-  {5  0 8  8 32 16 0.95 0 0}
-  {5 -1 8  8 32 16 0.95 0 0}
-  {5 -2 8  8 32 16 0.95 0 0}
-  {5 -3 8  8 32 16 0.95 0 0}
-  {5 -4 8  8 32 16 0.95 0 0}
-  {5  0 8 16 32 24 0.95 0 0}
-  {5 -1 8 16 32 24 0.95 0 0}
-  {5 -2 8 16 32 24 0.95 0 0}
-  {5 -3 8 16 32 32 0.95 0 0}
-  {5 -4 8 16 32 32 0.95 0 0}
-  {5 -2 8  8 32 32 0.95 1 0}
-  {5  0 8 32 32 32 0.95 0 0}
-  {5 -1 8 32 32 32 0.95 0 0}
-  {5 -2 8 32 32 80 0.95 0 0}
-  {5 -3 8 32 32 80 0.95 0 0}
-  {5 -4 8 32 32 80 0.95 0 0}
-  {5 -2 8  8 32 80 0.95 2 0}
-}
-if {$end_iteration > [llength $steps]} {
-  utl::error FLW 85 "DROUTE_END_ITER is $end_iteration, the step list has [llength $steps]"
-}
-for {set iteration 0} {$iteration < $end_iteration} {incr iteration} {
-  drt::step_dr {*}[lindex $steps $iteration]
-  set drvs [detailed_route_num_drvs]
-  utl::info FLW 86 "iteration $iteration: $drvs violations"
-  if {$drvs == 0} break
-}
-drt::step_end
+route_in_steps $end_iteration 0
 
 # ASAP7 has no antenna rules, so this only confirms that none apply
 check_antennas -report_file $reports/route_antennas.txt
