@@ -107,8 +107,12 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
-$(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+# FINISH_INPUT names the database that finishing starts from: the repaired
+# one, or 5_2_route.odb for a pass that leaves the eco stage out
+FINISH_INPUT ?= 5_3_eco.odb
+
+$(BUILD)/stamps/finish: $(BUILD)/$(FINISH_INPUT) FORCE
+	$(call stamp,$(BUILD)/$(FINISH_INPUT) flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(FINISH_INPUT))
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
 	CTS_INPUT=$(CTS_INPUT) $(TIMED) $(BUILD)/logs/4_cts.time $(OPENROAD) flow/cts.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/4_cts.log || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
@@ -131,7 +135,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	$(ROUTER_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
-	$(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
+	FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final.lef $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.odb
 
