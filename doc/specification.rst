@@ -556,3 +556,18 @@ The clock gates take ``scan_en`` as their test enable, so every register is
 clocked in shift. No lockup latch is used, since every ``clk`` chain stays in
 one clock, and the hold of each link between gated and free branches of the
 tree is left to hold repair in the ``shift`` mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aaa73d6, which gave each port group its own reset
+synchronizer (DR-26) and derived the responder's ``below_shift`` from
+``shift_words``; the same commit stopped synthesis from recoding state
+machines. From here on a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit names that reason. The first full
+pass (run 11) was built from the RTL before aaa73d6, which differs from it
+only in those changes.
+
+The freeze does not settle the size: the netlist stays four times the
+requirement's 50,000 cells, and the failing size check is the reason that a
+later cut of the stored segment contexts would cite.

@@ -40,8 +40,11 @@ stage now runs one iteration at a time with smaller workers (run 11 record).
 Open items stand in `signoff/pending` and in the run table
 (`runs/runs.rst`). The main ones:
 
+* The RTL is frozen at commit aaa73d6 (specification, RTL freeze); later
+  RTL changes need a reason from a report, a review or a failing test.
 * The cell count is four times the requirement, mostly stored 532-bit segment
-  contexts, so the outline is not frozen and the RTL freeze is not declared.
+  contexts, so the outline is not frozen. Cutting the contexts is the change
+  that the failing size check gives a reason for.
   At this size the router's stock workers need more memory than the machine
   has (run 11).
 * Setup misses by 25.6 ps after global routing, mostly in the connection
@@ -103,6 +106,8 @@ project's sign-off.
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
 `BUILD` and `THREADS` (default 8) select the build folder and the thread count.
+`FINISH_INPUT=5_2_route.odb` finishes from the routed database and leaves the
+eco stage out.
 Stages rerun only when the content of their inputs changes.
 
 ## Own checks
