@@ -29,8 +29,9 @@ if {$turned_pins} {
 }
 
 # route
-# One iteration at a time with small workers (flow/route_steps.tcl), since
-# the stock workers of run 11 passed the machine's memory. A run that has not
+# One iteration at a time, with large workers in the passes that route every
+# net (flow/route_steps.tcl), since the stock workers of run 11 passed the
+# machine's memory. A run that has not
 # converged by the last iteration stops with its database and violations
 # saved, rather than grinding on.
 source flow/route_steps.tcl

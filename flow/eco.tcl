@@ -77,14 +77,14 @@ utl::info FLW 95 "[dict size $touched] nets touched by the repair, $rerouted of 
 global_route -end_incremental
 
 # A detailed route costs about as much as the first one, however small the
-# change, so it runs only when the repair touched a net. It runs in steps
-# with small workers, as the routing stage does (flow/route_steps.tcl), or
-# its first batch of workers would not fit the machine's memory.
+# change, so it runs only when the repair touched a net. It runs in steps,
+# as the routing stage does (flow/route_steps.tcl), or its first batch of
+# workers would not fit the machine's memory.
 set violations 0
 if {[dict size $touched]} {
   source flow/route_steps.tcl
   detailed_route -single_step_dr -output_drc $reports/eco_drc.rpt -verbose 1
-  route_in_steps 18 1
+  route_in_steps 20 1
   set channel [open $reports/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel

@@ -1,49 +1,44 @@
-# Detailed routing one iteration at a time, with workers of 5 gcells.
+# Detailed routing one iteration at a time, with large workers in the passes
+# that route every net.
 #
-# The router keeps every worker of a batch (1,024 of them) until the batch
-# ends, each with a grid graph over its box and a 2 um margin. With the stock
-# workers of 7 gcells the first batch of run 11 took 37 GB and a later one
-# passed the machine's 47 GB. Workers of 5 gcells have graphs about 0.7 as
-# large. The steps follow the stock sequence of costs and ripup modes, with
-# the offsets that a size of 5 allows.
+# The router cuts the die into workers and runs them in four checkerboard
+# sets, each in batches of at most 1,024 workers, and a batch's workers keep
+# their data until the batch ends. With the stock workers of 7 gcells, run
+# 11 has 5,187 workers, so every batch is a full 1,024, and in the dense
+# middle of the die a batch passed the machine's 47 GB; workers of 5 gcells
+# did too (49 GB). A worker's data grows with its box plus a 2 um margin, but
+# with 21 gcells a set has only 147 workers, so a batch holds about 0.6 of
+# the stock batch's boxes. The passes that route every net use
+# route_worker_size; the repair passes, which run only the workers that hold
+# a violation, keep the stock 7.
 #
-# A step is: size offset maze_end_iteration drc_cost marker_cost
-# fixed_shape_cost marker_decay ripup_mode follow_guide, where ripup_mode is
-# 0 (around violations), 1 (all), 2 (near violations) or 3 (incremental:
-# only nets without wires, for a routed database).
+# The steps are the stock router's first 20: size offset maze_end_iteration
+# drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode
+# follow_guide, where ripup_mode is 0 (around violations), 1 (all), 2 (near
+# violations) or 3 (incremental: only the nets without wires, for a routed
+# database). Offsets of the large passes scale with their size.
+
+set route_worker_size 21
 
 proc route_steps {incremental} {
-  if {$incremental} {
-    # one incremental pass routes the nets whose wires were taken off
-    set first {
-      {5  0 3  8  0  8 0.95 3 1}
-    }
-  } else {
-    set first {
-      {5  0 3  8  0  8 0.95 1 1}
-      {5 -2 3  8  8  8 0.95 1 1}
-      {5 -4 3  8  8  8 0.95 1 1}
-    }
+  set size $::route_worker_size
+  # routing passes: 1 all, or 3 incremental on a routed database
+  set mode [expr {$incremental ? 3 : 1}]
+  set steps {}
+  foreach {offset marker_cost} {0 0  -2 8  -5 8} {
+    lappend steps [list $size [expr {$offset * $size / 7}] 3 8 $marker_cost 8 0.95 $mode 1]
   }
-  return [concat $first {
-    {5  0 8  8 32 16 0.95 0 0}
-    {5 -1 8  8 32 16 0.95 0 0}
-    {5 -2 8  8 32 16 0.95 0 0}
-    {5 -3 8  8 32 16 0.95 0 0}
-    {5 -4 8  8 32 16 0.95 0 0}
-    {5  0 8 16 32 24 0.95 0 0}
-    {5 -1 8 16 32 24 0.95 0 0}
-    {5 -2 8 16 32 24 0.95 0 0}
-    {5 -3 8 16 32 32 0.95 0 0}
-    {5 -4 8 16 32 32 0.95 0 0}
-    {5 -2 8  8 32 32 0.95 1 0}
-    {5  0 8 32 32 32 0.95 0 0}
-    {5 -1 8 32 32 32 0.95 0 0}
-    {5 -2 8 32 32 80 0.95 0 0}
-    {5 -3 8 32 32 80 0.95 0 0}
-    {5 -4 8 32 32 80 0.95 0 0}
-    {5 -2 8  8 32 80 0.95 2 0}
-  }]
+  foreach {offset drc_cost fixed_shape_cost mode} {
+     0  8 16 0   -1  8 16 0   -2  8 16 0   -3  8 16 0
+    -4  8 16 0   -5  8 16 0   -6  8 16 0
+     0 16 24 0   -1 16 24 0   -2 16 24 0   -3 16 24 0
+    -4 16 24 0   -5 16 32 0   -6 16 32 0
+    -3  8 32 1
+     0 32 32 0   -1 32 32 0
+  } {
+    lappend steps [list 7 $offset 8 $drc_cost 32 $fixed_shape_cost 0.95 $mode 0]
+  }
+  return $steps
 }
 
 # Runs the steps after 'detailed_route -single_step_dr', up to end_iteration
