@@ -282,3 +282,35 @@ way as the plan, by a reader who had no part in it.
        column, while the script adds half a strap pitch, for 19.4 um.
      - The specification states 19.4 um and the reason.
      - floorplan, macro boxes
+
+Size and routing
+----------------
+
+The first full pass met the size problem again in detailed routing, and the
+register count of the frozen RTL was read by unit (synthesis of commit
+aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-29
+     - serious
+     - The flip-flops lie in the connection table (15,758), the responder
+       (8,737), the scanner (7,063), the beat pipe (5,989) and SipHash
+       (4,395), against a plan of about 56,000 cells in all. At this density
+       the router's batches of 1,024 workers passed the machine's 47 GB with
+       workers of 7 and of 5 gcells, and its first iteration takes most of
+       an hour on 12 threads.
+     - Open. The flow routes every net with workers of 21 gcells, whose
+       batches hold 147 workers. The cut that the size check calls for is
+       the stored 532-bit segment contexts: the connection table keeps 12 of
+       them and 4 more for SYN-ACKs, the responder 8 records of 633 bits and
+       the scanner 3 records and a replay copy, where one store indexed by a
+       short tag would serve.
+     - run 11, routing stage; synthesis of aaa73d6, flip-flops by unit

@@ -103,11 +103,28 @@ by the kernel at 48.9 GB in the third, at 40% of the first iteration::
 
    Out of memory: Killed process 1807 (openroad.bin) total-vm:49981308kB, anon-rss:48986464kB
 
-The routing stage now runs the iterations one at a time (``-single_step_dr``
-and ``drt::step_dr``) with workers of 5 gcells, whose graphs are about 0.7 as
-large, on the stock sequence of costs and ripup modes, and with jemalloc,
-which hands a batch's memory back when it ends. The first iteration then
-peaked at 34.7 GB at a batch's end and fell to 8.7 GB between batches.
+The routing stage was then changed to run the iterations one at a time
+(``-single_step_dr`` and ``drt::step_dr``) with workers of 5 gcells, on the
+stock sequence of costs and ripup modes, and with jemalloc, which hands a
+batch's memory back when it ends (commit 77f50d4). Memory now rose and fell
+with each batch, from about 9 GB between batches to 31 to 35 GB at the end of
+the batches on the west of the die. The dense middle took more: 45.9 GB at
+one batch's end, and 47.7 GB near the end of the first iteration, when the
+kernel ended the router at 49.0 GB, 1 hour 22 minutes in (a CI trial started
+beside it had been ended 50 seconds earlier, with about 3 GB)::
+
+   Completing 80% with 65522 violations.   elapsed time = 00:57:25, memory = 21931.20 (MB).
+   Completing 90% with 67417 violations.   elapsed time = 01:17:56, memory = 31293.21 (MB).
+   Out of memory: Killed process 2927 (openroad.bin) total-vm:58812812kB, anon-rss:49001232kB
+
+Smaller workers do not shrink a batch: the router takes four checkerboard
+sets of workers, each in batches of up to 1,024, and with 5 gcells each set
+has 2,560 workers, so every batch is full; per worker, the data went from
+about 24 MB on the west of the die to about 41 MB in the middle. Larger
+workers do: with 21 gcells a set has 147 workers, whose boxes and margins
+cover about 0.6 of a stock batch's. The passes that route every net now use
+workers of 21 gcells, and the repair passes, which run only the workers that
+hold a violation, the stock 7 (commit d9efe81).
 
 ===============================  ============
 after global route               run 11

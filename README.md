@@ -11,12 +11,15 @@ revision that adds a header-token mode.
 ![placed layout, run 11](runs/run-11-place.png)
 
 The design is not signed off. The RTL passes its testbench, its mutation check
-and its coverage check. The first full pass (run 11) runs `make signoff` from a
-clean build folder on a floorplan with every SRAM upright, since the router
-finds no access point on a turned fakeram's pins. It passed placement, the
-clock tree and global routing. Detailed routing with the router's stock
-workers passed the machine's 47 GB in its first iteration, so the routing
-stage now runs one iteration at a time with smaller workers (run 11 record).
+and its coverage check, and is frozen at commit aaa73d6. The first full pass
+(run 11) runs `make signoff` from a clean build folder on a floorplan with
+every SRAM upright, since the router finds no access point on a turned
+fakeram's pins. It passed placement, the clock tree and global routing.
+Detailed routing did not fit the machine's 47 GB: the router runs its workers
+in batches of up to 1,024, and in the dense middle of the die a batch passed
+the machine's memory with the stock workers of 7 gcells (48.9 GB) and with
+workers of 5 gcells (49.0 GB). The routing stage now routes every net with
+workers of 21 gcells, whose batches hold 147 workers (run 11 record).
 `make signoff` has not yet run to its end, and no sign-off verdict exists.
 
 ## Targets and results
@@ -41,12 +44,16 @@ Open items stand in `signoff/pending` and in the run table
 (`runs/runs.rst`). The main ones:
 
 * The RTL is frozen at commit aaa73d6 (specification, RTL freeze); later
-  RTL changes need a reason from a report, a review or a failing test.
+  RTL changes need a reason from a report, a review or a failing test. The
+  rtl check of sign-off passed on that commit's synthesized netlist (7 of 7
+  items, 1,906 s; 269 of its 147,272 compare points rest on 20,000 random
+  cycles, not on a proof).
 * The cell count is four times the requirement, mostly stored 532-bit segment
   contexts, so the outline is not frozen. Cutting the contexts is the change
-  that the failing size check gives a reason for.
-  At this size the router's stock workers need more memory than the machine
-  has (run 11).
+  that the failing size check gives a reason for. At this size detailed
+  routing needs workers larger than the router's stock ones to fit the
+  machine's memory, and its first iteration alone takes most of an hour on
+  12 threads (run 11; DR-29).
 * Setup misses by 25.6 ps after global routing, mostly in the connection
   table, whose logic lies west of its SRAM row on the new floorplan (run 11).
 * Run 11 was built before three fixes that are now in the RTL and flow, and
@@ -55,8 +62,7 @@ Open items stand in `signoff/pending` and in the run table
   placement (DR-26; each port group now has a reset synchronizer of its
   own); Yosys recoded two registers as state machines (now `synth -nofsm`);
   and the responder's `below_shift` kept two constant bits without a reset
-  (now derived from `shift_words`). A trial with the last two passed the rtl
-  check (7 of 7 items).
+  (now derived from `shift_words`).
 * A 302 leads to the template's page, not back to the requested URL, because
   no unit keeps the URL (DR-20 in the design review).
 * Not yet run: detailed routing to its end, the routed repair, fill, GDS,
@@ -68,7 +74,11 @@ loses a lookup when queries exceed 3 in 8 cycles and its queue overflows;
 frames of one beat are taken at one every two cycles; four mutants of the
 draw survive (a counter's bit 24 and an epoch shift of 18 or 19, which a
 short run cannot reach, a label inversion that two passes cancel, and a scrub
-rewind that the interface gives no bound to see). In run 11 seven scan pins
+rewind that the interface gives no bound to see), and so do three mutants of
+the control draw (the scanner's `replay_killed` held at 0, the segment
+store's `beat_last` held at 1 in its flush condition, and the scanner's
+`freeze` inverted in its choice of head), which still need tests that reach
+them. In run 11 seven scan pins
 lie under connection-table way 0 (DR-27, moved since). Scan reordering doubles
 the scan wire to about 144 mm.
 
