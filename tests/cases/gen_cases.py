@@ -1449,6 +1449,13 @@ FLOOD_SYNS = 40
 REFUSED_GROUP = 40
 REFUSED_LEAST = 9
 
+# tokens of a short SYN burst take every other loop entry, so the checks of
+# the ACKs behind it queue up and the last one is still in progress when the
+# request right behind it reaches the scanner. The request has four payload
+# beats, so that beats keep arriving while its first one waits.
+WAITING_SYNS = 6
+WAITING_ACKS = 4
+
 
 def case_flood():
     case = Case("flood")
@@ -1552,6 +1559,24 @@ def case_flood():
     case.send(second.data(get_request(b"/?tok=" + first.token())))
     case.drain()
     case.query(after.source)
+    case.drain()
+
+    case.label("DR-2 request right behind its ACK while the checks wait for SipHash")
+    ahead = [Connection(case, Host(1400 + i), 57200 + i) for i in range(WAITING_ACKS)]
+    waiting = Connection(case, Host(1410), 57210)
+    for connection in ahead + [waiting]:
+        case.send(connection.syn(), gap=20)
+    case.drain()
+    case.optional_responses = True
+    for number in range(1420, 1420 + WAITING_SYNS):
+        case.send(Connection(case, Host(number), 1024).syn())
+    case.optional_responses = False
+    for connection in ahead + [waiting]:
+        case.send(connection.handshake())
+    request = get_request(b"/index.html", extra=b"Accept: text/html\r\nCookie: ctok=" + waiting.token() + b"\r\n")
+    case.send(waiting.data(request), behind=True)
+    case.drain()
+    case.query(waiting.host.source)
     case.drain()
     read_counters(case, checks=drop_checks(case))
     case.write_file()

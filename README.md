@@ -74,11 +74,15 @@ loses a lookup when queries exceed 3 in 8 cycles and its queue overflows;
 frames of one beat are taken at one every two cycles; four mutants of the
 draw survive (a counter's bit 24 and an epoch shift of 18 or 19, which a
 short run cannot reach, a label inversion that two passes cancel, and a scrub
-rewind that the interface gives no bound to see), and so do three mutants of
-the control draw (the scanner's `replay_killed` held at 0, the segment
-store's `beat_last` held at 1 in its flush condition, and the scanner's
-`freeze` inverted in its choice of head), which still need tests that reach
-them. In run 11 seven scan pins
+rewind that the interface gives no bound to see), and so do two mutants of
+the control draw. The scanner's `replay_killed` held at 0 matters only when
+an entry is replaced in the cycle that a replayed segment passes, which the
+reference model refuses as ambiguous, and the segment store's `beat_last`
+held at 1 in its flush condition writes a row that the next beat writes
+whole before anything reads it; no stimulus yet shows either at an output.
+A third, the scanner's `freeze` inverted in its choice of head, is now
+caught by the flood run, which sends a request right behind its handshake
+ACK while the checks ahead wait for SipHash. In run 11 seven scan pins
 lie under connection-table way 0 (DR-27, moved since). Scan reordering doubles
 the scan wire to about 144 mm.
 
