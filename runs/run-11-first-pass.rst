@@ -97,9 +97,10 @@ the allocator::
 The router cuts the die into workers of 7 by 7 gcells (5,187 of them here)
 and, in its source, ends the workers of a batch of 1,024 together. The memory
 followed the batches, not the threads, as if each worker kept its grid graph
-(its box and a 2 um margin) until its batch ended. A make run left alone (12 threads, glibc) reached 44.2 GB at
-the end of the first batch, stayed there through the second, and was ended
-by the kernel at 48.9 GB in the third, at 40% of the first iteration::
+(its box and a 2 um margin) until its batch ended. A make run left alone (12
+threads, glibc) reached 44.2 GB at the end of the first batch, stayed there
+through the second, and was ended by the kernel at 48.9 GB in the third, at
+40% of the first iteration::
 
    Out of memory: Killed process 1807 (openroad.bin) total-vm:49981308kB, anon-rss:48986464kB
 
@@ -124,7 +125,27 @@ about 24 MB on the west of the die to about 41 MB in the middle. Larger
 workers do: with 21 gcells a set has 147 workers, whose boxes and margins
 cover about 0.6 of a stock batch's. The passes that route every net now use
 workers of 21 gcells, and the repair passes, which run only the workers that
-hold a violation, the stock 7 (commit d9efe81).
+hold a violation, the stock 7 (commit d9efe81). The first iteration then fit
+with room to spare, and its larger workers left fewer violations::
+
+   Completing 100% with 32052 violations.
+   [INFO DRT-0199]   Number of violations = 43767.
+   [INFO DRT-0267] cpu time = 16:45:46, elapsed time = 01:27:52, memory = 6074.51 (MB), peak = 31202.18 (MB)
+
+=======================  ===============  ===============  ===============
+first iteration          7 gcells         5 gcells         21 gcells
+=======================  ===============  ===============  ===============
+workers                  5,187            10,240           589
+largest batch            1,024            1,024            147
+peak memory              48.9 GB, ended   49.0 GB, ended   31.2 GB
+time on 12 threads       ended at 40%     ended at 90%,    1 h 28 min
+                                          1 h 22 min
+violations at its end    18,102 at 20%    67,417 at 90%    43,767
+=======================  ===============  ===============  ===============
+
+The second iteration had started when the working session ended, which
+stopped the run. At this pace the whole routing stage takes several hours,
+so the next pass starts it first.
 
 ===============================  ============
 after global route               run 11
@@ -136,5 +157,7 @@ global-route overflow            0
 hold buffers, tree and route     479
 ===============================  ============
 
-Not run yet: detailed routing to its end, the routed repair, finishing,
-GDS, the sign-off command and the own checks of the final database.
+Not run: detailed routing past its first iteration, the routed repair,
+finishing, GDS, the sign-off command and the own checks of the final
+database. Run 11 was built from the RTL before the freeze, and its routing
+from commit 3650c75 with the Makefile and flow scripts of d9efe81.

@@ -9,7 +9,8 @@ figures are with propagated clocks after the tree's setup repair, and its hold
 is the fast corner's before hold repair. Run 10 is the best of several tree
 trials on run 9's database, and its hold is the fast corner's after hold
 repair. Run 11's figures are the slow and fast corners after the global-route
-stage's repair. Area is the core area.
+stage's repair; its detailed routing did not get past the first iteration
+(see its record). Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
 placed run 5's global placement again with the setup repair of the next
