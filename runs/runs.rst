@@ -27,7 +27,7 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 6      655bb67  placed    -11.0       -0.024                0                  81,714       run-06-uncapped-repair.rst
 7      655bb67  placed    -0.4        -0.0004               0                  80,354       run-07-constants-across-units.rst
 8      9275e33  placed    0.0         0.0                   0                  81,324       run-08-second-reading.rst
-9      9275e33  cts       -63.0       -0.35       -112.5                     81,324       run-09-first-tree.rst
-10     9275e33  cts       -2.2        -0.003      -60.7                      81,324       run-10-tree-trials.rst
-11     8cd5011  grt       -25.6       -0.066      5.0     0                  81,324       run-11-first-pass.rst
+9      9275e33  cts       -63.0       -0.35       -112.5                       81,324       run-09-first-tree.rst
+10     9275e33  cts       -2.2        -0.003      -60.7                        81,324       run-10-tree-trials.rst
+11     8cd5011  grt       -25.6       -0.066      5.0     0                    81,324       run-11-first-pass.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
