@@ -105,7 +105,9 @@ the scan wire to about 144 mm.
 The tools that the project needs are Yosys with its built-in slang front end,
 OpenROAD, Verilator, KLayout with its Python module, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), and the `signoff` command, which is the
-project's sign-off.
+project's sign-off. The routing stages run with jemalloc (Debian's
+`libjemalloc2`) where it is installed, so that the router hands back the
+memory of each batch of workers.
 
 | command | does |
 |---|---|
