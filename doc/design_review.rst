@@ -305,8 +305,9 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        (8,737), the scanner (7,063), the beat pipe (5,989) and SipHash
        (4,395), against a plan of about 56,000 cells in all. At this density
        the router's batches of 1,024 workers passed the machine's 47 GB with
-       workers of 7 and of 5 gcells, and its first iteration takes most of
-       an hour on 12 threads.
+       workers of 7 and of 5 gcells, and with workers of 21 gcells its
+       first iteration took 1 h 28 min on 12 threads and the second ran at
+       half that pace.
      - Open. The flow routes every net with workers of 21 gcells, whose
        batches hold 147 workers. The cut that the size check calls for is
        the stored 532-bit segment contexts: the connection table keeps 12 of

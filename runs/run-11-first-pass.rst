@@ -143,9 +143,12 @@ time on 12 threads       ended at 40%     ended at 90%,    1 h 28 min
 violations at its end    18,102 at 20%    67,417 at 90%    43,767
 =======================  ===============  ===============  ===============
 
-The second iteration had started when the working session ended, which
-stopped the run. At this pace the whole routing stage takes several hours,
-so the next pass starts it first.
+The second iteration, which routes again every worker that holds a
+violation, went at half the pace (20% after 23 minutes, peak 32.5 GB) and
+was still running when the working session ended, which stopped the run. At
+this pace the two passes that route every net after the first take about
+two hours each, so the routing stage alone takes six hours or more, and the
+next pass starts it first.
 
 ===============================  ============
 after global route               run 11

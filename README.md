@@ -52,8 +52,8 @@ Open items stand in `signoff/pending` and in the run table
   contexts, so the outline is not frozen. Cutting the contexts is the change
   that the failing size check gives a reason for. At this size detailed
   routing needs workers larger than the router's stock ones to fit the
-  machine's memory, and its first iteration alone takes most of an hour on
-  12 threads (run 11; DR-29).
+  machine's memory, and its first iteration alone took 1 h 28 min on 12
+  threads, with two hours or more for each of the next two (run 11; DR-29).
 * Setup misses by 25.6 ps after global routing, mostly in the connection
   table, whose logic lies west of its SRAM row on the new floorplan (run 11).
 * Run 11 was built before three fixes that are now in the RTL and flow, and
