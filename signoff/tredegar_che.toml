@@ -1,5 +1,8 @@
 include = "signoff/tredegar_che.limits.toml"
 design = "design.json"
+# at about 200,000 cells the rtl check alone took 32 minutes (aaa73d6), so
+# every tool's time-out is tripled
+patience = 3
 
 [files]
 synth = "build/tredegar_che/1_synth.v"
