@@ -66,8 +66,16 @@ proc step_done {step} {
   set step_start [clock seconds]
 }
 
+# A pass that must reach sign-off whatever its state can go on with a few
+# overflowing gcells (GRT_ALLOW_CONGESTION=1), and leaves them to the
+# detailed router. By default overflow stops the stage.
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+
 utl::teeFileBegin $reports/grt_congestion.txt
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -resistance_aware -verbose} message]} {
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -resistance_aware -verbose {*}$congestion_args} message]} {
   utl::teeFileEnd
   write_db $build/5_1_grt_failed.odb
   utl::error FLW 80 "global routing failed: $message"
@@ -99,7 +107,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 global_route -start_incremental
 legalize
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_design.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_design.rpt {*}$congestion_args
 step_done "electrical repair"
 
 # timing repair
@@ -111,7 +119,7 @@ repair_timing -hold -hold_margin $hold_margin_ps
 step_done "hold repair"
 global_route -start_incremental
 legalize
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_timing.rpt {*}$congestion_args
 step_done "incremental route"
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
