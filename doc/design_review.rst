@@ -309,9 +309,19 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        first iteration took 1 h 28 min on 12 threads and the second ran at
        half that pace.
      - Open. The flow routes every net with workers of 21 gcells, whose
-       batches hold 147 workers. The cut that the size check calls for is
-       the stored 532-bit segment contexts: the connection table keeps 12 of
-       them and 4 more for SYN-ACKs, the responder 8 records of 633 bits and
-       the scanner 3 records and a replay copy, where one store indexed by a
-       short tag would serve.
-     - run 11, routing stage; synthesis of aaa73d6, flip-flops by unit
+       batches hold 147 workers. Trial syntheses of changed copies of the
+       units, which are not kept, measured the cuts. A context is held 29
+       times between the front end and the responder (15,263 bits), but one
+       store indexed by a tag in flip-flops saves almost nothing, because it
+       must then hold each context until its response, replay or SYN-ACK is
+       done. Two cuts keep the function. Flattening the units before mapping
+       lets ABC absorb most of the 32,400 inverters behind the QN-only
+       flip-flops (202,646 to 191,746 cells), and storing every second beat
+       pipe stage inverted saves 5,955 more. With four response records and
+       two-entry SipHash queues as well, the count was 176,071. Under
+       150,000 also needs the contexts rebuilt from the frame at the scanner
+       tap, sparser SipHash adders and the response records in new SRAM
+       macros (about 148,000, estimated). About 56,000 is out of reach
+       without a lower token rate or fewer bytes scanned a cycle.
+     - run 11, routing stage; synthesis of aaa73d6, flip-flops by unit;
+       trial syntheses of 574e441
