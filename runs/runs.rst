@@ -10,7 +10,9 @@ is the fast corner's before hold repair. Run 10 is the best of several tree
 trials on run 9's database, and its hold is the fast corner's after hold
 repair. Run 11's figures are the slow and fast corners after the global-route
 stage's repair; its detailed routing did not get past the first iteration
-(see its record). Area is the core area.
+(see its record). Run 12's figures are after the tree stage's repair, and
+its overflow is that of the global route, whose repair did not finish.
+Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
 placed run 5's global placement again with the setup repair of the next
@@ -30,4 +32,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 9      9275e33  cts       -63.0       -0.35       -112.5                       81,324       run-09-first-tree.rst
 10     9275e33  cts       -2.2        -0.003      -60.7                        81,324       run-10-tree-trials.rst
 11     8cd5011  grt       -25.6       -0.066      5.0     0                    81,324       run-11-first-pass.rst
+12     574e441  cts       -192.6      -6.63       1.2     12                   81,324       run-12-second-pass.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

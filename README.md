@@ -8,36 +8,37 @@ once the source has brought a valid token back. It is one flat ASAP7 block at
 1.0 GHz with 9 SRAM macros, closed as a base revision and again as a final
 revision that adds a header-token mode.
 
-![placed layout, run 11](runs/run-11-place.png)
+![placed layout, run 12](runs/run-12-place.png)
 
-The design is not signed off. The RTL passes its testbench, its mutation check
-and its coverage check, and is frozen at commit aaa73d6. The first full pass
-(run 11) runs `make signoff` from a clean build folder on a floorplan with
-every SRAM upright, since the router finds no access point on a turned
-fakeram's pins. It passed placement, the clock tree and global routing.
-Detailed routing did not fit the machine's 47 GB: the router runs its workers
-in batches of up to 1,024, and in the dense middle of the die a batch passed
-the machine's memory with the stock workers of 7 gcells (48.9 GB) and with
-workers of 5 gcells (49.0 GB). The routing stage now routes every net with
-workers of 21 gcells, whose batches hold 147 workers (run 11 record).
-`make signoff` has not yet run to its end, and no sign-off verdict exists.
+The design is not signed off, and no sign-off verdict exists yet. The RTL
+passes its testbench, its mutation check and its coverage check, and is frozen
+at commit aaa73d6. Two passes of `make signoff` from a clean build folder have
+run on the full flow, and neither reached the sign-off command. Run 11 placed,
+built the tree and routed globally, and its detailed routing did not fit the
+machine's 47 GB until its workers were resized, after which its first
+iteration alone took 1 h 28 min on 12 threads. Run 12, the first pass of the
+frozen RTL, met setup at placement but needed 8,155 hold buffers after the
+tree (run 11: 163), mostly at port and SRAM registers, and stopped at global
+route. There 12 edges overflowed beside segment SRAM B, and one clock net of
+the beat pipe, routed 921 um for a 113 um span, put setup at -1,189.6 ps and
+hold at -537.0 ps before repair (run 12 record).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -25.6 ps, TNS -66.2 ps after the global-route stage (slow corner, global-route parasitics) | run 11 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS 0.0 ps placed, -192.6 ps after the tree stage's repair, -1,189.6 ps at global-route parasitics before repair (slow corner) | run 12 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.000 cycles | bench workload, commit 9275e33 |
 | ingress rate | 1 beat a cycle | 1.000 beat a cycle | bench workload, commit 9275e33 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 9275e33 |
-| size | about 50,000 cells | 202,559 cells after synthesis | run 8, run 11 |
-| utilization | 50% of core less macros | 50.0% | run 11 |
-| aspect ratio | 1.6 | 1.600, core 360.72 x 225.45 um | run 11 |
+| size | about 50,000 cells | 202,179 cells after synthesis | run 12 |
+| utilization | 50% of core less macros | 50.0% | run 12 |
+| aspect ratio | 1.6 | 1.600, core 360.72 x 225.45 um | run 12 |
 | region density | 65% at the final revision's size | 62.5% worst (south band) | run 11 |
-| routing layers | M1 to M7 | M2 to M7 signal, no overflow in global routing | run 11 |
-| SLVT share | 35% of cells at most | 0.05% (100 cells) after placement | run 11 |
+| routing layers | M1 to M7 | M2 to M7 signal; global routing left 12 overflowing edges | run 12 |
+| SLVT share | 35% of cells at most | 0.1% (243 cells) after placement | run 12 |
 | static IR drop | 3% per rail | not measured yet | |
-| hold at FF | met | +5.0 ps after the global-route stage, with 479 hold buffers in all | run 11 |
+| hold at FF | met | +1.2 ps after the tree stage with 8,155 hold buffers, -501.5 ps at global-route parasitics before repair | run 12 |
 | scan | 15 chains in `clk`, one in `tb_clk` | 15 of 3,217 or 3,218 flip-flops and one of 1, reordered along the tree; the shift simulation passed on all 16 chains of run 9's netlist and of its reordered tree, and has not run on run 11's | run 10, run 11 |
 
 Open items stand in `signoff/pending` and in the run table
@@ -48,25 +49,30 @@ Open items stand in `signoff/pending` and in the run table
   rtl check of sign-off passed on that commit's synthesized netlist (7 of 7
   items, 1,906 s; 269 of its 147,272 compare points rest on 20,000 random
   cycles, not on a proof).
-* The cell count is four times the requirement, mostly stored 532-bit segment
-  contexts, so the outline is not frozen. Cutting the contexts is the change
-  that the failing size check gives a reason for. At this size detailed
-  routing needs workers larger than the router's stock ones to fit the
-  machine's memory, and its first iteration alone took 1 h 28 min on 12
-  threads, with two hours or more for each of the next two (run 11; DR-29).
-* Setup misses by 25.6 ps after global routing, mostly in the connection
-  table, whose logic lies west of its SRAM row on the new floorplan (run 11).
-* Run 11 was built before three fixes that are now in the RTL and flow, and
-  carries their misses: ``alr_valid`` was gated by the core reset from a
-  synchronizer 304 um away and missed its output budget by 10.9 ps at
-  placement (DR-26; each port group now has a reset synchronizer of its
-  own); Yosys recoded two registers as state machines (now `synth -nofsm`);
-  and the responder's `below_shift` kept two constant bits without a reset
-  (now derived from `shift_words`).
+* The cell count is four times the requirement, so the outline is not
+  frozen. Trial syntheses of changed copies found no cut that keeps the
+  function and brings the count under the size check's 150,000: flattening
+  before mapping and an inverted beat pipe stage save about 16,000 cells, and
+  about 148,000 needs new SRAM macros for the response records (DR-29). At
+  this size detailed routing needs workers larger than the router's stock
+  ones to fit the machine's memory, and its first iteration alone took
+  1 h 28 min on 12 threads (run 11).
+* Hold repair after the tree inserts 8,155 buffers (run 11: 163, a
+  difference not yet traced), mostly by the port registers and the SRAM
+  inputs. On the allow-list query inputs the port budget counts from a
+  reference register whose clock path shares only the input buffer with the
+  port registers', so the derate costs about 45 ps of hold. Strung out by
+  legalization in a channel 85% full, their buffers take setup to -192.6 ps
+  (run 12).
+* Global routing overflows by 12 edges beside segment SRAM B, and a clock
+  net of beat pipe stage 18, routed 921 um for a 113 um span, puts setup at
+  -1,189.6 ps and hold at -537.0 ps before repair (run 12). The global-route
+  stage goes on past overflow only with `GRT_ALLOW_CONGESTION=1`.
 * A 302 leads to the template's page, not back to the requested URL, because
   no unit keeps the URL (DR-20 in the design review).
 * Not yet run: detailed routing to its end, the routed repair, fill, GDS,
-  extraction, IR drop, DRC, LVS and the full `signoff run`.
+  extraction, IR drop, DRC, LVS, the full `signoff run`, and the own checks
+  on a final database.
 
 Weaknesses found by the tests and left in place: a malformed frame whose IP
 length runs past a long frame's end can stall the scanner; the allow-list
@@ -84,7 +90,7 @@ A third, the scanner's `freeze` inverted in its choice of head, is now
 caught by the flood run, which sends a request right behind its handshake
 ACK while the checks ahead wait for SipHash. In run 11 seven scan pins
 lie under connection-table way 0 (DR-27, moved since). Scan reordering doubles
-the scan wire to about 144 mm.
+the scan wire to about 140 mm (run 12).
 
 ## Layout of the repository
 
@@ -123,7 +129,10 @@ memory of each batch of workers.
 
 `BUILD` and `THREADS` (default 8) select the build folder and the thread count.
 `FINISH_INPUT=5_2_route.odb` finishes from the routed database and leaves the
-eco stage out.
+eco stage out. `DROUTE_END_ITER` (default 20) caps the router's iterations,
+and `GRT_ALLOW_CONGESTION=1` lets global routing go on past overflow. A pass
+that must reach the sign-off command within a working session uses all three
+(run 12 ran with `DROUTE_END_ITER=1`).
 Stages rerun only when the content of their inputs changes.
 
 ## Own checks
