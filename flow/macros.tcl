@@ -102,6 +102,16 @@ set sram_height [expr {$top - $bottom}]
 set sram_width [expr {$right - $left}]
 put [lindex $segments 0] [expr {$column_end + $segment_channel + [dict get $m5_strap pitch] / 2}] [expr {$core_top - $sram_height}] R0
 
+# The query registers east of the column take five to seven hold buffers an
+# input after the tree too. With other logic packing this channel to 85%,
+# legalization strung their chains out to 230 um and setup failed by 193 ps,
+# so the global placer may fill only half of it as well.
+lassign [edges [lindex $segments 0]] left bottom right top
+set gap [odb::dbBlockage_create [ord::get_db_block] [expr {round($column_end * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round($left * $dbu)}] [expr {round($top * $dbu)}]]
+$gap setSoft
+$gap setMaxDensity 50
+
 # south band: connection table as two facing pairs, backs together in the
 # middle. The row starts just east of the clock and test pins in the middle
 # of the south edge, so that the clock input buffer and the ingress logic

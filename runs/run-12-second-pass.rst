@@ -8,9 +8,9 @@ was limited to its first iteration and the eco stage was left out, so that
 the pass could reach the sign-off command within one working session. The
 first attempt stopped in global routing with 12 overflowing edges. The stage
 was run again from the clock-tree database at commit 1a909ac with
-``GRT_ALLOW_CONGESTION=1``, and its timing repair had not finished when the
-session ended, 1 h 40 min and more after the stage began. No database past
-the clock tree was kept, and the sign-off command did not run.
+``GRT_ALLOW_CONGESTION=1``. Its repair had not finished 2 h 22 min after
+global routing ended, and the stage was then stopped. No database past the
+clock tree was kept, and the sign-off command did not run.
 
 .. image:: run-12-place.png
 
@@ -93,13 +93,38 @@ routed setup WNS before repair     -109.5        -1,189.6
 routed hold WNS before repair      not read      -537.0
 =================================  ============  ============
 
+Trial: a half-density channel for the query registers
+-----------------------------------------------------
+
+The flow was run again from the floorplan to the tree on run 12's netlist,
+with commit 657b631 and a soft blockage of 50% over the channel east of the
+allow-list column, as the allow-list channel already has (12 threads, beside
+other jobs). The floorplan check passed on its global placement (south
+62.4%, middle 50.6%, north 48.4%) and placement met setup. After the tree,
+hold repair found 6,517 failing endpoints but needed only 582 buffers::
+
+   [INFO RSZ-0046] Found 6517 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 582 hold buffers.
+
+=================================  ============  ============
+after the tree stage               run 12        trial
+=================================  ============  ============
+hold buffers inserted              8,155         582
+setup WNS, slow (ps)               -192.6        -54.2
+setup TNS, slow (ns)               -6.63         -3.72
+hold WNS, fast (ps)                +1.2          -9.3
+=================================  ============  ============
+
+Hold repair stopped with a scan input (``u_config_regs.tpl_row[3]``) at
+-8.2 ps, and the worst setup paths end at clock-gate enables, in a scanner
+record and behind ``egr_tready``. Global routing was not run on the trial.
+
 Next pass
 ---------
 
 The hold buffers at the port and SRAM registers are the first cause, since
 they crowd the channels in which global routing then overflows. The channel
-of the query registers gets a soft blockage of 50%, as the allow-list channel
-has. The flow should also stop at global route when a clock net's route is
+of the query registers now has a soft blockage of 50%. The flow should also stop at global route when a clock net's route is
 several times its bounding box, rather than carry such a net into detailed
 routing, and the reference register that the port budgets count from needs a
 clock path that the port registers share.

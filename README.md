@@ -63,7 +63,9 @@ Open items stand in `signoff/pending` and in the run table
   reference register whose clock path shares only the input buffer with the
   port registers', so the derate costs about 45 ps of hold. Strung out by
   legalization in a channel 85% full, their buffers take setup to -192.6 ps
-  (run 12).
+  (run 12). With that channel held to half density in global placement, a
+  trial to the tree needed 582 hold buffers and ended at -54.2 ps of setup
+  and -9.3 ps of hold (run 12 record).
 * Global routing overflows by 12 edges beside segment SRAM B, and a clock
   net of beat pipe stage 18, routed 921 um for a 113 um span, puts setup at
   -1,189.6 ps and hold at -537.0 ps before repair (run 12). The global-route
