@@ -103,7 +103,7 @@ GRT_ALLOW_CONGESTION ?= 0
 export GRT_ALLOW_CONGESTION
 
 $(BUILD)/stamps/global_route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(GRT_ALLOW_CONGESTION))
+	$(call stamp,$(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_detours.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(GRT_ALLOW_CONGESTION))
 
 $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/route_steps.tcl $(FLOW_COMMON))

@@ -83,6 +83,9 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $repo
 utl::teeFileEnd
 step_done "global route"
 
+source flow/clock_detours.tcl
+report_clock_detours $reports/grt_clock_detours.txt 3.0
+
 # timing with route parasitics
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_timing_routed.txt routed
