@@ -123,12 +123,13 @@ Next pass
 ---------
 
 The hold buffers at the port and SRAM registers are the first cause, since
-they crowd the channels in which global routing then overflows. The channel
-of the query registers now has a soft blockage of 50%. The global-route stage now lists the clock nets whose route is over three
-times the span of their pins (``grt_clock_detours.txt``). On run 12's tree
-database it listed 45, the beat pipe's net among them (921.1 um for a span of
-125.9 um), and no pass should route in detail while any is listed, and the reference register that the port budgets count from needs a
-clock path that the port registers share.
+they crowd the channels in which global routing then overflows. The channel of
+the query registers now has a soft blockage of 50%. The reference register
+that the port budgets count from needs a clock path that the port registers
+share. The global-route stage now lists the clock nets whose route is over
+three times the span of their pins (``grt_clock_detours.txt``). On run 12's
+tree database it listed 45, the beat pipe's net among them (921.1 um for a
+span of 125.9 um), and no pass should route in detail while any is listed.
 
 Not run: global-route repair to its end, detailed routing, finishing, GDS,
 the sign-off command and the own checks of the final database.
