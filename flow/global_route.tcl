@@ -117,9 +117,19 @@ step_done "electrical repair"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_max_passes
 step_done "setup repair"
-set hold_margin_ps 5
-repair_timing -hold -hold_margin $hold_margin_ps
-step_done "hold repair"
+# Each hold buffer is followed by an incremental global route, which runs
+# the congestion iterations again while an edge still overflows. After one
+# edge was left over by the electrical repair, that cost 8 s a buffer, with
+# 484 endpoints to repair (run 13 record).
+# GRT_HOLD_REPAIR=0 then leaves hold to the eco stage, whose parasitics come
+# from extraction.
+if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+  set hold_margin_ps 5
+  repair_timing -hold -hold_margin $hold_margin_ps
+  step_done "hold repair"
+} else {
+  utl::warn FLW 104 "hold repair left out at global route (GRT_HOLD_REPAIR=0)"
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_timing.rpt {*}$congestion_args
