@@ -91,6 +91,7 @@
       "+test=challenge",
       "+test=markers",
       "+test=early",
+      "+test=replace",
       "+test=allowlist",
       "+test=flood",
       "+test=config",

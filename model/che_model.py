@@ -451,6 +451,7 @@ class Engine:
         self.replies = []
         self.frame_id = 0
         self.tie_evictions = 0
+        self.take_before_eviction = False
         self.reset_core()
 
     # core reset
@@ -605,7 +606,12 @@ class Engine:
 
     def evict(self, entry):
         if entry.replay_pending:
-            raise Ambiguous("entry replaced while its replay is pending")
+            # Stored segments whose gap is filled may still be taken or may be
+            # freed when their entry is replaced, so only a case that accepts
+            # either answer has them taken here.
+            if not self.take_before_eviction:
+                raise Ambiguous("entry replaced while its replay is pending")
+            self.replay(entry)
         self.store = [s for s in self.store if s.entry is not entry]
         self.sets[entry.set_index][entry.way] = None
 

@@ -1317,11 +1317,75 @@ def case_early():
             case.send(c.data(lines))
             case.drain()
 
+    case.label("entry replaced while its stored segments are taken")
+    # 20 idle cycles put the newcomer's lookup behind the filler's scan read,
+    # and its check ends while the stored segments are read back
+    replaced_taken = replace_during_replay(case, numbers, gap=20)
+
     stored, taken = case.engine.counters[10], case.engine.counters[12]
     read_counters(case, checks={m.CNT_STORED: (CHECK_RANGE, stored, stored - 1),
-                                m.CNT_TAKEN: (CHECK_RANGE, taken, taken - 1)})
+                                m.CNT_TAKEN: (CHECK_RANGE, taken, taken - 1 - replaced_taken)})
     case.write_file()
 
+
+def replace_during_replay(case, numbers, gap):
+    # The stored segments may be answered or freed when their entry is
+    # replaced, so their answers are optional. The filler's ACK and the
+    # newcomer's 302 are required.
+    case.config([case.write(m.REG_EPOCH, 0x60)])
+    case.drain()
+    owner_host = Host(next(numbers))
+    set_index = next(k for k in range(256) if not any(case.engine.sets[k]))
+    owner = Connection(case, owner_host, port_for_set(owner_host, 80, set_index, 0x70))
+    handshake(case, owner)
+    case.drain()
+    lines = b"GET /replayed HTTP/1.1\r\nHost: a\r\n"
+    lines += b"".join(b"X-Pad-%d: " % k + b"r" * 100 + b"\r\n" for k in range(3))
+    cuts = (0, 10, 130, 250, 370)
+    lines = lines[:cuts[-1]]
+    for index in range(len(cuts) - 2, 0, -1):
+        case.send(owner.data(lines[cuts[index]:cuts[index + 1]], seq=(owner.seq + cuts[index]) & m.M32))
+    case.drain()
+
+    # the other three ways are a newer epoch, so the owner's way 0 is the
+    # victim whether or not the filler's write-back has stamped it
+    case.config([case.write(m.REG_EPOCH, 0x61)])
+    case.drain()
+    for index in range(3):
+        other = Host(next(numbers))
+        neighbour = Connection(case, other, port_for_set(other, 80, set_index, 0x71 + index))
+        handshake(case, neighbour, syn=False)
+        case.drain()
+    newcomer_host = Host(next(numbers))
+    newcomer = Connection(case, newcomer_host, port_for_set(newcomer_host, 80, set_index, 0x75))
+    case.send(newcomer.syn())
+    case.drain()
+
+    case.send(owner.data(lines[:cuts[1]]))
+    owner.seq += len(lines) - cuts[1]
+    ties = case.engine.tie_evictions
+    case.engine.take_before_eviction = True
+    case.optional_responses = True
+    case.send(newcomer.handshake(), gap=gap)
+    case.optional_responses = False
+    case.engine.take_before_eviction = False
+    if case.engine.sets[set_index][0].tag != newcomer.key()[1]:
+        raise ValueError("the newcomer did not replace way 0")
+    # the write-stamp reading ties all four ways, and the lowest way wins
+    # that tie as well
+    case.engine.tie_evictions = ties
+    case.drain()
+    case.send(newcomer.data(get_request(b"/after")))
+    case.drain()
+    return len(cuts) - 2
+
+
+def case_replace():
+    case = Case("replace")
+    standard_setup(case)
+    case.label("handshake ACK right behind a gap filler of the entry it replaces")
+    replace_during_replay(case, iter(range(800, 900)), gap=0)
+    case.write_file()
 
 
 def aging_step(case, target, epoch=EPOCH):
@@ -2016,7 +2080,7 @@ def case_workload():
 
 
 CASES = [case_smoke, case_workload, case_classify, case_challenge, case_markers, case_early,
-         case_allowlist, case_flood, case_config, case_backpressure, case_resets]
+         case_replace, case_allowlist, case_flood, case_config, case_backpressure, case_resets]
 
 
 def main():
