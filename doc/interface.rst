@@ -217,7 +217,8 @@ Entries are looked up by set and tag. A segment of a connection whose check is
 still in progress waits for the check. It is handled as a segment of a live
 entry if the check passes and ignored if it fails. The engine is sized so that
 a request sent right behind its handshake ACK waits only when SipHash work is
-queued, and ingress is held while it waits.
+queued or when the ACK replaces an entry whose earlier segments are still being
+searched, and ingress is held while it waits.
 
 Payload of a live entry
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,8 +579,9 @@ Where requests meet
   less than 100 cycles before the configuration frame's first beat may use the
   old or the new value.
 * A template write while a response is built: see Registers.
-* An early segment stored while another is taken from the store: the two use
-  different memories, so neither waits, and neither is lost.
+* An early segment stored while another is taken from the store: neither is
+  lost. When both use the same memory, the write goes first and taking the
+  stored segment waits for it.
 * The inject stream carries SYN-ACKs, ACKs, 302s and read replies. A frame is never
   interleaved with another. The responses to the segments of one connection
   leave in the order of those segments. Responses to different connections,

@@ -185,12 +185,28 @@ signal                 width  meaning
 
 Scanner and connection table. ``rd_*`` is the scan read port: a request at
 cycle ``t`` is answered at ``t + 2`` with the newest value of the handle's
-entry, an in-flight item if there is one, else the SRAM word, and it sees
-every write-back made up to cycle ``t``. Write-backs of segments still inside
-the scanner are forwarded by the scanner itself. ``rd_rsp_pending`` says that
-the newest in-flight item is an allocation whose check has not ended, and the
-scanner then asks again until it has. A failed allocation leaves no in-flight
-item, so the answer shows the old entry, whose tag differs.
+entry below any pending allocation, an ordinary in-flight item if there is
+one, else the SRAM word, and it sees every write-back made up to cycle ``t``.
+Write-backs of segments still inside the scanner are forwarded by the scanner
+itself. ``rd_rsp_pending`` says that an allocation whose check has not taken
+effect lies on top of that value, and the scanner then asks again until it
+has. A failed allocation leaves no in-flight item, so the answer shows the old
+entry, whose tag differs.
+
+An allocation that replaces a live entry takes effect in frame order, behind
+the segments of that entry that came before its handshake ACK. Each
+allocation keeps the number of its frame (lookups counted modulo 32), and the
+connection table counts the scanner's job pops to see when the ACK reaches
+the scanner. Scan reads do not show the allocation before then, because every
+read until then comes from an earlier frame, so such a segment finds the old
+entry with ``rd_rsp_pending`` at 0. A passing check of a replacing allocation
+is parked until the ACK has reached the scanner and none of the records that
+were busy at that moment holds a segment on the same handle (``seg_busy``,
+``seg_handles``). A parked check is loaded again into the result stage in a
+cycle without a SipHash result. The replacement and its ``repl_valid`` pulse
+therefore follow the write-back and the response of every earlier segment,
+and they free only the stored segments of the old connection that have not
+been taken by then.
 
 =====================  =====  ======================================================
 signal                 width  meaning
@@ -198,14 +214,18 @@ signal                 width  meaning
 ``rd_req_valid``       1      read request (scanner), priority over lookups
 ``rd_req_handle``      10     handle
 ``rd_rsp_valid``       1      answer, 2 cycles later
-``rd_rsp_pending``     1      allocation check still in progress
-``rd_rsp_entry``       128    newest entry value
+``rd_rsp_pending``     1      a shown allocation's check has not taken effect
+``rd_rsp_entry``       128    newest entry value below any pending allocation
 ``wb_valid``           1      write-back (scanner), always accepted
 ``wb_handle``          10     handle
 ``wb_entry``           128    new entry value
 ``repl_valid``         1      pulse, an allocation replaced the entry at
                               ``repl_handle``, free its stored segments
 ``repl_handle``        10     handle
+``seg_busy``           3      records that hold a segment, not counting one in
+                              its last cycle (scanner)
+``seg_handles``        30     their handles, record ``r`` in bits
+                              ``10r+9:10r``
 =====================  =====  ======================================================
 
 Beat pipe and scanner:
@@ -392,7 +412,10 @@ at most three accesses a way in two cycles against two slots, because a lookup
 and a scan read are never made for the same way in the same frame. Scan reads
 have the first claim, lookups wait for a free cycle, and write-backs drain
 from the in-flight table in any cycle the way is free, ahead of lookups when
-six of its eight entries are taken.
+six of its eight entries are taken. A scan read uses the SRAM unless an
+ordinary in-flight item holds its handle, so a read that the scanner repeats
+while its own allocation is pending takes a slot each time. This happens only
+while that segment waits for its check.
 
 Allow-list. In any 8 cycles: at most 3 queries, 4 lookups (one for each
 minimum-size frame) and 1 insert, refresh or scrub access, in each of the two
@@ -400,8 +423,13 @@ SRAMs. Queries take their cycle on arrival, lookups wait at most 3 cycles, and
 the scrub takes every cycle that nothing else uses.
 
 Segment store. A stored segment needs at most 4 row writes, a replay at most 4
-row reads. Writes go to the store that is not replaying, so the two never meet
-on one SRAM.
+row reads. A segment that may be stored reserves its slot when its job is
+taken, in the store that was not replaying in the cycle before if that store
+has a free slot, else in the replaying store. A replay that starts after the
+reservation can also read the store that the segment is being written to.
+Where a row write and a replay read meet on one SRAM, the write goes first and
+the read waits for a later free cycle, so nothing is lost but the replay is
+delayed.
 
 Template memory. A 302 needs one row read per 32 bytes of template, and the
 configuration reads and writes rows only while no response is being built.
@@ -571,3 +599,15 @@ only in those changes.
 The freeze does not settle the size: the netlist stays four times the
 requirement's 50,000 cells, and the failing size check is the reason that a
 later cut of the stored segment contexts would cite.
+
+The testbench run ``replace`` is the reason for a change to the connection
+table and the scanner after the freeze. In that run a handshake ACK right
+behind the gap filler of a connection replaces the entry of that connection.
+The filler's scan read returned the new connection's pending allocation and,
+after the check, the new tag, so the filler was not taken and its ACK never
+came, while with 20 idle cycles between the two frames (run ``early``) it was.
+Replacements now take effect in frame order, as described under Unit
+interfaces (``seg_busy``, ``seg_handles``, the frame number of each
+allocation and the parked check). With the later replacement a replay that it
+kills could still hold back the new connection's segments on the same handle,
+so a killed replay no longer counts them as early.

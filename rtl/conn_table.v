@@ -40,6 +40,9 @@ module conn_table (
   output wire                repl_valid,
   output wire [9:0]          repl_handle,
 
+  input  wire [2:0]          seg_busy,
+  input  wire [29:0]         seg_handles,
+
   output wire                lk_valid,
   output wire [127:0]        lk_source,
   input  wire                lk_res_valid,
@@ -142,6 +145,7 @@ module conn_table (
   wire [2:0]    alloc_ticket;
   wire [29:0]   alloc_expect;
   wire          alloc_victim_valid;
+  wire [4:0]    alloc_number;
 
   wire          allow_valid;
   wire [2:0]    allow_ticket;
@@ -229,6 +233,7 @@ module conn_table (
     .alloc_ticket       (alloc_ticket),
     .alloc_expect       (alloc_expect),
     .alloc_victim_valid (alloc_victim_valid),
+    .alloc_number       (alloc_number),
     .ev_token_dropped   (ev_token_dropped)
   );
 
@@ -248,6 +253,10 @@ module conn_table (
     .alloc_ticket       (alloc_ticket),
     .alloc_expect       (alloc_expect),
     .alloc_victim_valid (alloc_victim_valid),
+    .alloc_number       (alloc_number),
+    .job_pop            (job_pop),
+    .seg_busy           (seg_busy),
+    .seg_handles        (seg_handles),
     .allow_valid        (allow_valid),
     .allow_ticket       (allow_ticket),
     .allow_hit          (allow_hit),

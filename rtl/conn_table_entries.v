@@ -17,6 +17,11 @@ module conn_table_entries (
   input  wire [2:0]    alloc_ticket,
   input  wire [29:0]   alloc_expect,
   input  wire          alloc_victim_valid,
+  input  wire [4:0]    alloc_number,
+
+  input  wire          job_pop,
+  input  wire [2:0]    seg_busy,
+  input  wire [29:0]   seg_handles,
 
   input  wire          allow_valid,
   input  wire [2:0]    allow_ticket,
@@ -81,13 +86,13 @@ module conn_table_entries (
   wire [7:0]    search_equal;
   wire [31:0]   item_diffs;
   wire [7:0]    kill_item;
+  wire [7:0]    item_arrived;
   wire [7:0]    result_item;
   wire [7:0]    superseded;
   wire [7:0]    write_wb;
   wire [7:0]    write_alloc;
 
   reg           rd_stage_valid;
-  reg           rd_stage_sram;
   reg  [9:0]    rd_stage_handle;
   wire          rd_rsp_clk;
   reg           wb_stage_valid;
@@ -106,13 +111,20 @@ module conn_table_entries (
   wire [239:0] check_expects;
   wire [7:0]   check_victims;
   wire [79:0]  check_handles;
+  wire [39:0]  check_numbers;
+  reg  [7:0]   check_arrived;
+  reg  [23:0]  check_ahead;
+  reg  [7:0]   check_parked;
   wire [7:0]   allow_match;
   wire [7:0]   alloc_select = alloc_valid ? (8'd1 << alloc_check) : 8'd0;
 
-  reg          result_valid;
+  reg          result_load;
   reg  [2:0]   result_check;
   reg          result_pass;
+  reg          result_wait;
+  wire         result_valid = result_load && !(result_pass && result_wait);
   wire [7:0]   result_select = result_valid ? (8'd1 << result_check) : 8'd0;
+  wire [7:0]   park_select = (result_load && result_pass && result_wait) ? (8'd1 << result_check) : 8'd0;
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : check_slot
@@ -121,6 +133,7 @@ module conn_table_entries (
       reg  [29:0] expected;
       reg         victim;
       reg  [9:0]  handle;
+      reg  [4:0]  number;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -134,11 +147,13 @@ module conn_table_entries (
         expected <= alloc_expect;
         victim <= alloc_victim_valid;
         handle <= alloc_handle;
+        number <= alloc_number;
       end
 
       assign check_expects[k*30 +: 30] = expected;
       assign check_victims[k] = victim;
       assign check_handles[k*10 +: 10] = handle;
+      assign check_numbers[k*5 +: 5] = number;
       assign allow_match[k] = allow_valid && check_busy[k] && check_unconfirmed[k] && ticket == allow_ticket;
     end
   endgenerate
@@ -162,17 +177,67 @@ module conn_table_entries (
     end
   end
 
-  // check results
+  // frame order of replacements
+  // Scan reads show an allocation only once its handshake ACK has reached the
+  // scanner, because every read before that comes from an earlier frame. A
+  // passing check that replaces an entry waits for the same point, and for
+  // the earlier segments on its handle to leave their records, so that none
+  // of them is dropped or writes the old tag over the new entry.
+  reg  [4:0] popped_number;
+  wire [7:0] arriving;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : arrival
+      assign arriving[k] = job_pop && check_busy[k] && !check_arrived[k] && check_numbers[k*5 +: 5] == popped_number;
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    if (!core_rst_n)
-      result_valid <= 1'b0;
-    else
-      result_valid <= sh_res_valid && !sh_res_port;
+    if (!core_rst_n) begin
+      popped_number <= 5'd0;
+      check_arrived <= 8'd0;
+      check_ahead <= 24'd0;
+    end else begin
+      if (job_pop)
+        popped_number <= popped_number + 5'd1;
+      check_arrived <= ~alloc_select & (check_arrived | arriving);
+      for (i = 0; i < 8; i = i + 1)
+        check_ahead[i*3 +: 3] <= (arriving[i] ? seg_busy : check_ahead[i*3 +: 3]) & seg_busy;
+    end
+  end
+
+  // check results
+  // A parked check is loaded again in a cycle without a new result.
+  wire       fresh = sh_res_valid && !sh_res_port;
+  wire [7:0] parked_first = check_parked & (~check_parked + 8'd1);
+  wire [7:0] retry_select = fresh ? 8'd0 : parked_first;
+  wire [2:0] parked_index = {|parked_first[7:4], |{parked_first[7:6], parked_first[3:2]}, |{parked_first[7], parked_first[5], parked_first[3], parked_first[1]}};
+  wire [2:0] load_check = fresh ? sh_res_check : parked_index;
+  wire [9:0] load_handle = check_handles[load_check*10 +: 10];
+  wire [2:0] load_same;
+
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : load_segment
+      assign load_same[k] = seg_handles[k*10 +: 10] == load_handle;
+    end
+  endgenerate
+
+  wire load_wait = check_victims[load_check] && (!check_arrived[load_check] || (|(check_ahead[load_check*3 +: 3] & load_same)));
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      result_load <= 1'b0;
+      check_parked <= 8'd0;
+    end else begin
+      result_load <= fresh || (|check_parked);
+      check_parked <= (check_parked & ~retry_select) | park_select;
+    end
   end
 
   always @(posedge clk) begin
-    result_check <= sh_res_check;
-    result_pass <= (sh_res_hash == check_expects[sh_res_check*30 +: 30]);
+    result_check <= load_check;
+    result_pass <= !fresh || (sh_res_hash == check_expects[sh_res_check*30 +: 30]);
+    result_wait <= load_wait;
   end
 
   wire       result_killed = check_killed[result_check];
@@ -209,6 +274,7 @@ module conn_table_entries (
       assign search_equal[k] = entry[ENTRY_TAG +: 24] == search_tag;
       assign item_diffs[k*4 +: 4] = epoch_low - entry[ENTRY_AGE +: 4];
       assign kill_item[k] = kill_valid && pending[k] && check == kill_check;
+      assign item_arrived[k] = check_arrived[check];
       assign result_item[k] = result_valid && pending[k] && check == result_check;
       assign superseded[k] = result_valid && result_pass && !result_killed && ordinary && handle == result_handle;
     end
@@ -388,9 +454,10 @@ module conn_table_entries (
   endgenerate
 
   // scan read port
-  // When a pending allocation vanishes between request and answer, the SRAM
-  // was not read, so the answer says pending and the scanner asks again.
-  assign rd_sram = rd_req_valid && !(|rd_match);
+  // The answer carries the entry under any pending allocation, so the SRAM
+  // is read unless an ordinary item holds the handle. A pending allocation
+  // that scan reads do not show yet leaves the answer final.
+  assign rd_sram = rd_req_valid && !(|(rd_match & ~pending));
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -403,13 +470,11 @@ module conn_table_entries (
   end
 
   always @(posedge clk) begin
-    rd_stage_sram <= rd_sram;
     rd_stage_handle <= rd_req_handle;
   end
 
-  wire       rd_late_pending = |(rd_late_match & pending);
-  wire       rd_late_ordinary = |(rd_late_match & ~pending);
-  wire [7:0] rd_select = rd_late_match & (pending | {8{!rd_late_pending}});
+  wire       rd_late_pending = |(rd_late_match & pending & item_arrived);
+  wire [7:0] rd_select = rd_late_match & ~pending;
   reg [127:0] rd_item_entry;
 
   always @* begin
@@ -428,21 +493,13 @@ module conn_table_entries (
   );
 
   always @(posedge rd_rsp_clk) begin
-    if (rd_late_pending) begin
-      rd_rsp_entry <= rd_item_entry;
-      rd_rsp_pending <= 1'b1;
-    end else if (rd_wb_forward) begin
+    rd_rsp_pending <= rd_late_pending;
+    if (rd_wb_forward)
       rd_rsp_entry <= wb_stamped;
-      rd_rsp_pending <= 1'b0;
-    end else if (rd_late_ordinary) begin
+    else if (|rd_select)
       rd_rsp_entry <= rd_item_entry;
-      rd_rsp_pending <= 1'b0;
-    end else if (rd_stage_sram) begin
+    else
       rd_rsp_entry <= sram_rdata[rd_stage_handle[1:0]*128 +: 128];
-      rd_rsp_pending <= 1'b0;
-    end else begin
-      rd_rsp_pending <= 1'b1;
-    end
   end
 
 endmodule

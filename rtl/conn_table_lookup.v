@@ -76,6 +76,7 @@ module conn_table_lookup (
   output reg  [2:0]    alloc_ticket,
   output reg  [29:0]   alloc_expect,
   output reg           alloc_victim_valid,
+  output reg  [4:0]    alloc_number,
 
   output reg           ev_token_dropped
 );
@@ -182,6 +183,16 @@ module conn_table_lookup (
       s1_valid <= issue;
       s2_valid <= s1_valid;
     end
+  end
+
+  // frame number, counted again at the scanner's job pops
+  reg [4:0] frame_number;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      frame_number <= 5'd0;
+    else if (s2_valid)
+      frame_number <= frame_number + 5'd1;
   end
 
   assign lk_valid = s1_valid && s1_word[Q_CHALLENGE];
@@ -398,6 +409,7 @@ module conn_table_lookup (
     alloc_ticket <= s2_ticket;
     alloc_expect <= s2_check_number[29:0];
     alloc_victim_valid <= victim_valid;
+    alloc_number <= frame_number;
     request_tag <= s2_tag;
     request_seq <= s2_seq;
   end

@@ -36,6 +36,8 @@ module scanner (
 
   input  wire                repl_valid,
   input  wire [9:0]          repl_handle,
+  output wire [2:0]          seg_busy,
+  output wire [29:0]         seg_handles,
 
   output wire                dec_valid,
   output wire                dec_partial,
@@ -682,6 +684,10 @@ module scanner (
     end
   endgenerate
 
+  // segments still in their records, for the table's replacements
+  assign seg_busy = record_busy & ~record_finishing;
+  assign seg_handles = record_handle;
+
   // segment of each stage item
 
   wire [9:0]  third_handle = third_replay ? replay_handle : pick10(record_handle, third_record);
@@ -780,7 +786,9 @@ module scanner (
   wire cancel = speculative & !head_behind;
 
   wire head_in_order = start_loop ? start_loop_in_order : (start_in_order | start_closed);
-  wire replay_waiting = use_loop ? replay_start : (replay_run & !replay_wait & (replay_handle == pick10(record_handle, third_record)));
+  // a replay killed by the replacement of its entry holds back no segment
+  // of the connection that now owns the handle
+  wire replay_waiting = use_loop ? replay_start : (replay_run & !replay_wait & !replay_killed & (replay_handle == pick10(record_handle, third_record)));
   wire record_go = !record_killed[third_record] & (loop_head ? (head_ok & head_in_order & !replay_waiting) : record_taken[third_record]);
   wire enable = loop_replay ? !replay_killed : record_go;
 

@@ -182,6 +182,8 @@ module tredegar_che #(
   wire [127:0] wb_entry;
   wire         repl_valid;
   wire [9:0]   repl_handle;
+  wire [2:0]   seg_busy;
+  wire [29:0]  seg_handles;
 
   // scanner tap
   wire         sb_valid;
@@ -440,6 +442,8 @@ module tredegar_che #(
     .wb_entry          (wb_entry),
     .repl_valid        (repl_valid),
     .repl_handle       (repl_handle),
+    .seg_busy          (seg_busy),
+    .seg_handles       (seg_handles),
     .lk_valid          (lk_valid),
     .lk_source         (lk_source),
     .lk_res_valid      (lk_res_valid),
@@ -499,6 +503,8 @@ module tredegar_che #(
     .wb_entry          (wb_entry),
     .repl_valid        (repl_valid),
     .repl_handle       (repl_handle),
+    .seg_busy          (seg_busy),
+    .seg_handles       (seg_handles),
     .dec_valid         (dec_valid),
     .dec_partial       (dec_partial),
     .dec_token_valid   (dec_token_valid),
