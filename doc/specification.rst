@@ -601,7 +601,7 @@ requirement's 50,000 cells, and the failing size check is the reason that a
 later cut of the stored segment contexts would cite.
 
 The testbench run ``replace`` is the reason for a change to the connection
-table and the scanner after the freeze. In that run a handshake ACK right
+table and the scanner after the freeze (commit 4128f78). In that run a handshake ACK right
 behind the gap filler of a connection replaces the entry of that connection.
 The filler's scan read returned the new connection's pending allocation and,
 after the check, the new tag, so the filler was not taken and its ACK never
