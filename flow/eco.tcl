@@ -231,6 +231,106 @@ proc balance_port_clocks {report} {
   utl::info FLW 110 "$inserted delay buffers ahead of early port registers' clock pins, see $report"
 }
 
+# drive strength at the routed slews
+#
+# Global route's repair judges slew on estimated wires, which on run 15 read
+# 1.23 times lower than the routed ones on average at the 250 pins over the
+# limit, and those 250 pins hung on 35 nets: fanout buffers (BUFx2) and
+# AND3x1 clock-gate enables with 10 to 25 loads, and scan registers with 3 to
+# 11. Here, on the extracted parasitics, the driver of each net that has a
+# load pin within eco_slew_margin percent of the limit is sized up one drive
+# step a round, within its function and threshold flavour, so that its wires
+# keep their parasitics; repair_design buffers what sizing cannot reach. In a
+# trial on run 15's routed database with its extracted parasitics, 6 rounds
+# sized 147 drivers and took the pins over the limit from 250 to 11 (the rest
+# behind BUFx24 drivers and on segment SRAM 0's write data), and the slow
+# corner's setup WNS from -121.4 to -103.0 ps.
+set eco_slew_limit 320.0
+set eco_slew_margin 10
+set eco_slew_rounds 6
+set eco_setup_margin 10
+set eco_hold_margin 5
+# the scan registers may take their x2 and x3 twins (scan_flop_swap)
+set eco_size_dont_use [lsearch -all -inline -not -exact $dont_use_cells SDF*]
+
+# load pins whose slew is over limit_scale times the limit, with the test
+# ports free, from report_check_types at a tightened limit
+proc slew_pins_over {limit_scale report} {
+  global eco_slew_limit
+  unset_case_analysis [test_ports]
+  set_max_transition [expr {$eco_slew_limit * $limit_scale}] [current_design]
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set_max_transition $eco_slew_limit [current_design]
+  set_case_analysis 0 [test_ports]
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { dict set pins $pin 1 }
+  }
+  close $channel
+  return [dict keys $pins]
+}
+
+# the next larger cell of the same function and flavour, or ""
+proc next_drive_cell {cell dont_use} {
+  if {![regexp {^(\w+?)x(\d+p?\d*f?)_ASAP7_75t_(\w+)$} [get_name $cell] -> base drive flavour]} { return "" }
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  foreach other [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $other]
+    if {![regexp "^${base}x\\d+p?\\d*f?_ASAP7_75t_${flavour}\$" $name]} continue
+    foreach pattern $dont_use { if {[string match $pattern $name]} { set name "" } }
+    if {$name eq ""} continue
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc size_up_slew_drivers {report} {
+  global eco_slew_margin eco_slew_rounds eco_size_dont_use
+  set channel [open $report w]
+  set scale [expr {1.0 - $eco_slew_margin / 100.0}]
+  for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+    set pins [slew_pins_over $scale $report.pins]
+    set drivers {}
+    foreach pin_name $pins {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set cell [get_lib_cells -of_objects $inst]
+      set next [next_drive_cell $cell $eco_size_dont_use]
+      if {$next eq ""} {
+        puts $channel "round $round: $name [get_name $cell] has no larger cell"
+        continue
+      }
+      puts $channel "round $round: $name [get_name $cell] -> $next"
+      replace_cell $inst $next
+      incr sized
+    }
+    set line "round $round: [llength $pins] pins within $eco_slew_margin% of the slew limit on [dict size $drivers] nets, $sized drivers sized up"
+    puts $channel $line
+    utl::info FLW 111 $line
+    if {!$sized} break
+  }
+  unset_case_analysis [test_ports]
+  puts $channel "pins over the limit after sizing: [sta::max_slew_violation_count]"
+  set_case_analysis 0 [test_ports]
+  close $channel
+}
+
 # wires off
 # Every signal wire is taken off before the repair, which then reads the
 # extracted parasitics, and the router routes every net again along its
@@ -257,9 +357,12 @@ utl::info FLW 95 "$stripped wires taken off before the repair"
 # hold.
 global_route -start_incremental
 balance_port_clocks $reports/eco_port_clocks.txt
+size_up_slew_drivers $reports/eco_sizing.txt
 repair_electrical
-repair_timing -setup -setup_margin 0 -max_passes $repair_max_passes
-repair_timing -hold -hold_margin 0
+# The router routes every net again, so the repair keeps a few ps in hand.
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_max_passes
+repair_timing -hold -hold_margin $eco_hold_margin
+report_corner_slack $reports/eco_repaired.txt repaired
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement
 global_route -end_incremental
