@@ -399,12 +399,19 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
      - Run 15's final layout has 250 pins over the 320 ps slew limit at the
        slow corner, most at the enables of clock-gate copies and at fanout
        buffers, where global route's repair had left none on its estimate.
-       The eco stage's repair_design reads wire load models (EST-0027) and
-       counts 51. Told to read the routed parasitics, it counts the 250 and
-       then stops on RSZ-0074 or EST-0104, or crashes, when it buffers a net
-       along its global route.
+       The 250 pins hang on 35 nets, driven by BUFx2 fanout buffers,
+       AND3x1 clock-gate enables and x1 scan registers with 3 to 25 loads.
+       The eco stage's repair_design warns that it reads wire load models
+       (EST-0027) and reports 51 slew misses, which it counts by net, not by
+       pin. Told to read the routed parasitics, it stops on RSZ-0074 or
+       EST-0104, or crashes, when it buffers a net along its global route.
      - At these pins the routed slew is 1.23 times global route's estimate
        on average and up to 1.57 times, so global route's repair keeps 30%
        of the limit in hand (277 nets over 70% of it on run 15's global
-       route). Not yet run through a pass.
-     - run 15 (sign-off and three trimmed eco runs)
+       route). The eco stage then sizes up, on the extracted parasitics, the
+       driver of each net with a load pin within 10% of the limit, one drive
+       step a round, before repair_design: on run 15's routed database this
+       took the pins over the limit from 250 to 11, and repair_design then
+       buffered 7 nets. Not yet through a pass.
+     - run 15 (sign-off, three trimmed eco runs, the sizing trial of the
+       run 17 record)

@@ -37,6 +37,38 @@ The skew and insertion figures are read as the own clock tree check reads
 them, with placement parasitics. The worst clock slew is at
 ``u_query_reset.stage1``, which the eco stage moves behind a delay buffer.
 
+Eco stage trial
+---------------
+
+Commit 9270d36 gives the eco stage a sizing step ahead of repair_design
+(DR-36). Its repair, up to the router, was tried on run 15's routed
+database with that pass's extracted parasitics, at 4 threads (501 s,
+7.0 GB)::
+
+   [INFO FLW-0111] round 1: 656 pins within 10% of the slew limit on 107 nets, 105 drivers sized up
+   [INFO FLW-0111] round 6: 18 pins within 10% of the slew limit on 12 nets, 3 drivers sized up
+   [INFO RSZ-0034] Found 7 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 7 nets.
+   [INFO RSZ-0032] Inserted 652 hold buffers.
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   repaired       slow           10.0          0.0          8.3          0.0
+   repaired       fast          145.2          0.0          5.0          0.0
+
+=====================================  =========  ==========
+run 15's routed database               before     after repair
+=====================================  =========  ==========
+pins over the slew limit (slow)        250        11 after sizing
+setup WNS, slow corner (ps)            -121.4     +10.0
+hold WNS, fast corner (ps)             -14.6      +5.0
+port registers from their mean (ps)    -29.4      -7.1
+=====================================  =========  ==========
+
+The 11 pins left after sizing hang on BUFx24 drivers that have no larger
+cell and on segment SRAM 0's write data; repair_design buffered them, on
+wire load models for the new nets. These figures are before the router
+routes the nets again, which the trial did not run.
+
 Not run
 -------
 
