@@ -114,9 +114,16 @@ proc legalize {} {
 # and fanout buffers, the routed slew was 1.23 times this stage's estimate on
 # average and up to 1.57 times, and on its global route 277 nets had a pin
 # over 70% of the limit.
+# The repair itself reads placement parasitics (Steiner trees). On global
+# route parasitics the resizer routes each net that it buffers again along
+# the way, and with the 30% margin run 17's repair stopped on GRT-0183 (heap
+# underflow during 3D maze routing) on one of its new nets, 1,962 s into
+# the stage; run 15's repair, without the margin, had taken 24 minutes. The misses
+# are still counted on the new global routes.
 set grt_slew_margin 30
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
   repair_electrical $grt_slew_margin
   global_route -start_incremental
   legalize
