@@ -59,6 +59,34 @@ foreach {layer adjustment} {M5 0.10 M6 0.15 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The address end of the channel between the allow-list strips was 78 to 88%
+# full (with padding) after a trial tree, a fifth of it hold buffers of the
+# SRAM inputs. More hold buffers there can find no site within the default
+# window, so such cells are moved further out.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 81 "detailed placement retried with a wider window: $message"
+    detailed_placement -max_displacement {2000 200}
+  }
+}
+
+# electrical repair ahead of global route, with 30% of the slew limit in
+# hand
+# At the 250 pins that run 15's final layout had over the limit, mostly
+# enables of clock-gate copies and fanout buffers, the routed slew was 1.23
+# times global route's estimate on average and up to 1.57 times, and on its
+# global route 277 nets had a pin over 70% of the limit. The repair with
+# the margin reads placement parasitics and runs before the global route:
+# on global-route parasitics the resizer routes each net that it buffers
+# again, and run 17's repair stopped there on GRT-0183 (heap underflow
+# during 3D maze routing) on one of its new nets; with placement parasitics
+# after the global route, the detailed placer then crashed in the global
+# router's update of its dirty nets (addDirtyNet).
+set pre_route_slew_margin 30
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+repair_electrical $pre_route_slew_margin
+legalize
+
 # time of each step in the log
 set step_start [clock seconds]
 proc step_done {step} {
@@ -91,47 +119,24 @@ report_clock_detours $reports/grt_clock_detours.txt 3.0
 estimate_parasitics -global_routing
 report_corner_slack $reports/grt_timing_routed.txt routed
 
-# The address end of the channel between the allow-list strips was 78 to 88%
-# full (with padding) after a trial tree, a fifth of it hold buffers of the
-# SRAM inputs. More hold buffers there can find no site within the default
-# window, so such cells are moved further out.
-proc legalize {} {
-  if {[catch {detailed_placement} message]} {
-    utl::warn FLW 81 "detailed placement retried with a wider window: $message"
-    detailed_placement -max_displacement {2000 200}
-  }
-}
-
-# electrical repair, with the test ports free (flow/electrical.tcl)
+# electrical repair on the global routes, with the test ports free
+# (flow/electrical.tcl)
 # The resizer sizes a new buffer's net on an estimate, before the net is
 # routed. In run 13 the stage's repair split the test-enable net of the
 # scanner records' clock-gate copies, and the net that it left, once routed,
 # read a slew of 1.35 ns, which a second repair on those routes mended with
 # 43 buffers in 20 nets. The repair therefore runs again on the new routes
 # while misses are left, at most three rounds.
-# The repair keeps 30% of the slew limit in hand. At the 250 pins that run
-# 15's final layout had over the limit, mostly enables of clock-gate copies
-# and fanout buffers, the routed slew was 1.23 times this stage's estimate on
-# average and up to 1.57 times, and on its global route 277 nets had a pin
-# over 70% of the limit.
-# The repair itself reads placement parasitics (Steiner trees). On global
-# route parasitics the resizer routes each net that it buffers again along
-# the way, and with the 30% margin run 17's repair stopped on GRT-0183 (heap
-# underflow during 3D maze routing) on one of its new nets, 1,962 s into
-# the stage; run 15's repair, without the margin, had taken 24 minutes. The misses
-# are still counted on the new global routes.
-set grt_slew_margin 30
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  repair_electrical $grt_slew_margin
+  estimate_parasitics -global_routing
+  set misses [electrical_misses]
+  utl::info FLW 105 "electrical repair round $round: $misses slew and capacitance misses on the global routes"
+  if {!$misses} break
+  repair_electrical
   global_route -start_incremental
   legalize
   global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair_design.rpt {*}$congestion_args
-  estimate_parasitics -global_routing
-  set misses [electrical_misses]
-  utl::info FLW 105 "electrical repair round $round: $misses slew and capacitance misses on the new routes"
-  if {!$misses} break
 }
 step_done "electrical repair"
 
