@@ -69,9 +69,55 @@ cell and on segment SRAM 0's write data; repair_design buffered them, on
 wire load models for the new nets. These figures are before the router
 routes the nets again, which the trial did not run.
 
+Global route
+------------
+
+Global route ran three times. The first two stopped in the electrical
+repair with 30% of the slew limit in hand:
+
+=======  =======  ===========================================================
+try      commit   outcome
+=======  =======  ===========================================================
+1        ac3eed1  repair on global-route parasitics: the resizer routes each
+                  net that it buffers again, and stopped after 1,962 s on
+                  ``GRT-0183 Net net48279: heap underflow during 3D maze
+                  routing``, net48279 being one of its new nets
+2        a8a8133  repair on placement parasitics after the global route:
+                  a segmentation fault after 1,374 s in
+                  ``grt::GlobalRouter::addDirtyNet``, called from the
+                  detailed placer, since the incremental route was started
+                  after the repair had made its nets
+3        1b52842  repair with the margin on placement parasitics before the
+                  global route, then rounds on the global routes without a
+                  margin, as run 15 had them: 2,568 s, 9.0 GB at 8 threads
+=======  =======  ===========================================================
+
+The third try's log::
+
+   [INFO RSZ-0038] Inserted 424 buffers in 195 nets.
+   Total         10327036       3523121           34.12%             0 /  0 /  0
+   [INFO FLW-0105] electrical repair round 1: 263 slew and capacitance misses on the global routes
+   [INFO FLW-0105] electrical repair round 2: 4 slew and capacitance misses on the global routes
+   [INFO FLW-0105] electrical repair round 3: 0 slew and capacitance misses on the global routes
+   [INFO FLW-0084] electrical repair: 555 s
+   [INFO FLW-0084] setup repair: 120 s
+   [INFO RSZ-0032] Inserted 591 hold buffers.
+   [INFO FLW-0084] hold repair: 404 s
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   grt            slow           -0.8         -0.8         19.9          0.0
+   grt            fast          151.9          0.0         -2.3         -3.5
+
+The margin on placement parasitics is weaker than the same margin on global
+routes: after the 424 buffers, the global routes still showed 263 pins over
+the limit itself, which the rounds without a margin repaired as on run 15.
+The routed slews are therefore left to the eco stage's sizing step. Global
+route has no overflow, 54 clock nets are routed over three times their span
+(76 on the first try), and setup is 0.8 ps short at the slow corner and hold
+2.3 ps at the fast one, against -9.6 and -9.8 ps at run 15's global route.
+
 Not run
 -------
 
-Global route was still running when this record was written, so the slew
-margin has not been judged. The router, the eco stage, finishing and the
-sign-off command have not run on this pass.
+The router, the eco stage, finishing and the sign-off command were running
+when this record was written.

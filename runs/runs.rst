@@ -26,9 +26,10 @@ its record).
 Run 16 is the final revision in the same outline; its figures are those of
 the global-route stage after repair, run again on commit 02004e3 with the
 overflow let through, and its overflow that of the global route (see its
-record). Run 17 starts from run 15's scan database with the tree trim and
-global route's slew margin of commit ac3eed1; its figures are those of the
-tree stage after repair (see its record).
+record). Run 17 starts from run 15's scan database with the tree trim of
+commit ac3eed1; its global route ran on commit 1b52842, after two tries
+that crashed in the electrical repair, and its figures are those of the
+global-route stage after repair (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -54,5 +55,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 14     a54cf25  grt       -0.7        -0.0014     -13.8   0         40,600     81,324       run-14-fourth-pass.rst
 15     ce84930  final     -121.4      -16.0       -14.6   0         1          76,150       run-15-frozen-outline.rst
 16     02004e3  grt       -193.1      -1.14       3.4     4                    76,150       run-16-final-placement.rst
-17     ac3eed1  cts       -38.5       -0.310      1.6                          76,150       run-17-tree-trim.rst
+17     1b52842  grt       -0.8        -0.0008     -2.3    0                    76,150       run-17-tree-trim.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
