@@ -293,6 +293,30 @@ proc next_drive_cell {cell dont_use} {
   return $best
 }
 
+# the database's instance of a name as the timing reports print it, whose
+# brackets the database may hold escaped
+proc find_db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+
+# the driving instance of a pin's net, or "" for a clock net, a net driven
+# by a port, and a pin that the database does not hold
+proc slew_pin_driver {pin_name} {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm]} { return "" }
+  set inst [find_db_inst $inst_name]
+  if {$inst eq "NULL"} { return "" }
+  set iterm [$inst findITerm $mterm]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
+}
+
 proc size_up_slew_drivers {report} {
   global eco_slew_margin eco_slew_rounds eco_size_dont_use
   set channel [open $report w]
@@ -301,27 +325,35 @@ proc size_up_slew_drivers {report} {
     set pins [slew_pins_over $scale $report.pins]
     set drivers {}
     foreach pin_name $pins {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        dict set drivers [get_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    set sized 0
-    foreach name [dict keys $drivers] {
-      set inst [get_cells $name]
-      set cell [get_lib_cells -of_objects $inst]
-      set next [next_drive_cell $cell $eco_size_dont_use]
-      if {$next eq ""} {
-        puts $channel "round $round: $name [get_name $cell] has no larger cell"
+      set inst [slew_pin_driver $pin_name]
+      if {$inst eq ""} {
+        puts $channel "round $round: $pin_name left, on a clock net, a port's net or a pin not found"
         continue
       }
-      puts $channel "round $round: $name [get_name $cell] -> $next"
-      replace_cell $inst $next
+      dict set drivers [$inst getName] $inst
+    }
+    set sized 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      set next [expr {$cell eq "" ? "" : [next_drive_cell $cell $eco_size_dont_use]}]
+      if {$next eq ""} {
+        puts $channel "round $round: $name $master has no larger cell"
+        continue
+      }
+      # the timing names carry the brackets that the database escapes
+      set sta_inst [get_cells -quiet [string map {\\[ [ \\] ]} $name]]
+      if {[llength $sta_inst] != 1} {
+        puts $channel "round $round: $name not found for timing, left"
+        continue
+      }
+      puts $channel "round $round: $name $master -> $next"
+      replace_cell $sta_inst $next
       incr sized
     }
     set line "round $round: [llength $pins] pins within $eco_slew_margin% of the slew limit on [dict size $drivers] nets, $sized drivers sized up"
     puts $channel $line
+    flush $channel
     utl::info FLW 111 $line
     if {!$sized} break
   }
