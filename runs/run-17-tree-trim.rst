@@ -116,8 +116,58 @@ route has no overflow, 54 clock nets are routed over three times their span
 (76 on the first try), and setup is 0.8 ps short at the slow corner and hold
 2.3 ps at the fast one, against -9.6 and -9.8 ps at run 15's global route.
 
+Router
+------
+
+The router ran from the global-route database on commit 1b52842 at 12
+threads with jemalloc: 3,101 s (52 min), 30.6 GB peak, and no violation
+left. Run 15 had left one M3 spacing marker after 20 iterations.
+
+=====  ==========  =======
+step   violations  elapsed
+=====  ==========  =======
+0      36,535      30 min
+1      4,900       10 min
+2      2,147       6 min
+3      197         3 min
+4      12          35 s
+5      8           5 s
+6      1           4 s
+7      0           10 s
+=====  ==========  =======
+
+Eco stage
+---------
+
+The eco stage ran on commit 64dde92 (an earlier try on 9270d36 stopped in
+the sizing step's second round on a net object of the timing graph that had
+no ``getSigType`` method; the step now finds nets and drivers in the
+database). On the extracted parasitics of the routed database::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow          -38.6      -1433.4          8.4          0.0
+   routed         fast          159.5          0.0         -3.6        -38.2
+
+   [INFO FLW-0110] 18 delay buffers ahead of early port registers' clock pins
+   [INFO FLW-0111] round 1: 213 pins within 10% of the slew limit on 71 nets, 69 drivers sized up
+   [INFO FLW-0111] round 6: 20 pins within 10% of the slew limit on 6 nets, 1 drivers sized up
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0051] Resized 189 instances: 16 up, 0 up match, 0 down, 173 VT
+   [INFO RSZ-0032] Inserted 443 hold buffers.
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   repaired       slow           10.0          0.0         19.1          0.0
+   repaired       fast          159.5          0.0          5.0          0.0
+
+The port registers lay from -23.3 to +29.1 ps of the registers' mean clock
+arrival (306.4 ps) and from -8.0 to +29.0 ps after the delay buffers, whose
+clock slew is at most 40.1 ps. Sizing left 7 pins over the slew limit (at the
+extracted parasitics), and repair_design, reading wire load models for
+changed nets (EST-0027), then counted 3 nets with slew misses and resized
+one driver, without buffers. Every net was then routed again.
+
 Not run
 -------
 
-The router, the eco stage, finishing and the sign-off command were running
+The eco stage's router, finishing and the sign-off command were running
 when this record was written.
