@@ -29,7 +29,10 @@ overflow let through, and its overflow that of the global route (see its
 record). Run 17 starts from run 15's scan database with the tree trim of
 commit ac3eed1; its global route ran on commit 1b52842, after two tries
 that crashed in the electrical repair, and its figures are those of the
-global-route stage after repair (see its record).
+global-route stage after repair (see its record). Run 18 is the final
+revision again, from an empty build folder at 8 threads, to global route;
+its figures are those of the global-route stage after repair (see its
+record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -56,4 +59,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 15     ce84930  final     -121.4      -16.0       -14.6   0         1          76,150       run-15-frozen-outline.rst
 16     02004e3  grt       -193.1      -1.14       3.4     4                    76,150       run-16-final-placement.rst
 17     1b52842  grt       -0.8        -0.0008     -2.3    0                    76,150       run-17-tree-trim.rst
+18     1b52842  grt       -17.2       -0.051      -2.4    0                    76,150       run-18-final-rebuild.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

@@ -1,0 +1,60 @@
+Run 18: the final revision from an empty build folder, to global route
+======================================================================
+
+Run 18 is the final revision built again from an empty build folder at the
+pinned 8 threads, in a clean clone of commit 6fdd55e: ``make global-route
+BUILD=build/tredegar_che_final DESIGN_JSON=build/final_src/design.json
+GRT_ALLOW_CONGESTION=1 THREADS=8``. Before the tree stage began, the clone
+was brought to commit 1b52842, which changed only the global-route and eco
+scripts, so the tree stage has the leaf trim of commit ac3eed1 and global
+route the electrical repair of 1b52842. The stamps are by content, so main
+at later commits rebuilds none of these stages.
+
+Synthesis and placement repeat run 16's to the byte: the netlist and the
+placed DEF have the same checksums as run 16's, which ran at 4 threads, so
+the placement is run 16's:
+
+.. image:: run-16-place.png
+
+=================================  ==============  ==============
+figure                             run 16          run 18
+=================================  ==============  ==============
+utilization, core less macros      52.1%           52.1%
+tree stage: setup WNS after repair -125.0 ps       -119.6 ps
+tree stage: hold buffers           7,023           7,079
+tree stage: delay cells (trim)     none            129
+registers' clock, placement RC     not measured    325.8 to 365.7 ps
+global route overflow              4 gcells        none
+global route: setup WNS (slow)     -193.1 ps       -17.2 ps
+global route: hold WNS (fast)      clean           -2.4 ps
+=================================  ==============  ==============
+
+The tree stage took 1,145 s (7.0 GB) and global route 3,659 s (9.5 GB)::
+
+   [INFO FLW-0121] trim: 26 clock buffers sized up, 129 delay cells
+   [INFO RSZ-0038] Inserted 543 buffers in 258 nets.
+   Total         10323418       3718886           36.02%             0 /  0 /  0
+   [INFO FLW-0105] electrical repair round 1: 523 slew and capacitance misses on the global routes
+   [INFO RSZ-0038] Inserted 479 buffers in 236 nets.
+   [INFO FLW-0105] electrical repair round 2: 0 slew and capacitance misses on the global routes
+   [INFO RSZ-0032] Inserted 403 hold buffers.
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   grt            slow          -17.2        -51.3         18.5          0.0
+   grt            fast          184.0          0.0         -2.4         -4.0
+
+The 4 gcells that run 16 had over capacity at the mouth of the channel
+between connection-table ways 2 and 3 are gone: the repair ahead of global
+route and the trimmed tree changed the demand there, with the same
+floorplan. The worst setup path now runs from the first template's token
+register in the configuration registers to the responder's digit words
+(-17.2 ps); segment SRAM 0's write data, run 16's worst at -193.1 ps
+(DR-35), is not among the ten worst. 49 clock nets are routed over three
+times their span.
+
+Not run
+-------
+
+The router, the eco stage, finishing, the frozen check and the sign-off
+command have not run on the final revision. The router takes about 31 GB at
+12 threads and could not run beside run 17's eco stage and sign-off.
