@@ -393,7 +393,11 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
      - None in the floorplan, which is frozen with the outline for both
        revisions. The eco stage's setup repair on run 15's extracted
        parasitics brought the slow corner to 0.0 ps before routing again.
-     - runs 15 and 16
+       With the tree trim and the repair ahead of global route, run 17's
+       routed layout read -38.6 ps before the eco stage, and run 18 (the
+       final revision) -17.2 ps at global route, where these endpoints are
+       no longer among the ten worst.
+     - runs 15 to 18
    * - DR-36
      - serious
      - Run 15's final layout has 250 pins over the 320 ps slew limit at the
