@@ -121,12 +121,13 @@ OWN_CHECKS = utilization vt_share clock_tree outline
 TIMED = /usr/bin/time -f '%e s, %M kB peak' -o
 FINAL_VIEWS = $(addprefix $(BUILD)/6_final,.gds .v _slow.spef _fast.spef)
 
-.PHONY: cts global-route route eco final gds own-checks signoff
+.PHONY: cts global-route route eco vt-swap final gds own-checks signoff
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+vt-swap: $(BUILD)/5_4_vt.odb
 final: $(FINAL_VIEWS) $(BUILD)/reports/6_final_timing_slow.txt $(BUILD)/reports/6_final_timing_fast.txt
 gds: $(BUILD)/6_final.gds
 
@@ -148,9 +149,13 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/electrical.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
+$(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.odb flow/vt_swap.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+
 # FINISH_INPUT names the database that finishing starts from: the repaired
-# one, or 5_2_route.odb for a pass that leaves the eco stage out
-FINISH_INPUT ?= 5_3_eco.odb
+# one after its threshold swaps, 5_3_eco.odb without them, or 5_2_route.odb
+# for a pass that leaves the eco stage out
+FINISH_INPUT ?= 5_4_vt.odb
 
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_INPUT) FORCE
 	$(call stamp,$(BUILD)/$(FINISH_INPUT) flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(FINISH_INPUT))
@@ -174,6 +179,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 # the last setup and hold misses, repaired on the routed database
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	THREADS=$(ROUTE_THREADS) $(ROUTER_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
+
+# the setup misses that the eco stage's reroute leaves, by threshold swaps
+# that keep every wire
+$(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }

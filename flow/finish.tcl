@@ -6,8 +6,8 @@ set reports $build/reports
 set_thread_count $threads
 
 read_kit_corners
-# the repaired database, or the routed one for a pass without the eco stage
-read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_3_eco.odb"}]
+# the repaired database after its threshold swaps, or another that FINISH_INPUT names
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_4_vt.odb"}]
 
 # Plain fillers only, in every threshold flavour, since the filler placer
 # matches a gap's implant to its neighbours. The decap cells carry M1 shapes
