@@ -43,9 +43,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router follows each swap through its database callbacks, which
+# crash (addDirtyNet) unless its incremental mode has been started; the swaps
+# leave the detailed wires as they are.
+global_route -start_incremental
 repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -max_passes $repair_max_passes
+global_route -end_incremental
 report_corner_slack $reports/vt_swapped.txt swapped
 
 # every changed cell keeps its function and outline
