@@ -166,8 +166,63 @@ extracted parasitics), and repair_design, reading wire load models for
 changed nets (EST-0027), then counted 3 nets with slew misses and resized
 one driver, without buffers. Every net was then routed again.
 
+The eco stage's router then routed every net again from the incremental
+global route's guides: 37,244 violations after the first step (28 min),
+4,970, 2,211, 238, 36, 12, 4, 3, 3 and none after the last. The whole
+stage took 3,408 s (57 min) at 12 threads, with a peak of 35.8 GB, 5 GB over
+the router's.
+
+Threshold swaps
+---------------
+
+Finished from the eco stage's database, the layout read::
+
+   stage      corner    setup WNS    setup TNS     hold WNS     hold TNS
+   6_final    slow           -9.5         -9.5         19.4          0.0
+   6_final    fast          165.1          0.0          1.3          0.0
+
+so the full reroute had cost one path in the connection table (from
+``rd_stage_handle[0]`` to ``rd_rsp_entry[6]``) the 10 ps that the repair had
+kept in hand, and 9.5 ps more. A sign-off run on that layout was stopped
+after its first checks (size passed), and commit 9096c86 added a stage that
+swaps threshold flavours alone on the routed database (``make vt-swap``),
+which needs no routing since ASAP7's flavours share outlines and pins. Its
+first try stopped on RSZ-0089 (no wire resistance set), its second crashed
+in the global router's callback on the first swap (``addDirtyNet``); the
+third, on commit d746855, with the router's incremental mode started, took
+289 s and 7.5 GB::
+
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   _236769_ AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
+   _237506_ AO22x1_ASAP7_75t_L -> AO22x1_ASAP7_75t_SL
+   _237549_ AO22x1_ASAP7_75t_L -> AO22x1_ASAP7_75t_SL
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   swapped        slow            5.9          0.0         19.4          0.0
+   swapped        fast          165.2          0.0          1.3          0.0
+
+The stage's guards (a swap that changes a cell's function or outline, an
+added or removed cell, a hold miss at the fast corner) stopped nothing here
+and have not yet been seen to fail.
+
+Own checks on the eco stage's layout
+------------------------------------
+
+Run beside the stopped sign-off run, on the layout finished from the eco
+stage's database (before the threshold swaps, which change no clock cell)::
+
+   PASS utilization 49.95% (target 50.0% +- 0.5)
+   PASS slvt_share 3.6% of 193055 cells are SLVT (limit 35%)
+   FAIL clock_tree skew 58.8 ps (limit 50), insertion delay 339.3 ps (limit 400), slow corner
+   PASS outline layout die 351.216 x 220.320 um, 77380 um2
+   scan shift: PASS, 16 chains, lengths 1 to 3077 (547 s)
+   XPROP PASS
+
+The clock tree's skew came from 126.9 ps on run 15 to 58.8 ps, against 43.3
+ps at the tree stage with placement parasitics.
+
 Not run
 -------
 
-The eco stage's router, finishing and the sign-off command were running
+Finishing from the swapped database and the sign-off command were running
 when this record was written.
