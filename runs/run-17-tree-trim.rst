@@ -221,8 +221,23 @@ stage's database (before the threshold swaps, which change no clock cell)::
 The clock tree's skew came from 126.9 ps on run 15 to 58.8 ps, against 43.3
 ps at the tree stage with placement parasitics.
 
+Finished layout
+---------------
+
+Finishing from the swapped database took 474 s (9.1 GB). The finished
+layout, drawn from its DEF by ``flow/layout_image.py`` (cells and fill in
+blue, the SRAMs in red):
+
+.. image:: run-17-final.png
+
+With its extracted parasitics the flow's timing reads::
+
+   stage      corner    setup WNS    setup TNS     hold WNS     hold TNS
+   6_final    slow            6.2          0.0         19.4          0.0
+   6_final    fast          164.8          0.0          0.9          0.0
+
 Not run
 -------
 
-Finishing from the swapped database and the sign-off command were running
-when this record was written.
+The sign-off command was running on this layout when this record was
+written (started at commit 25b798f, at 12 jobs, with ``--record``).
