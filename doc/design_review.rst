@@ -381,7 +381,8 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        reads the extracted parasitics, and the router routes every net again
        along its guides. A trimmed run of the stage up to the router then
        ended without a fault.
-     - run 15 (the trimmed stage); the whole stage has not yet run
+     - runs 15 (the trimmed stage) and 17, whose eco stage ran to its end
+       with no fault and no router violation (57 min, 35.8 GB)
    * - DR-35
      - moderate
      - Segment SRAM 0's write data is the worst setup endpoint at every
@@ -416,6 +417,31 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        driver of each net with a load pin within 10% of the limit, one drive
        step a round, before repair_design: on run 15's routed database this
        took the pins over the limit from 250 to 11, and repair_design then
-       buffered 7 nets. Not yet through a pass.
+       buffered 7 nets. On run 17 it sized 78 drivers and left 7 pins over
+       before the reroute; the sign-off command's count of the finished
+       layout was not in when this was written.
      - run 15 (sign-off, three trimmed eco runs, the sizing trial of the
-       run 17 record)
+       run 17 record) and run 17
+   * - DR-37
+     - moderate
+     - Global route's electrical repair crashed twice on run 17 once it
+       kept 30% of the slew limit in hand: on global-route parasitics the
+       resizer's rerouting of a new net stopped on GRT-0183 (heap underflow
+       during 3D maze routing), and on placement parasitics after the
+       global route the detailed placer crashed in the router's update of
+       its dirty nets (addDirtyNet).
+     - The repair with the margin runs before the global route, on
+       placement parasitics, and the rounds after it repair what the global
+       routes show without a margin, as on run 15. The margin on placement
+       parasitics is weaker: the global routes still showed 263 pins over
+       the limit after it.
+     - run 17 (three tries of its global route)
+   * - DR-38
+     - moderate
+     - The eco stage's full reroute moves slack: on run 17 its repair left
+       +10.0 ps of setup at the slow corner, and the rerouted layout read
+       -9.5 ps at one connection-table path.
+     - A stage after the eco stage swaps threshold flavours alone, which
+       keeps every wire: 3 cells to SLVT gave +5.9 ps, and the finished
+       layout read +6.2 ps. Hold at the fast corner keeps 0.9 ps.
+     - run 17
