@@ -194,7 +194,12 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_fi
 $(BUILD)/reports/6_final_timing_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef flow/corner_timing.tcl
 	CORNER=$* STAGE=6_final $(OPENROAD) flow/corner_timing.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_timing_$*.log || { tail -20 $(BUILD)/logs/6_timing_$*.log; exit 1; }
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+# The DEF is written by finishing and its rule has no recipe, so make keeps
+# its time from before finishing ran: the GDS also names the database, or a
+# second finish in one make call leaves the old GDS (run 17's threshold
+# swaps, whose 3 cells and the fill around them the sign-off's lvs found
+# missing from the GDS).
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/gds.py
 	$(TIMED) $(BUILD)/logs/6_gds.time $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@ tredegar_che > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 
 # hand-off views of the finished database, for every sign-off corner and mode
