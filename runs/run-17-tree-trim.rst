@@ -236,8 +236,21 @@ With its extracted parasitics the flow's timing reads::
    6_final    slow            6.2          0.0         19.4          0.0
    6_final    fast          164.8          0.0          0.9          0.0
 
-Not run
--------
+Sign-off
+--------
 
-The sign-off command was running on this layout when this record was
-written (started at commit 25b798f, at 12 jobs, with ``--record``).
+The first sign-off run on this layout (started at commit 25b798f) failed
+lvs after 554 s::
+
+   FAIL  lvs          1 of 3 items passed, 554 s
+           fail gds/cells: 32 cells differ between the GDS and the database: _236769_ (AO21x1_ASAP7_75t_SL) is not at its place in the GDS, ...
+
+The GDS was the one written after the first finish, before the threshold
+swaps: the DEF's make rule has no recipe, so make kept its time from before
+the second finish and found the GDS newer. That run was stopped; commit
+cc09f96 makes the GDS depend on the database as well, and the GDS was
+written again (26 s). The second run, at commit cc09f96 with 12 jobs and
+``--record``, was running when this record was written. Its checks up to
+gatesim in the first run passed: lock, size, structure, bench, design,
+placement, equiv, coverage, crossings, mutants and gatesim (antenna N/A,
+the kit has no antenna rules).

@@ -61,8 +61,10 @@ Open items stand in `signoff/pending`, in the run table (`runs/runs.rst`) and
 in the design review. The main ones:
 
 * Sign-off: run 17's run of the sign-off command had not finished at this
-  commit. The pending rows of its checks were taken out ahead of it, since
-  the flow's figures meet them; whatever it fails is listed again.
+  commit. A first run failed lvs on a GDS that make had not written again
+  after the threshold swaps (fixed in cc09f96); the second was running. The
+  pending rows of its checks were taken out ahead of it, since the flow's
+  figures meet them; whatever it fails is listed again.
 * Clock tree: skew 58.8 ps against the plan's 50 ps on run 17, from 126.9
   ps on run 15. The routed wires add about 15 ps to the tree stage's 43.3
   ps.
