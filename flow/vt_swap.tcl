@@ -13,16 +13,12 @@ set_thread_count $threads
 # repair left +10.0 ps at the slow corner and the rerouted layout read
 # -9.5 ps (one endpoint in the connection table). An ASAP7 cell has the same
 # outline and pin shapes in each threshold flavour, so a swap between
-# flavours keeps every wire valid and needs no routing. Any other move of the
-# resizer (sizing, buffering, pin swaps, cloning) would change the wires and
-# is left out; the stage fails if a swap changes a cell's outline or
-# function, or if the fast corner's hold is broken by the swaps.
+# flavours keeps every wire valid and needs no routing. Any other change
+# would touch the wires; the stage fails if a swap changes a cell's outline
+# or function, or if the fast corner's hold is broken by the swaps.
 
 read_kit_corners
 read_db $build/5_3_eco.odb
-# the resizer wants wire resistance for its buffer checks, though it buffers
-# nothing here
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
@@ -43,14 +39,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows each swap through its database callbacks, which
-# crash (addDirtyNet) unless its incremental mode has been started; the swaps
-# leave the detailed wires as they are.
-global_route -start_incremental
-repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-  -skip_size_down -skip_last_gasp -max_passes $repair_max_passes
-global_route -end_incremental
+# The swaps are made here, path by path, with replace_cell. The resizer's
+# repair_timing with its vt_swap move alone crashed in the global router's
+# database callback on its first swap (addDirtyNet) and, with the router's
+# incremental mode started around it, left the detailed wires of run 17
+# rewritten: the sign-off's lvs found 13 open nets and its drc some 46,000
+# markers, and the finished DEF held 87 MB of wiring against the eco stage's
+# 218 MB.
+#
+# Each round takes the worst paths at the slow corner that end below the
+# margin and swaps every combinational cell on them that is not yet in the
+# fastest flavour; registers, clock gates and the clock network stay.
+proc vt_faster_cell {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} { return "" }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $base]} { return "" }
+  set faster ${base}_ASAP7_75t_SL
+  if {[get_lib_cells -quiet */$faster] eq ""} { return "" }
+  return $faster
+}
+
+proc swap_path_cells {margin rounds report} {
+  set channel [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set wns [lindex [corner_slack slow max] 0]
+    if {$wns >= $margin} break
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        # a port has no instance
+        if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name]} continue
+        set cell [get_name [get_lib_cells -of_objects [get_cells $name]]]
+        set faster [vt_faster_cell $cell]
+        if {$faster eq ""} continue
+        replace_cell [get_cells $name] $faster
+        puts $channel "$name $cell -> $faster"
+        incr swapped
+      }
+    }
+    set line "threshold swap round $round: worst slack [format %.1f $wns] ps, $swapped cells swapped"
+    puts $channel $line
+    utl::info FLW 135 $line
+    if {!$swapped} break
+  }
+  close $channel
+}
+
+swap_path_cells $vt_setup_margin 8 $reports/vt_rounds.txt
 report_corner_slack $reports/vt_swapped.txt swapped
 
 # every changed cell keeps its function and outline

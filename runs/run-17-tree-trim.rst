@@ -250,7 +250,25 @@ swaps: the DEF's make rule has no recipe, so make kept its time from before
 the second finish and found the GDS newer. That run was stopped; commit
 cc09f96 makes the GDS depend on the database as well, and the GDS was
 written again (26 s). The second run, at commit cc09f96 with 12 jobs and
-``--record``, was running when this record was written. Its checks up to
-gatesim in the first run passed: lock, size, structure, bench, design,
-placement, equiv, coverage, crossings, mutants and gatesim (antenna N/A,
-the kit has no antenna rules).
+``--record``, failed drc and lvs::
+
+   FAIL  drc          3 of 8 items passed, 1015 s
+           fail rule/V1.M2.EN.2: 42806 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 3567 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  lvs          6 of 7 items passed, 2074 s
+           fail opens: 13 of 194842 nets open: net36258 (_237018_/B2 on M1 at 216.891 9.837 um does not reach place36259/Y), ...
+
+The markers lay all over the die, and the 13 open nets around the three
+swapped cells. The finished DEF held 87 MB of wiring, where the router's and
+the eco stage's databases, written out as DEF, held 218 MB each: the global
+router's incremental mode around the threshold swaps (commit d746855) had
+rewritten the detailed wires. The run was stopped after 2,345 s; its slack,
+electrical and clocks checks had not reported. The checks that passed in
+both runs: lock, size, structure, bench, design, placement, equiv,
+coverage, crossings, mutants, gatesim and rtl (antenna N/A, the kit has no
+antenna rules).
+
+The threshold-swap stage now makes its swaps itself with replace_cell,
+path by path, without the resizer or the global router (a swap with
+replace_cell alone on the eco stage's database kept all 194,840 wired
+nets).
