@@ -382,7 +382,9 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        along its guides. A trimmed run of the stage up to the router then
        ended without a fault.
      - runs 15 (the trimmed stage) and 17, whose eco stage ran to its end
-       with no fault and no router violation (57 min, 35.8 GB)
+       with no fault and no router violation (57 min, 35.8 GB). The likely
+       cause is the extraction in the same session, which re-encodes the
+       wires it reads (DR-38); that was seen on run 17, not tried on run 15
    * - DR-35
      - moderate
      - Segment SRAM 0's write data is the worst setup endpoint at every
@@ -442,6 +444,14 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        +10.0 ps of setup at the slow corner, and the rerouted layout read
        -9.5 ps at one connection-table path.
      - A stage after the eco stage swaps threshold flavours alone, which
-       keeps every wire: 3 cells to SLVT gave +5.9 ps, and the finished
-       layout read +6.2 ps. Hold at the fast corner keeps 0.9 ps.
+       keeps every wire. Its first form, repair_timing with the vt_swap
+       move inside the global router's incremental mode, extracted the
+       parasitics in its own session, and its finished layout failed the
+       sign-off's drc (about 46,000 markers, V1 enclosure and corner
+       spacing all over the die) and lvs (13 open nets), its DEF holding
+       87 MB of wiring against 218 MB: the extractor reorders and
+       re-encodes the wires that it reads. The stage now extracts in a
+       session of its own and swaps path by path with replace_cell: 24
+       cells to SLVT took the slow corner from -9.5 to +7.2 ps, hold +1.3
+       ps at the fast corner.
      - run 17

@@ -17,14 +17,20 @@ set_thread_count $threads
 # would touch the wires; the stage fails if a swap changes a cell's outline
 # or function, or if the fast corner's hold is broken by the swaps.
 
+# The extractor reorders and re-encodes the wires that it reads: run 17's
+# swapped database, extracted in this session, came out of finishing with
+# 87 MB of wiring in its DEF against 218 MB, and the sign-off's drc found
+# some 46,000 markers and its lvs 13 open nets. The parasitics therefore
+# come from a session of their own.
+set ::env(EXTRACT_INPUT) 5_3_eco.odb
+set ::env(EXTRACT_OUTPUT) 5_4_vt_routed.spef
+exec openroad -no_init -exit flow/extract_routed.tcl >@ stdout 2>@ stderr
+
 read_kit_corners
 read_db $build/5_3_eco.odb
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_4_vt_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_4_vt_routed.spef
 }
@@ -41,11 +47,7 @@ foreach inst [$block getInsts] {
 
 # The swaps are made here, path by path, with replace_cell. The resizer's
 # repair_timing with its vt_swap move alone crashed in the global router's
-# database callback on its first swap (addDirtyNet) and, with the router's
-# incremental mode started around it, left the detailed wires of run 17
-# rewritten: the sign-off's lvs found 13 open nets and its drc some 46,000
-# markers, and the finished DEF held 87 MB of wiring against the eco stage's
-# 218 MB.
+# database callback on its first swap (addDirtyNet).
 #
 # Each round takes the worst paths at the slow corner that end below the
 # margin and swaps every combinational cell on them that is not yet in the

@@ -201,6 +201,18 @@ third, on commit d746855, with the router's incremental mode started, took
    swapped        slow            5.9          0.0         19.4          0.0
    swapped        fast          165.2          0.0          1.3          0.0
 
+That third try's database is not valid: the global router's incremental
+mode had rewritten the detailed wires (see Sign-off below), so its figures,
+and those of the layout finished from it, are left out of the results. The
+fourth try, on commit dc6cd61, makes the swaps itself with replace_cell on
+the worst paths, without the resizer or the global router: 238 s, 6.0 GB::
+
+   [INFO FLW-0135] threshold swap round 1: worst slack -9.5 ps, 24 cells swapped
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   swapped        slow            7.2          0.0         19.4          0.0
+   swapped        fast          165.2          0.0          1.3          0.0
+
 The stage's guards (a swap that changes a cell's function or outline, an
 added or removed cell, a hold miss at the fast corner) stopped nothing here
 and have not yet been seen to fail.
@@ -224,17 +236,14 @@ ps at the tree stage with placement parasitics.
 Finished layout
 ---------------
 
-Finishing from the swapped database took 474 s (9.1 GB). The finished
-layout, drawn from its DEF by ``flow/layout_image.py`` (cells and fill in
-blue, the SRAMs in red):
+Finishing from the third try's database took 474 s (9.1 GB), and its
+layout, with the rewritten wires, read +6.2 ps of setup and +0.9 ps of hold
+in the flow's timing. Those figures are not those of a valid layout. The
+picture below is that layout's cells and fill (blue) and SRAMs (red), drawn
+from its DEF by ``flow/layout_image.py``; it shows no wires, so it stands for
+the placement of the valid layout as well:
 
 .. image:: run-17-final.png
-
-With its extracted parasitics the flow's timing reads::
-
-   stage      corner    setup WNS    setup TNS     hold WNS     hold TNS
-   6_final    slow            6.2          0.0         19.4          0.0
-   6_final    fast          164.8          0.0          0.9          0.0
 
 Sign-off
 --------
