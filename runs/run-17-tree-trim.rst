@@ -201,11 +201,14 @@ third, on commit d746855, with the router's incremental mode started, took
    swapped        slow            5.9          0.0         19.4          0.0
    swapped        fast          165.2          0.0          1.3          0.0
 
-That third try's database is not valid: the global router's incremental
-mode had rewritten the detailed wires (see Sign-off below), so its figures,
-and those of the layout finished from it, are left out of the results. The
-fourth try, on commit dc6cd61, makes the swaps itself with replace_cell on
-the worst paths, without the resizer or the global router: 238 s, 6.0 GB::
+That third try's database is not valid: its wires had been re-encoded
+(see Sign-off below), so its figures, and those of the layout finished from
+it, are left out of the results. The fourth try, on commit dc6cd61, made
+the swaps itself with replace_cell on the worst paths, without the resizer
+or the global router, but still extracted in the same session, and its
+database was as short of wiring. The fifth, on commit fb2869c, extracts in
+a session of its own (257 s, 6.0 GB, the database 534.8 MB like the eco
+stage's, where the third and fourth were 467.8 MB)::
 
    [INFO FLW-0135] threshold swap round 1: worst slack -9.5 ps, 24 cells swapped
 
@@ -269,15 +272,21 @@ written again (26 s). The second run, at commit cc09f96 with 12 jobs and
 
 The markers lay all over the die, and the 13 open nets around the three
 swapped cells. The finished DEF held 87 MB of wiring, where the router's and
-the eco stage's databases, written out as DEF, held 218 MB each: the global
-router's incremental mode around the threshold swaps (commit d746855) had
-rewritten the detailed wires. The run was stopped after 2,345 s; its slack,
-electrical and clocks checks had not reported. The checks that passed in
+the eco stage's databases, written out as DEF, held 218 MB each, and its
+wires were written as long paths through stacked vias. The run was stopped
+after 2,345 s; its slack, electrical and clocks checks had not reported.
+The first cause looked for was the global router's incremental mode around
+the swaps; a fourth try without it (commit dc6cd61) gave the same short
+DEF (185.9 MB in all), which leaves the extraction in the same session: the
+extractor orders the wires that it reads, and the stage wrote the database
+after it. Run 15 was finished from the router's database, which no stage
+had extracted, and its DEF held 242 MB of wiring. The checks that passed in
 both runs: lock, size, structure, bench, design, placement, equiv,
 coverage, crossings, mutants, gatesim and rtl (antenna N/A, the kit has no
 antenna rules).
 
-The threshold-swap stage now makes its swaps itself with replace_cell,
-path by path, without the resizer or the global router (a swap with
-replace_cell alone on the eco stage's database kept all 194,840 wired
-nets).
+The threshold-swap stage now makes its swaps with replace_cell, path by
+path, and reads parasitics extracted in a session of its own (commit
+fb2869c). A third sign-off run, of the drc, lvs and routing checks alone on
+the layout finished from the fifth try, was running when this record was
+written.

@@ -15,10 +15,14 @@ The design is not signed off. Run 17, on the RTL and outline frozen at commit
 global route, router (no violation left), eco stage (repair on the extracted
 parasitics, then a full reroute, no violation left), threshold swaps and
 finishing. The flow's own timing of its final layout with extracted
-parasitics reads +6.2 ps of setup at the slow corner and +0.9 ps of hold at
-the fast one (run 17 record). Its run of the sign-off command was running at
-this commit; the last completed one, on run 15 without the eco stage, gave
-SIGNOFF FAIL. The own clock tree check fails at 58.8 ps of skew against 50.
+parasitics reads +7.2 ps of setup at the slow corner and +1.3 ps of hold at
+the fast one (run 17 record). The sign-off command has not yet judged that
+layout in full: two runs on earlier forms of it failed lvs, on a stale GDS
+and then on wires that an extraction in the threshold-swap stage had
+re-encoded (DR-38), and a run of its drc, lvs and routing checks alone was
+running at this commit. The last full run, on run 15 without the eco stage,
+gave SIGNOFF FAIL. The own clock tree check fails at 58.8 ps of skew
+against 50.
 
 The final revision adds the header-token mode as `eco/header_token.patch`,
 which make applies to a copy of the frozen base. Its RTL passes the bench (12
@@ -28,12 +32,12 @@ setup after repair; it has not been routed.
 
 ## Targets and results
 
-Base revision (run 17, its stages run on commits 1b52842 to d746855, see its record):
+Base revision (run 17, its stages run on commits 1b52842 to fb2869c, see its record):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +6.2 ps at the slow corner, flow timing with extracted parasitics; not yet read by the sign-off command | run 17 |
-| hold at FF | met | +0.9 ps at the fast corner, flow timing; the typical corner is read only by the sign-off command | run 17 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +7.2 ps at the slow corner, flow timing with extracted parasitics; not yet read by the sign-off command | run 17 |
+| hold at FF | met | +1.3 ps at the fast corner, flow timing; the typical corner is read only by the sign-off command | run 17 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 8f28dff |
 | ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 8f28dff |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 8f28dff |
@@ -60,15 +64,14 @@ Final revision:
 Open items stand in `signoff/pending`, in the run table (`runs/runs.rst`) and
 in the design review. The main ones:
 
-* Sign-off: run 17's run of the sign-off command had not finished at this
-  commit. A first run failed lvs on a GDS that make had not written again
-  after the threshold swaps (fixed in cc09f96); the second was running. The
-  pending rows of its checks were taken out ahead of it, since the flow's
-  figures meet them; whatever it fails is listed again.
+* Sign-off: run 17's final layout has not been through the whole sign-off
+  command. Its slack, electrical, clocks and record checks stand in
+  `signoff/pending` as not yet judged; drc, lvs and routing were being run
+  alone at this commit.
 * Clock tree: skew 58.8 ps against the plan's 50 ps on run 17, from 126.9
   ps on run 15. The routed wires add about 15 ps to the tree stage's 43.3
   ps.
-* Hold at the fast corner has 0.9 ps in hand, and the typical corner is
+* Hold at the fast corner has 1.3 ps in hand, and the typical corner is
   timed only by the sign-off command.
 * The final revision: routed, eco stage, frozen check, views and release
   not run.
