@@ -288,5 +288,12 @@ antenna rules).
 The threshold-swap stage now makes its swaps with replace_cell, path by
 path, and reads parasitics extracted in a session of its own (commit
 fb2869c). A third sign-off run, of the drc, lvs and routing checks alone on
-the layout finished from the fifth try, was running when this record was
-written.
+the layout finished from the fifth try (DEF 317.6 MB, GDS 356.0 MB), at
+commit fb2869c with 12 jobs::
+
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 955 s
+
+Its routing check was still running after 25 minutes when this record was
+written; on run 15 it took about 2 hours. The slack, electrical and clocks
+checks have not been run on this layout.
