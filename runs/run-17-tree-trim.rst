@@ -293,7 +293,7 @@ commit fb2869c with 12 jobs::
 
    PASS  lvs          7 of 7 items passed, 388 s
    PASS  drc          3 of 3 items passed, 955 s
+   PASS  routing      5 of 5 items passed, 1736 s
+   SIGNOFF PARTIAL tredegar_che (not signed off): 3 passed; not run: ...
 
-Its routing check was still running after 25 minutes when this record was
-written; on run 15 it took about 2 hours. The slack, electrical and clocks
-checks have not been run on this layout.
+The slack, electrical and clocks checks have not been run on this layout.

@@ -20,7 +20,7 @@ the fast one (run 17 record). The sign-off command has not yet judged that
 layout in full: two runs on earlier forms of it failed lvs, on a stale GDS
 and then on wires that an extraction in the threshold-swap stage had
 re-encoded (DR-38). A run of its drc, lvs and routing checks alone on the
-final layout passed drc and lvs; its routing check had not ended. The last full run, on run 15 without the eco stage,
+final layout passed all three. The last full run, on run 15 without the eco stage,
 gave SIGNOFF FAIL. The own clock tree check fails at 58.8 ps of skew
 against 50.
 
@@ -45,7 +45,7 @@ Base revision (run 17, its stages run on commits 1b52842 to fb2869c, see its rec
 | utilization | 50% of core less macros | 49.95% (29,513.9 um2 of cells) | run 17 |
 | aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 17 |
 | region density | 65% at the final revision's size | 62.6% worst (south band), on the global placement of the CI flow | commit ce84930 |
-| routing layers | M1 to M7 | M2 to M7 signal; the router and the eco stage's reroute each left no violation; the sign-off's drc and lvs pass | run 17 |
+| routing layers | M1 to M7 | M2 to M7 signal; the router and the eco stage's reroute each left no violation; the sign-off's drc, lvs and routing checks pass | run 17 |
 | clock tree | skew 50 ps, insertion 400 ps | skew 58.8 ps, insertion 339.3 ps (own check, layout before the threshold swaps) | run 17 |
 | SLVT share | 35% of cells at most | 3.6% of 193,055 cells | run 17 |
 | static IR drop | 3% per rail | the sign-off's ir check passed on run 15, supplies taken as ideal on the M7 pins; 1.47% (10.3 mV) on run 13 | runs 15 and 13 |
@@ -65,8 +65,8 @@ Open items stand in `signoff/pending`, in the run table (`runs/runs.rst`) and
 in the design review. The main ones:
 
 * Sign-off: run 17's final layout has not been through the whole sign-off
-  command. It passes drc and lvs (a run of those checks alone); slack,
-  electrical, clocks, routing and record stand in `signoff/pending` as not
+  command. It passes drc, lvs and routing (a run of those checks alone);
+  slack, electrical, clocks and record stand in `signoff/pending` as not
   yet judged.
 * Clock tree: skew 58.8 ps against the plan's 50 ps on run 17, from 126.9
   ps on run 15. The routed wires add about 15 ps to the tree stage's 43.3
