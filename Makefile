@@ -121,13 +121,14 @@ OWN_CHECKS = utilization vt_share clock_tree outline
 TIMED = /usr/bin/time -f '%e s, %M kB peak' -o
 FINAL_VIEWS = $(addprefix $(BUILD)/6_final,.gds .v _slow.spef _fast.spef)
 
-.PHONY: cts global-route route eco vt-swap final gds own-checks signoff
+.PHONY: cts global-route route eco vt-swap slew-reroute final gds own-checks signoff
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 vt-swap: $(BUILD)/5_4_vt.odb
+slew-reroute: $(BUILD)/5_5_slew.odb
 final: $(FINAL_VIEWS) $(BUILD)/reports/6_final_timing_slow.txt $(BUILD)/reports/6_final_timing_fast.txt
 gds: $(BUILD)/6_final.gds
 
@@ -152,10 +153,14 @@ $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 $(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BUILD)/5_3_eco.odb flow/vt_swap.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
+$(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
+	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+
 # FINISH_INPUT names the database that finishing starts from: the repaired
-# one after its threshold swaps, 5_3_eco.odb without them, or 5_2_route.odb
-# for a pass that leaves the eco stage out
-FINISH_INPUT ?= 5_4_vt.odb
+# one after its threshold swaps and slew buffers, 5_4_vt.odb without the
+# buffers, 5_3_eco.odb without the swaps either, or 5_2_route.odb for a pass
+# that leaves the eco stage out
+FINISH_INPUT ?= 5_5_slew.odb
 
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_INPUT) FORCE
 	$(call stamp,$(BUILD)/$(FINISH_INPUT) flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(FINISH_INPUT))
@@ -184,6 +189,14 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 # that keep every wire
 $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
+
+# the slew misses that the eco stage's reroute leaves, by a buffer on each
+# such net's route; without jemalloc, since under it run 17's first try
+# crashed in the router's reading of the design (in its handler of ports
+# above the top routing layer, of which the block has none), and the same
+# commands without it ran on
+$(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time $(OPENROAD) flow/slew_reroute.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_5_slew.log || { tail -20 $(BUILD)/logs/5_5_slew.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }

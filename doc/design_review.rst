@@ -446,7 +446,7 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
      - A stage after the eco stage swaps threshold flavours alone, which
        keeps every wire. Its first form, repair_timing with the vt_swap
        move inside the global router's incremental mode, extracted the
-       parasitics in its own session, and its finished layout failed the
+       parasitics in the same session, and its finished layout failed the
        sign-off's drc (about 46,000 markers, V1 enclosure and corner
        spacing all over the die) and lvs (13 open nets), its DEF holding
        87 MB of wiring against 218 MB: the extractor reorders and
@@ -455,3 +455,22 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        cells to SLVT took the slow corner from -9.5 to +7.2 ps, hold +1.3
        ps at the fast corner.
      - run 17
+   * - DR-39
+     - moderate
+     - Run 17's clock tree reads 58.8 ps of skew at the slow corner against
+       the specification's 50 (46,166 sinks from 280.5 to 339.3 ps). The
+       117 sinks over 334.7 ps hang on six beat-pipe clock gates and two
+       SRAM clock buffers in the south-east, all SLVT already; the 843
+       sinks under 289.3 ps hang on 180 clock gates with one to five
+       registers each, mostly in the connection table.
+     - No fix on the routed database. A trial slowed early clock gates by
+       threshold swaps alone (SLVT to LVT, then RVT), which keeps every
+       wire, each swap kept only where the gate's registers kept 3 ps of
+       setup and hold: 333 gates swapped reached 55.3 ps, and the slow
+       corner's setup fell from +7.2 to -3.8 ps through paths that the
+       per-gate guard does not see. Unguarded, 338 gates reached 48.5 ps
+       with setup -3.8 ps and hold -2.9 ps at the fast corner. The
+       earliest registers are the ones with the least slack, so the
+       skew target is a matter for the tree stage (balancing the small
+       gated branches), not for an ECO.
+     - trials on run 17's threshold-swap database, the clock tree check

@@ -6,8 +6,9 @@ set reports $build/reports
 set_thread_count $threads
 
 read_kit_corners
-# the repaired database after its threshold swaps, or another that FINISH_INPUT names
-read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_4_vt.odb"}]
+# the repaired database after its threshold swaps and slew buffers, or another
+# that FINISH_INPUT names
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_5_slew.odb"}]
 
 # Plain fillers only, in every threshold flavour, since the filler placer
 # matches a gap's implant to its neighbours. The decap cells carry M1 shapes

@@ -1,0 +1,222 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+source flow/electrical.tcl
+set build $::env(BUILD)
+set reports $build/reports
+set_thread_count $threads
+
+# The last slew misses on the routed database, mended by a buffer on the
+# route of each net that is over the limit.
+#
+# The eco stage sizes the drivers of nets near the slew limit and then routes
+# every net again, and a net that the reroute takes round a congested patch
+# comes out longer than any estimate: on run 17 the scanner's
+# u_scanner.u_match.byte_nibble[49], whose driver and flip-flop stand 27 um
+# apart in one row, was routed over 183 um (its global route went 56 um
+# north and back), and the sign-off's electrical check read 396.6 ps of slew
+# at the flip-flop at the slow corner against a limit of 320 ps. The largest
+# XOR2 in SLVT still gave 332.5 ps, since the wire's own resistance makes the
+# slew. Each such net gets a buffer at the point of its global route that is
+# farthest from both ends, so that each half carries about half the wire.
+# Only the new buffers move; the two halves are routed again globally and in
+# detail, and every other wire stays as it is.
+
+set slew_limit 320.0
+# nets whose load pins are within this many percent of the limit
+set slew_margin 3
+set slew_buffer_cell BUFx4_ASAP7_75t_SL
+
+# The parasitics come from an extraction in a session of its own, since the
+# extractor reorders and re-encodes the wires that it reads (flow/vt_swap.tcl).
+proc extract_in_own_session {input output} {
+  set ::env(EXTRACT_INPUT) $input
+  set ::env(EXTRACT_OUTPUT) $output
+  exec openroad -no_init -exit flow/extract_routed.tcl >@ stdout 2>@ stderr
+}
+extract_in_own_session 5_4_vt.odb 5_5_slew_input.spef
+
+read_kit_corners
+read_db $build/5_4_vt.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_wire_parasitics
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_5_slew_input.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+report_corner_slack $reports/slew_input.txt routed
+
+# load pins over limit_scale times the limit, with the test ports free
+proc slew_pins_over_limit {limit_scale report} {
+  global slew_limit
+  unset_case_analysis [test_ports]
+  set_max_transition [expr {$slew_limit * $limit_scale}] [current_design]
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set_max_transition $slew_limit [current_design]
+  set_case_analysis 0 [test_ports]
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { dict set pins $pin 1 }
+  }
+  close $channel
+  return [dict keys $pins]
+}
+
+# the database's net of a load pin as the timing reports print it, or ""
+# for a clock net, a port's net and a pin that the database does not hold
+proc slew_pin_net {pin_name} {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm]} { return "" }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { return "" }
+  set iterm [$inst findITerm $mterm]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} { return "" }
+  return $net
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the centre of the global-route guide box that is farthest from the driver
+# and from the nearest load, in database units
+proc split_point {net} {
+  set driver [iterm_point [$net getFirstOutput]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [iterm_point $iterm] }
+  }
+  set best {}
+  set best_distance -1
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+    foreach load $loads {
+      set to_load [expr {abs($x - [lindex $load 0]) + abs($y - [lindex $load 1])}]
+      if {$to_load < $distance} { set distance $to_load }
+    }
+    if {$distance > $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+set pins [slew_pins_over_limit [expr {1.0 - $slew_margin / 100.0}] $reports/slew_pins.txt]
+set nets {}
+set channel [open $reports/slew_reroute.txt w]
+foreach pin_name $pins {
+  set net [slew_pin_net $pin_name]
+  if {$net eq ""} {
+    puts $channel "$pin_name left: on a clock net, a port's net or not found"
+    continue
+  }
+  dict set nets [$net getName] $net
+}
+puts $channel "[llength $pins] load pins within $slew_margin% of the slew limit on [dict size $nets] nets"
+utl::info FLW 140 "[llength $pins] load pins within $slew_margin% of the slew limit on [dict size $nets] nets"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set added {}
+if {[dict size $nets]} {
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+  global_route -start_incremental
+  set index 0
+  dict for {name net} $nets {
+    set point [split_point $net]
+    if {$point eq ""} {
+      close $channel
+      utl::error FLW 141 "$name has no global route to place a buffer on"
+    }
+    lassign $point x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # the resizer appends a number to the names given
+    insert_buffer -net [get_nets [string map {\\[ [ \\] ]} $name]] -buffer_cell $slew_buffer_cell \
+      -location $location -buffer_name slew_buffer_${index}_ -net_name slew_net_${index}_
+    puts $channel "$name: $slew_buffer_cell inserted at $location um"
+    incr index
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
+  }
+  if {[llength $added] != [dict size $nets]} {
+    close $channel
+    utl::error FLW 147 "[llength $added] cells added for [dict size $nets] nets"
+  }
+  # only the new buffers move
+  dict for {name status} $before {
+    if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus LOCKED }
+  }
+  set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+  detailed_placement
+  dict for {name status} $before {
+    if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus PLACED }
+  }
+  # the wires of every net on a new buffer are routed again
+  foreach buffer $added {
+    set inst [$block findInst $buffer]
+    set box [$inst getBBox]
+    puts $channel "$buffer placed at [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] um"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+
+  source flow/route_steps.tcl
+  detailed_route -single_step_dr -output_drc $reports/slew_drc.rpt -verbose 1
+  route_in_steps 20 1
+  set drc [open $reports/slew_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  check_placement -verbose
+  check_supplies
+  if {![design_is_routed -verbose]} {
+    close $channel
+    write_db $build/5_5_slew_failed.odb
+    utl::error FLW 142 "nets are left unrouted after the slew buffers"
+  }
+  if {$violations} {
+    close $channel
+    write_db $build/5_5_slew_failed.odb
+    utl::error FLW 143 "$violations router violations after the slew buffers, see $reports/slew_drc.rpt"
+  }
+}
+close $channel
+utl::info FLW 144 "[llength $added] slew buffers, see $reports/slew_reroute.txt"
+
+# The database is checked on its own extraction before it takes the stage's
+# name: no load pin over the limit, no setup or hold miss.
+write_db $build/5_5_slew_unchecked.odb
+extract_in_own_session 5_5_slew_unchecked.odb 5_5_slew_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_5_slew_routed.spef
+}
+report_corner_slack $reports/slew_rerouted.txt rerouted
+set left [slew_pins_over_limit 1.0 $reports/slew_pins_left.txt]
+if {[llength $left]} {
+  utl::error FLW 145 "[llength $left] load pins over the slew limit after the slew buffers, see $reports/slew_pins_left.txt"
+}
+set setup [lindex [corner_slack slow max] 0]
+set hold [lindex [corner_slack fast min] 0]
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 146 "setup [format %.1f $setup] ps at the slow corner and hold [format %.1f $hold] ps at the fast corner after the slew buffers"
+}
+file rename -force $build/5_5_slew_unchecked.odb $build/5_5_slew.odb
