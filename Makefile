@@ -191,10 +191,10 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
 
 # the slew misses that the eco stage's reroute leaves, by a buffer on each
-# such net's route; without jemalloc, since under it run 17's first try
+# such net's route. It runs without jemalloc: under it, run 17's first try
 # crashed in the router's reading of the design (in its handler of ports
-# above the top routing layer, of which the block has none), and the same
-# commands without it ran on
+# above the top routing layer, of which the block has none), though a trial
+# of the same steps under jemalloc did not, and the try without it ran on.
 $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time $(OPENROAD) flow/slew_reroute.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_5_slew.log || { tail -20 $(BUILD)/logs/5_5_slew.log; exit 1; }
 

@@ -474,3 +474,27 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        skew target is a matter for the tree stage (balancing the small
        gated branches), not for an ECO.
      - trials on run 17's threshold-swap database, the clock tree check
+   * - DR-40
+     - moderate
+     - The eco stage sizes drivers for slew on the parasitics extracted
+       before its full reroute, and the reroute can then take a short net
+       far round a congested patch: on run 17 the scanner's
+       ``u_scanner.u_match.byte_nibble[49]``, 27 um between its pins, was
+       routed over 183 um along a global route 56 um north and back, and
+       the sign-off's electrical check read 396.6 ps of slew at the
+       flip-flop against 320 ps. The largest XOR2, in SLVT, still gave
+       332.5 ps.
+     - A stage after the threshold swaps (flow/slew_reroute.tcl) puts a
+       BUFx4 on the global route of each net whose load pins come within
+       3% of the limit, at the guide point farthest from both ends, lets
+       only the new buffers move, takes the wires of the two halves off
+       and routes them again, the rest of the design's wires staying in
+       place but for the router's repair passes around new violations
+       (61 after its first pass, none after the fourth). It checks its own
+       extraction: no pin over the limit, no setup or hold miss. On run 17
+       (1,670 s, 40.9 GB at 12 threads): 2 buffers, setup +7.2 ps at the
+       slow corner, hold +2.0 ps at the fast one, no pin over the limit.
+       Its first try, under jemalloc, crashed as the router read the
+       design, and a trial of the same steps under jemalloc did not, so the
+       cause is not known; the stage runs without jemalloc.
+     - run 17, the sign-off command on its layout not yet run

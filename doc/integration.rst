@@ -7,10 +7,11 @@ macros inside. It routes signals on M2 to M7 and leaves M8 and above to the
 chip. Its own clock trees, scan chains and power grid are built in, so the
 chip brings two clocks, two resets, the test controls and the supplies to its
 pins. The outline and pins are those of the frozen outline (run 15). The
-timing, power and scan figures are those of the run 13 layout, the latest to
-reach the sign-off command, in the earlier outline of 362.88 x 227.61 um,
-which is not signed off (see Known misses). The function of every port is given in the
-Tredegar-CHE interface document.
+timing, power and scan figures are those of run 17: the sign-off command's
+whole run on its layout before the two slew buffers of its last stage, with
+one check failing, the slew at one flip-flop input (see Known misses), and
+the project's own checks on the finished layout. The function of every port is given in
+the Tredegar-CHE interface document.
 
 Views
 -----
@@ -88,7 +89,8 @@ The budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. In the SDC views that reference is a
 register clock pin near the mean (``-reference_pin``). The timing models count
 their arcs from the clock pin instead, with the tree's latency included. At
-run 13 the sign-off command read a mean latency of 497.2 ps at the slow
+run 17 the sign-off command gave a clock latency of 283.4 ps, and the
+project's clock tree check a mean of 306.9 ps over the registers at the slow
 corner. Each input is taken to be driven by a ``BUFx2_ASAP7_75t_R``, and each
 output to drive 10 fF.
 
@@ -121,8 +123,9 @@ tb_clk    100 MHz     100 MHz          the tick toggle and its reset
 The two clocks are asynchronous to each other, and the block carries its
 only crossing (the epoch tick) through its own synchronizer. Clock
 uncertainty is 30 ps for setup and 10 ps for hold on both. The clock tree of
-``clk`` had a skew of 137.5 ps and an insertion delay of 594.8 ps at the slow
-corner (run 13).
+``clk`` has a skew of 58.3 ps and an insertion delay of 339.2 ps at the slow
+corner over its 46,157 register and 9 SRAM clock pins (run 17, the project's
+clock tree check), against the specification's 50 and 400 ps.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock. Their paths in the block are bound
@@ -169,11 +172,12 @@ placed at a cut pitch of 0.078 um in both directions, because the kit's
 default via arrays break the 45 nm cut spacing of the DRC deck.
 
 The block's locked limits allow a static drop of 3% of the supply on each rail
-(21 mV at 0.7 V). At run 13 the sign-off command found 1.47% (10.3 mV) inside
-the block, at 88.9 mW on the typical corner (47.9 mW of it the SRAMs' Liberty
+(21 mV at 0.7 V). At run 17 the sign-off command found 2.39% (16.7 mV) inside
+the block, at 87.2 mW on the typical corner (47.9 mW of it the SRAMs' Liberty
 estimate), with the supply taken as ideal along every M7 pin. That leaves
-1.53% (10.7 mV) of each rail for the chip's grid, from its bumps to the block's
-pins. Because the figure takes the whole length of every M7 strap as fed, the
+0.61% (4.3 mV) of each rail for the chip's grid, from its bumps to the block's
+pins. Run 13, in the earlier outline of 362.88 x 227.61 um, read 1.47%
+(10.3 mV) at 88.9 mW. Because the figure takes the whole length of every M7 strap as fed, the
 drop along a strap between the chip's M8 contacts is part of the chip's share.
 
 Timing models
@@ -197,8 +201,9 @@ The models have these limits:
 * The ``shift`` mode has no model, since ``scan_en`` and ``test_mode`` are held
   at 0. Scan timing at the chip level needs the netlist with the SDC and SPEF
   views.
-* The models show only the port arcs. Internal paths that miss their timing,
-  as on run 13 (see Known misses), do not show in them.
+* The models show only the port arcs. An internal miss, such as the slew
+  at one flip-flop input on run 17 (see Known misses), does not show in
+  them.
 
 Constraints
 -----------
@@ -226,19 +231,19 @@ Scan
 ----
 
 Every register but the 12 flip-flops of the reset synchronizers, which have
-an asynchronous reset, is a scan flip-flop with a QN output only (run 13), so
+an asynchronous reset, is a scan flip-flop with a QN output only (run 17), so
 a chain inverts at every link. The chains were stitched by placement and
 reordered along the clock tree, and they have no lockup latches.
 
 =======  =========  ==================  =====================================
-chains   clock      length (run 13)     contents
+chains   clock      length (run 17)     contents
 =======  =========  ==================  =====================================
-0 to 14  clk        3,217 or 3,218      the scan flip-flops in ``clk``
+0 to 14  clk        3,075 to 3,077      the 46,147 scan flip-flops in ``clk``
 15       tb_clk     1                   the tick toggle
 =======  =========  ==================  =====================================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The shift simulation
-passed on all 16 chains of the run 13 netlist.
+passed on all 16 chains of the run 17 netlist (679 s).
 
 ===========================  ==========  ============================================
 control                      ``func``    ``shift``
@@ -266,37 +271,30 @@ Tredegar-CHE interface document, section Configuration.
 Known misses
 ------------
 
-This section lists the state of run 13, the latest layout to reach the
-sign-off command, whose verdict was FAIL.
+This section lists the state of run 17's final layout, which the sign-off
+command judged in full at commit 60fbbf1 (SIGNOFF FAIL: 27 checks passed,
+electrical failed).
 
 =============  ===============================================================
-item           state at run 13
+item           state at run 17
 =============  ===============================================================
-routing        The router ran one iteration only and left 41,389 violations.
-               The sign-off checker finds 27,558 markers and the DRC deck
-               1,023 markers in 17 rules.
-LVS            1,922 shorts, one of them between ``VDD`` and ``VSS``.
-setup          -79.1 ps at the slow corner, at the write data of a segment
-               SRAM (306 endpoints).
-hold           -23.1 ps at the fast corner, behind ``egr_tready`` (57
-               endpoints), with no hold repair after the clock tree. In the
-               ``shift`` mode hold missed by up to 293.3 ps, from the
-               ``scan_en`` budget against ``tb_clk`` timed into registers of
-               ``clk``. The current shift constraints make those paths false,
-               which leaves -23.1 ps on the same database.
-electrical     279 pins over the slew limit at the slow corner, the worst
-               1.253 ns, and one output at 23.32 fF against 23.04 fF.
-clocks         The registers on port paths spread 60.0 ps from their mean at
-               the slow corner (limit 50 ps), and 8 clock pins have 60.4 ps of
-               slew at the typical corner (limit 60 ps). The tree's skew and
-               insertion delay exceed the plan's 50 and 400 ps (see Clocks
-               and resets).
-size           202,179 cells after synthesis at run 13; 173,440 at the RTL
-               freeze of run 15, which passes the size check.
+electrical     One load pin over the slew limit:
+               ``u_scanner.u_match.nibble_q[49]`` at 396.6 ps at the slow
+               corner and 321.7 ps at the typical one, against 320 ps, on a
+               net routed over 183 um between pins 27 um apart. The flow's
+               slew-buffer stage puts a buffer on such nets; its layout has
+               not yet been judged by the sign-off command.
+clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
+               and resets). The sign-off command's clocks check, which holds
+               the port registers to 50 ps of their mean and the clock slew
+               to 60 ps, passes.
+hold           The fast corner keeps 1.3 ps, the typical 10.0 ps and the
+               slow 19.4 ps. A chip that adds clock skew at the block's clock
+               pin eats into these first.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                some SYN-ACKs, counted as dropped responses (DR-30).
 =============  ===============================================================
 
-The RTL has been frozen again since run 13 (commit 8f28dff), and no layout
-of it has yet reached the sign-off command.
+Setup at the slow corner keeps 7.2 ps, the IR drop is within its limit (see
+Supplies and power grid), and drc, lvs and routing pass.

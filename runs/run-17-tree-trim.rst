@@ -241,12 +241,7 @@ Finished layout
 
 Finishing from the third try's database took 474 s (9.1 GB), and its
 layout, with the rewritten wires, read +6.2 ps of setup and +0.9 ps of hold
-in the flow's timing. Those figures are not those of a valid layout. The
-picture below is that layout's cells and fill (blue) and SRAMs (red), drawn
-from its DEF by ``flow/layout_image.py``; it shows no wires, so it stands for
-the placement of the valid layout as well:
-
-.. image:: run-17-final.png
+in the flow's timing. Those figures are not those of a valid layout.
 
 Sign-off
 --------
@@ -297,3 +292,104 @@ commit fb2869c with 12 jobs::
    SIGNOFF PARTIAL tredegar_che (not signed off): 3 passed; not run: ...
 
 The slack, electrical and clocks checks have not been run on this layout.
+
+Whole sign-off run
+------------------
+
+The whole sign-off command then ran on the same layout, in the clone at
+commit 60fbbf1 with the slack, electrical, clocks and record rows taken out
+of the pending list, with 8 jobs and ``--record`` (9,724 s; the machine's memory in
+use stayed near 33 GB when no other run shared it)::
+
+   FAIL  electrical   9 of 13 items passed, 4613 s
+           fail slew/func/SS: 1 pins over; worst u_scanner.u_match.nibble_q[49]$_DFF_P_/D 0.3966 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst u_scanner.u_match.nibble_q[49]$_DFF_P_/D 0.3217 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 4633 s
+   PASS  clocks       16 of 16 items passed, 8551 s
+   PASS  routing      5 of 5 items passed, 9701 s
+   SIGNOFF FAIL tredegar_che (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift mode failed the same two items on the same pin. Every other
+check passed: lock, size, design, bench, structure, coverage, equiv,
+placement, gatesim, mutants, grid, drc, power, crossings, rtl, lvs, ir,
+parasitics, slack, corners, exceptions, constrained, clocks, sdc, macros,
+routing and goals. Its figures, which ``runs/signoff.csv`` now holds:
+
+=====================================  ====================================
+figure                                 sign-off run on run 17
+=====================================  ====================================
+setup, slow corner (SS)                +7.2 ps (u_responder.sh_b_source[61])
+setup, typical (TT) and fast (FF)      +118.8 ps and +176.2 ps
+hold, SS / TT / FF                     +19.4 / +10.0 / +1.3 ps
+placed cells, cell area                193,055; 32,182.5 um2
+wire length, vias                      2,038,902 um; 2,368,441
+power (typical)                        87.2 mW, 17.6 mW of it in the clock
+static IR drop                         2.39% (16.7 mV)
+clock latency (the command's figure)   283.4 ps
+=====================================  ====================================
+
+The failing net, ``u_scanner.u_match.byte_nibble[49]``, runs from an XOR2x2
+at (283.7, 69.7) um to the flip-flop at (256.9, 69.7) um, 27 um apart in
+one row. Its global route goes 56 um north and back round the scanner's
+congested middle, and the router followed it: 183 um of wire (75 um on M3,
+45 on M4, 38 on M5), 34.3 fF. The eco stage sizes drivers on the
+parasitics extracted before its reroute, and the reroute made this wire
+afterwards. Swapping the
+XOR2x2 to SLVT gave 332.5 ps, since the wire's resistance makes most of the
+slew, and the ASAP7 XOR2 has no larger size.
+
+Slew-buffer stage
+-----------------
+
+Commit 98ec515 adds a stage between the threshold swaps and finishing
+(``make slew-reroute``, DR-40), which ran on the threshold-swap database
+at 12 threads (1,670 s, 40.9 GB; the router's first pass over the whole
+die took the memory)::
+
+   [INFO FLW-0140] 2 load pins within 3% of the slew limit on 2 nets
+   [INFO FLW-0086] iteration 0: 61 violations
+   [INFO FLW-0086] iteration 1: 4 violations
+   [INFO FLW-0086] iteration 3: 0 violations
+   [INFO FLW-0144] 2 slew buffers, see build/tredegar_che/reports/slew_reroute.txt
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow            7.2          0.0         19.4          0.0
+   routed         fast          165.2          0.0          1.3          0.0
+   rerouted       slow            7.2          0.0         19.3          0.0
+   rerouted       fast          165.5          0.0          2.0          0.0
+
+The second net, ``u_conn_table.drain_entry[100]``, had 319.6 ps at a
+buffer input, within the stage's 3%. The buffers went to (270.5, 126.4) and
+(174.9, 99.1) um, 1.7 um at most from the points chosen. On the stage's own
+extraction of its database no load pin is over the limit. Its first try,
+with jemalloc preloaded as the routing stages have it, crashed as the
+router read the design (signal 11 in its handler of ports above the top
+routing layer, of which the block has none). Five trials of its steps at
+4 threads read the design without a crash, one of them with jemalloc, so
+the cause is not known. A second try without jemalloc was stopped by the
+kernel for memory while the sign-off run still held about 25 GB, and a
+third, alone on the machine and without jemalloc, ran to its end.
+
+Finishing then ran from the stage's database (722 s, 9.0 GB at 12
+threads): setup +7.2 ps and hold +19.3 ps at the slow corner, setup +164.9
+ps and hold +2.0 ps at the fast corner, each corner in a session of its own.
+The own checks on the finished layout:
+
+==================  =========================================================
+check               result
+==================  =========================================================
+utilization         PASS, 49.95% (on the scan-ready netlist's floorplan)
+SLVT share          PASS, 3.7% of 193,057 cells
+clock tree          FAIL, skew 58.3 ps against 50 (58.8 before the slew
+                    buffers), insertion delay 339.2 ps
+outline             PASS, die 351.216 x 220.320 um
+==================  =========================================================
+
+The shift simulation passed on all 16 chains of the netlist before the
+slew buffers (679 s), and was not run again on the two buffers' netlist.
+The picture is the finished layout's cells and fill (blue) and SRAMs (red),
+drawn from its DEF by ``flow/layout_image.py``; it shows no wires:
+
+.. image:: run-17-final.png
+
+The sign-off command has not yet judged this layout.

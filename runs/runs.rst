@@ -28,9 +28,11 @@ the global-route stage after repair, run again on commit 02004e3 with the
 overflow let through, and its overflow that of the global route (see its
 record). Run 17 starts from run 15's scan database with the tree trim of
 commit ac3eed1; its global route and router ran on commit 1b52842, its eco
-stage on 64dde92 and its threshold swaps on fb2869c, and its figures are
-those of the final layout with extracted parasitics, in the flow's own
-timing (see its record). Run 18 is the final
+stage on 64dde92, its threshold swaps on fb2869c and its slew buffers on
+98ec515, and its figures are those of the final layout with extracted
+parasitics, in the flow's own timing (see its record). The sign-off
+command judged its layout before the slew buffers at commit 60fbbf1: FAIL,
+on one pin's slew in the electrical check alone. Run 18 is the final
 revision again, from an empty build folder at 8 threads, to global route;
 its figures are those of the global-route stage after repair (see its
 record).
@@ -59,6 +61,6 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 14     a54cf25  grt       -0.7        -0.0014     -13.8   0         40,600     81,324       run-14-fourth-pass.rst
 15     ce84930  final     -121.4      -16.0       -14.6   0         1          76,150       run-15-frozen-outline.rst
 16     02004e3  grt       -193.1      -1.14       3.4     4                    76,150       run-16-final-placement.rst
-17     fb2869c  final     7.2         0.0         1.3     0         0          76,150       run-17-tree-trim.rst
+17     98ec515  final     7.2         0.0         2.0     0         0          76,150       run-17-tree-trim.rst
 18     1b52842  grt       -17.2       -0.051      -2.4    0                    76,150       run-18-final-rebuild.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

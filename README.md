@@ -13,15 +13,15 @@ revision that adds a header-token mode.
 The design is not signed off. Run 17, on the RTL and outline frozen at commit
 8f28dff, is the first pass through every stage: tree with a leaf trim,
 global route, router (no violation left), eco stage (repair on the extracted
-parasitics, then a full reroute, no violation left), threshold swaps and
-finishing. The flow's own timing of its final layout with extracted
-parasitics reads +7.2 ps of setup at the slow corner and +1.3 ps of hold at
-the fast one (run 17 record). The sign-off command has not yet judged that
-layout in full: two runs on earlier forms of it failed lvs, on a stale GDS
-and then on wires that an extraction in the threshold-swap stage had
-re-encoded (DR-38). A run of its drc, lvs and routing checks alone on the
-final layout passed all three. The last full run, on run 15 without the eco stage,
-gave SIGNOFF FAIL. The own clock tree check fails at 58.8 ps of skew
+parasitics, then a full reroute), threshold swaps and finishing. The whole
+sign-off command judged its final layout (commit 60fbbf1, 2 h 42 min):
+27 checks pass, slack, clocks, drc, lvs, routing and ir among them, and
+electrical fails on one flip-flop input, 396.6 ps of slew against 320 on a
+27 um net that the eco stage's reroute took over 183 um (SIGNOFF FAIL). The
+flow's new slew-buffer stage put a buffer on that net's route; on its own
+extraction no pin is over the limit, with setup +7.2 ps at the slow corner
+and hold +2.0 ps at the fast one, and the sign-off command has not yet
+judged that layout. The own clock tree check fails at 58.3 ps of skew
 against 50.
 
 The final revision adds the header-token mode as `eco/header_token.patch`,
@@ -32,12 +32,12 @@ setup after repair; it has not been routed.
 
 ## Targets and results
 
-Base revision (run 17, its stages run on commits 1b52842 to fb2869c, see its record):
+Base revision (run 17, its stages run on commits 1b52842 to 98ec515, see its record; the sign-off command's figures are from its run at commit 60fbbf1 on the layout before the slew buffers):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +7.2 ps at the slow corner, flow timing with extracted parasitics; not yet read by the sign-off command | run 17 |
-| hold at FF | met | +1.3 ps at the fast corner, flow timing; the typical corner is read only by the sign-off command | run 17 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +7.2 ps at SS (sign-off command; slack check 42 of 42); +7.2 ps in the flow's timing after the slew buffers | run 17 |
+| hold at FF | met | +1.3 ps at FF, +10.0 ps at TT, +19.4 ps at SS (sign-off command); +2.0 ps at the fast corner in the flow's timing after the slew buffers | run 17 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 8f28dff |
 | ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 8f28dff |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 8f28dff |
@@ -45,10 +45,11 @@ Base revision (run 17, its stages run on commits 1b52842 to fb2869c, see its rec
 | utilization | 50% of core less macros | 49.95% (29,513.9 um2 of cells) | run 17 |
 | aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 17 |
 | region density | 65% at the final revision's size | 62.6% worst (south band), on the global placement of the CI flow | commit ce84930 |
-| routing layers | M1 to M7 | M2 to M7 signal; the router and the eco stage's reroute each left no violation; the sign-off's drc, lvs and routing checks pass | run 17 |
-| clock tree | skew 50 ps, insertion 400 ps | skew 58.8 ps, insertion 339.3 ps (own check, layout before the threshold swaps) | run 17 |
-| SLVT share | 35% of cells at most | 3.6% of 193,055 cells | run 17 |
-| static IR drop | 3% per rail | the sign-off's ir check passed on run 15, supplies taken as ideal on the M7 pins; 1.47% (10.3 mV) on run 13 | runs 15 and 13 |
+| routing layers | M1 to M7 | M2 to M7 signal; the router, the eco stage's reroute and the slew-buffer stage each left no violation; the sign-off's drc, lvs and routing checks pass on the layout before the slew buffers | run 17 |
+| slew | 320 ps | one load pin at 396.6 ps at SS (sign-off command's electrical check); none over on the flow's extraction after the slew buffers | run 17 |
+| clock tree | skew 50 ps, insertion 400 ps | skew 58.3 ps, insertion 339.2 ps (own check, 58.8 ps before the slew buffers); the sign-off's clocks check (port registers, clock slew) passes | run 17 |
+| SLVT share | 35% of cells at most | 3.7% of 193,055 cells | run 17 |
+| static IR drop | 3% per rail | 2.39% (16.7 mV) at 87.2 mW, supplies taken as ideal on the M7 pins (sign-off command) | run 17 |
 | scan | 15 chains in `clk`, one in `tb_clk` | 46,148 flip-flops in 15 chains and one of 1; the shift simulation passed on all 16 chains of the final netlist | run 17 |
 
 Final revision:
@@ -64,22 +65,23 @@ Final revision:
 Open items stand in `signoff/pending`, in the run table (`runs/runs.rst`) and
 in the design review. The main ones:
 
-* Sign-off: run 17's final layout has not been through the whole sign-off
-  command. It passes drc, lvs and routing (a run of those checks alone);
-  slack, electrical, clocks and record stand in `signoff/pending` as not
-  yet judged.
-* Clock tree: skew 58.8 ps against the plan's 50 ps on run 17, from 126.9
+* Sign-off: the whole sign-off command failed run 17's layout on one pin's
+  slew (electrical, in `signoff/pending`); the layout with the slew buffers
+  has not yet been through it.
+* Clock tree: skew 58.3 ps against the plan's 50 ps on run 17, from 126.9
   ps on run 15. The routed wires add about 15 ps to the tree stage's 43.3
-  ps.
-* Hold at the fast corner has 1.3 ps in hand, and the typical corner is
-  timed only by the sign-off command.
+  ps, and threshold swaps of early clock gates on the routed database
+  reached 55.3 ps before setup failed (DR-39).
+* Hold at the fast corner has 1.3 ps in hand at sign-off (2.0 ps in the
+  flow's timing after the slew buffers).
 * The final revision: routed, eco stage, frozen check, views and release
   not run.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* The integration notes still give run 13's timing, power and scan figures.
+* The hand-off views have not been built for run 17; the integration notes
+  give its sign-off figures.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
 flood at the line rate loses some SYN-ACKs, because 7 records would be
@@ -94,7 +96,9 @@ control draw of 20 (the segment store's `beat_last` held at 1 in its flush
 condition, which writes a row that the next beat writes whole). Scan
 reordering roughly doubles the scan wire (run 12). The guards of the
 threshold-swap stage (a change of function or outline, an added or removed
-cell, a hold miss) have not yet been seen to stop a run.
+cell, a hold miss) and of the slew-buffer stage (a pin left over the limit,
+a setup or hold miss, an unrouted net, a router violation) have not yet
+been seen to stop a run.
 
 ## Layout of the repository
 
@@ -127,19 +131,20 @@ memory of each batch of workers.
 | `make check-floorplan` | the floorplan check on the placed database |
 | `make xprop` | four-state Icarus simulation from reset: no control output unknown |
 | `make scan`, `make scan-sim` | scan stitching on the placed database, and the shift simulation through every chain of the final netlist (about 9 minutes) |
-| `make cts`, `make route`, `make eco`, `make vt-swap`, `make final` | the clock tree with its clock gate split and scan reorder, routing, the repair of the routed database with a full reroute, threshold swaps for the last setup misses, and the final database with its GDS, netlist and SPEF |
+| `make cts`, `make route`, `make eco`, `make vt-swap`, `make slew-reroute`, `make final` | the clock tree with its clock gate split and scan reorder, routing, the repair of the routed database with a full reroute, threshold swaps for the last setup misses, a buffer on the route of each net left near the slew limit, and the final database with its GDS, netlist and SPEF |
 | `make views` | the hand-off views of the finished database in `$BUILD/views`: GDS, LEF abstract, netlist, a SPEF and a Liberty model for each of the slow, typical and fast corners, and the SDC of each mode (integration notes), in about 29 minutes at 4 threads on run 13 with up to 10.3 GB in the SDC sessions |
-| `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/tredegar_che.toml` in both modes and the own checks, and then the same for the final revision (`make signoff-final`); on run 15 the sign-off command alone took 2 h 14 min at 12 jobs and 23.9 GB; on run 17 global route took 43 min at 8 threads (9.0 GB), the router 52 min at 12 threads (30.6 GB), the eco stage 57 min (35.8 GB) and the threshold swaps 5 min |
+| `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/tredegar_che.toml` in both modes and the own checks, and then the same for the final revision (`make signoff-final`); on run 15 the sign-off command alone took 2 h 14 min at 12 jobs and 23.9 GB; on run 17 global route took 43 min at 8 threads (9.0 GB), the router 52 min at 12 threads (30.6 GB), the eco stage 57 min (35.8 GB), the threshold swaps 5 min, and the sign-off command 2 h 42 min at 8 jobs |
 | `make final-source` | the final revision's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `sim/` and `design.json` in `build/final_src` with `eco/header_token.patch` applied; the flow builds it with `BUILD=build/tredegar_che_final DESIGN_JSON=build/final_src/design.json` |
 | `make unit-count` | cells by unit, from a synthesis that maps the units apart |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
 `BUILD` selects the build folder. The stages repeat exactly only at a fixed
 thread count: `THREADS` (default 8) serves the stages up to global route and
-the sign-off command, `ROUTE_THREADS` (default 12) the router, the eco stage, the threshold swaps
-and finishing.
+the sign-off command, `ROUTE_THREADS` (default 12) the router, the eco stage, the threshold swaps,
+the slew buffers and finishing.
 `FINISH_INPUT=5_2_route.odb` finishes from the routed database and leaves the
-eco stage out, and `FINISH_INPUT=5_3_eco.odb` leaves out the threshold swaps. `DROUTE_END_ITER` (default 20) caps the router's iterations,
+eco stage out, `FINISH_INPUT=5_3_eco.odb` leaves out the threshold swaps, and
+`FINISH_INPUT=5_4_vt.odb` the slew buffers. `DROUTE_END_ITER` (default 20) caps the router's iterations,
 `GRT_ALLOW_CONGESTION=1` lets global routing go on past overflow, and
 `GRT_HOLD_REPAIR=0` leaves hold repair at global route out. A pass that must
 reach the sign-off command within a working session uses all four (run 13
@@ -159,4 +164,4 @@ Each check is seen to fail once on a bad input.
 | utilization | run 8, 50.01% | the placed database, whose repair cells give 50.94% |
 | SLVT share | run 8, 0.1% | a database with half its cells swapped to SLVT |
 | outline (the frozen outline) | run 15's placement, die 351.216 x 220.320 um | run 13's final layout, die 362.880 x 227.610 um |
-| clock tree (skew and insertion) | not yet; on run 17's layout it fails, skew 58.8 ps (run 15: 126.9 ps) | a build with no SPEF |
+| clock tree (skew and insertion) | not yet; on run 17's layout it fails, skew 58.3 ps (run 15: 126.9 ps) | a build with no SPEF |
