@@ -243,7 +243,7 @@ chains   clock      length (run 17)     contents
 =======  =========  ==================  =====================================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The shift simulation
-passed on all 16 chains of the run 17 netlist (679 s).
+passed on all 16 chains of the run 17 netlist (795 s).
 
 ===========================  ==========  ============================================
 control                      ``func``    ``shift``

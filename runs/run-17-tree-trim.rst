@@ -385,8 +385,8 @@ clock tree          FAIL, skew 58.3 ps against 50 (58.8 before the slew
 outline             PASS, die 351.216 x 220.320 um
 ==================  =========================================================
 
-The shift simulation passed on all 16 chains of the netlist before the
-slew buffers (679 s), and was not run again on the two buffers' netlist.
+The shift simulation passed on all 16 chains of the finished netlist
+(795 s, 4.1 GB), as it had on the netlist before the slew buffers (679 s).
 The picture is the finished layout's cells and fill (blue) and SRAMs (red),
 drawn from its DEF by ``flow/layout_image.py``; it shows no wires:
 
