@@ -52,9 +52,29 @@ register in the configuration registers to the responder's digit words
 (DR-35), is not among the ten worst. 49 clock nets are routed over three
 times their span.
 
+Router
+------
+
+The router ran on commit 98ec515 at 12 threads (4,920 s, 31.8 GB), after a
+first try at 6 threads beside run 17's sign-off run was stopped by the
+kernel for memory 36 minutes in. Its first pass took 48 min 49 s, against
+30 min on run 17, and it ran to the 20-iteration limit with one violation
+left::
+
+   violations by iteration: 43,579  6,300  3,004  261  17  9  9  1 (iterations 7 to 19)
+
+   violation type: Metal Spacing
+     srcs: inst:u_conn_table.way\[3\].u_way.u_macro net:net36122
+     bbox = (271.6200, 85.1040) - (271.6380, 85.1170) on Layer M3
+
+The violation lies on M3 at the edge of connection-table way 3's SRAM. The
+eco stage takes every wire off and routes the design again, so it does not
+carry over as it stands.
+
 Not run
 -------
 
-The router, the eco stage, finishing, the frozen check and the sign-off
-command have not run on the final revision. The router takes about 31 GB at
-12 threads and could not run beside run 17's eco stage and sign-off.
+The eco stage, the threshold swaps, the slew buffers, finishing, the frozen
+check and the sign-off command have not run on the final revision. The eco
+stage takes about 36 GB and the slew-buffer stage about 41 GB, so neither
+can share the machine with a sign-off run.

@@ -28,7 +28,9 @@ The final revision adds the header-token mode as `eco/header_token.patch`,
 which make applies to a copy of the frozen base. Its RTL passes the bench (12
 runs), coverage and mutants. Its layout in the base's outline (run 18, built
 from an empty folder) reached global route with no overflow and -17.2 ps of
-setup after repair; it has not been routed.
+setup after repair, and the router left one violation after 20 iterations
+(82 min, 31.8 GB); the eco stage, which routes every net again, and the
+later stages have not run on it.
 
 ## Targets and results
 
@@ -58,7 +60,7 @@ Final revision:
 |---|---|---|---|
 | added cells | about 4,000 | 11,044 (184,484 after synthesis) | commit e304dc8 |
 | utilization | about 54% | 52.1% (30,784.4 um2 of cells); bands at 54.1%, 53.4% (middle, where the drop lands) and 49.4% | runs 16 and 18 |
-| clock | 1.0 GHz | setup -17.2 ps and hold -2.4 ps after global route's repair, no overflow | run 18 |
+| clock | 1.0 GHz | setup -17.2 ps and hold -2.4 ps after global route's repair, no overflow; the router left 1 violation after 20 iterations | run 18 |
 | bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.4% of branches; mutants 27 of 30 and 19 of 20 | commit e304dc8 and its tests |
 | pins, outline, macros | those of the base | the same scripts place them; the frozen check needs the base's final database | not run |
 
@@ -74,8 +76,8 @@ in the design review. The main ones:
   reached 55.3 ps before setup failed (DR-39).
 * Hold at the fast corner has 1.3 ps in hand at sign-off (2.0 ps in the
   flow's timing after the slew buffers).
-* The final revision: routed, eco stage, frozen check, views and release
-  not run.
+* The final revision: eco stage, threshold swaps, slew buffers, finishing,
+  frozen check, sign-off, views and release not run.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
