@@ -497,4 +497,5 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        Its first try, under jemalloc, crashed as the router read the
        design, and a trial of the same steps under jemalloc did not, so the
        cause is not known; the stage runs without jemalloc.
-     - run 17, the sign-off command on its layout not yet run
+     - run 17; the sign-off command's electrical check alone on its
+       layout

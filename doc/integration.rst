@@ -282,8 +282,9 @@ electrical     One load pin over the slew limit:
                ``u_scanner.u_match.nibble_q[49]`` at 396.6 ps at the slow
                corner and 321.7 ps at the typical one, against 320 ps, on a
                net routed over 183 um between pins 27 um apart. The flow's
-               slew-buffer stage puts a buffer on such nets; its layout has
-               not yet been judged by the sign-off command.
+               slew-buffer stage put a buffer on it, and the sign-off
+               command's electrical check, run alone on the finished
+               layout, passes; the whole command has not run on it.
 clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
                and resets). The sign-off command's clocks check, which holds
                the port registers to 50 ps of their mean and the clock slew

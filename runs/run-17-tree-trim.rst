@@ -392,4 +392,15 @@ drawn from its DEF by ``flow/layout_image.py``; it shows no wires:
 
 .. image:: run-17-final.png
 
-The sign-off command has not yet judged this layout.
+``make views THREADS=4`` then wrote the hand-off views of this layout in
+1,307 s (8.5 GB at most, in the SDC sessions): GDS, LEF, netlist, a SPEF
+and a Liberty model for each of the slow, typical and fast corners (each in
+a session of its own, 117 to 126 s), and the SDC of each mode.
+
+The sign-off command's electrical check, run alone on this layout at
+commit a762449 with 12 jobs (2,075 s), passes::
+
+   PASS  electrical   13 of 13 items passed, 2075 s
+   SIGNOFF PARTIAL tredegar_che (not signed off): 1 passed; not run: ...
+
+The whole sign-off command has not yet run on this layout.

@@ -18,10 +18,11 @@ sign-off command judged its final layout (commit 60fbbf1, 2 h 42 min):
 27 checks pass, slack, clocks, drc, lvs, routing and ir among them, and
 electrical fails on one flip-flop input, 396.6 ps of slew against 320 on a
 27 um net that the eco stage's reroute took over 183 um (SIGNOFF FAIL). The
-flow's new slew-buffer stage put a buffer on that net's route; on its own
-extraction no pin is over the limit, with setup +7.2 ps at the slow corner
-and hold +2.0 ps at the fast one, and the sign-off command has not yet
-judged that layout. The own clock tree check fails at 58.3 ps of skew
+flow's new slew-buffer stage put a buffer on that net's route, with setup
++7.2 ps at the slow corner and hold +2.0 ps at the fast one in the flow's
+timing, and the sign-off command's electrical check, run alone on that
+layout (commit a762449), passes 13 of 13 items. The whole sign-off command
+has not yet run on it. The own clock tree check fails at 58.3 ps of skew
 against 50.
 
 The final revision adds the header-token mode as `eco/header_token.patch`,
@@ -48,7 +49,7 @@ Base revision (run 17, its stages run on commits 1b52842 to 98ec515, see its rec
 | aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 17 |
 | region density | 65% at the final revision's size | 62.6% worst (south band), on the global placement of the CI flow | commit ce84930 |
 | routing layers | M1 to M7 | M2 to M7 signal; the router, the eco stage's reroute and the slew-buffer stage each left no violation; the sign-off's drc, lvs and routing checks pass on the layout before the slew buffers | run 17 |
-| slew | 320 ps | one load pin at 396.6 ps at SS (sign-off command's electrical check); none over on the flow's extraction after the slew buffers | run 17 |
+| slew | 320 ps | electrical check 13 of 13 after the slew buffers (sign-off command, run alone); before them one load pin at 396.6 ps at SS | run 17 |
 | clock tree | skew 50 ps, insertion 400 ps | skew 58.3 ps, insertion 339.2 ps (own check, 58.8 ps before the slew buffers); the sign-off's clocks check (port registers, clock slew) passes | run 17 |
 | SLVT share | 35% of cells at most | 3.7% of 193,055 cells | run 17 |
 | static IR drop | 3% per rail | 2.39% (16.7 mV) at 87.2 mW, supplies taken as ideal on the M7 pins (sign-off command) | run 17 |
@@ -68,8 +69,8 @@ Open items stand in `signoff/pending`, in the run table (`runs/runs.rst`) and
 in the design review. The main ones:
 
 * Sign-off: the whole sign-off command failed run 17's layout on one pin's
-  slew (electrical, in `signoff/pending`); the layout with the slew buffers
-  has not yet been through it.
+  slew; with the slew buffers the electrical check passes alone, and the
+  whole command has not yet run on that layout.
 * Clock tree: skew 58.3 ps against the plan's 50 ps on run 17, from 126.9
   ps on run 15. The routed wires add about 15 ps to the tree stage's 43.3
   ps, and threshold swaps of early clock gates on the routed database
@@ -82,8 +83,6 @@ in the design review. The main ones:
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* The hand-off views have not been built for run 17; the integration notes
-  give its sign-off figures.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
 flood at the line rate loses some SYN-ACKs, because 7 records would be
@@ -134,7 +133,7 @@ memory of each batch of workers.
 | `make xprop` | four-state Icarus simulation from reset: no control output unknown |
 | `make scan`, `make scan-sim` | scan stitching on the placed database, and the shift simulation through every chain of the final netlist (about 9 minutes) |
 | `make cts`, `make route`, `make eco`, `make vt-swap`, `make slew-reroute`, `make final` | the clock tree with its clock gate split and scan reorder, routing, the repair of the routed database with a full reroute, threshold swaps for the last setup misses, a buffer on the route of each net left near the slew limit, and the final database with its GDS, netlist and SPEF |
-| `make views` | the hand-off views of the finished database in `$BUILD/views`: GDS, LEF abstract, netlist, a SPEF and a Liberty model for each of the slow, typical and fast corners, and the SDC of each mode (integration notes), in about 29 minutes at 4 threads on run 13 with up to 10.3 GB in the SDC sessions |
+| `make views` | the hand-off views of the finished database in `$BUILD/views`: GDS, LEF abstract, netlist, a SPEF and a Liberty model for each of the slow, typical and fast corners, and the SDC of each mode (integration notes), in 22 minutes at 4 threads on run 17's finished layout with up to 8.5 GB in the SDC sessions |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/tredegar_che.toml` in both modes and the own checks, and then the same for the final revision (`make signoff-final`); on run 15 the sign-off command alone took 2 h 14 min at 12 jobs and 23.9 GB; on run 17 global route took 43 min at 8 threads (9.0 GB), the router 52 min at 12 threads (30.6 GB), the eco stage 57 min (35.8 GB), the threshold swaps 5 min, and the sign-off command 2 h 42 min at 8 jobs |
 | `make final-source` | the final revision's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/`, `sim/` and `design.json` in `build/final_src` with `eco/header_token.patch` applied; the flow builds it with `BUILD=build/tredegar_che_final DESIGN_JSON=build/final_src/design.json` |
 | `make unit-count` | cells by unit, from a synthesis that maps the units apart |
