@@ -223,8 +223,12 @@ VIEW_SPEFS = $(VIEW_CORNERS:%=$(BUILD)/views/$(TOP)_%.spef)
 VIEWS = $(addprefix $(BUILD)/views/$(TOP),.gds .lef .v) $(VIEW_SPEFS) \
   $(VIEW_CORNERS:%=$(BUILD)/views/$(TOP)_%.lib) $(VIEW_MODES:%=$(BUILD)/views/$(TOP)_%.sdc)
 
-.PHONY: views
+.PHONY: views handoff
 views: $(VIEWS)
+
+# the views of both revisions, each from its own finished database
+handoff: views final-source
+	$(FINAL_MAKE) views
 
 # The views take 6_final.odb as it stands and never rebuild it, so that a
 # database copied without its earlier stages serves too. Run make final first

@@ -7,10 +7,9 @@ macros inside. It routes signals on M2 to M7 and leaves M8 and above to the
 chip. Its own clock trees, scan chains and power grid are built in, so the
 chip brings two clocks, two resets, the test controls and the supplies to its
 pins. The outline and pins are those of the frozen outline (run 15). The
-timing, power and scan figures are those of run 17: the sign-off command's
-whole run on its layout before the two slew buffers of its last stage, with
-one check failing, the slew at one flip-flop input (see Known misses), and
-the project's own checks on the finished layout. The function of every port is given in
+timing, power and scan figures are those of run 17's finished layout: the
+sign-off command's whole run on it at commit 2316550 (SIGNOFF PASS), and
+the project's own checks. The function of every port is given in
 the Tredegar-CHE interface document.
 
 Views
@@ -271,26 +270,19 @@ Tredegar-CHE interface document, section Configuration.
 Known misses
 ------------
 
-This section lists the state of run 17's final layout, which the sign-off
-command judged in full at commit 60fbbf1 (SIGNOFF FAIL: 27 checks passed,
-electrical failed).
+This section lists the state of run 17's finished layout, which the
+sign-off command judged in full at commit 2316550 (SIGNOFF PASS: 28 checks
+passed).
 
 =============  ===============================================================
 item           state at run 17
 =============  ===============================================================
-electrical     One load pin over the slew limit:
-               ``u_scanner.u_match.nibble_q[49]`` at 396.6 ps at the slow
-               corner and 321.7 ps at the typical one, against 320 ps, on a
-               net routed over 183 um between pins 27 um apart. The flow's
-               slew-buffer stage put a buffer on it, and the sign-off
-               command's electrical check, run alone on the finished
-               layout, passes; the whole command has not run on it.
 clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
                and resets). The sign-off command's clocks check, which holds
                the port registers to 50 ps of their mean and the clock slew
                to 60 ps, passes.
-hold           The fast corner keeps 1.3 ps, the typical 10.0 ps and the
-               slow 19.4 ps. A chip that adds clock skew at the block's clock
+hold           The fast corner keeps 2.0 ps, the typical 10.0 ps and the
+               slow 19.3 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses

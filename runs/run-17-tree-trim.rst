@@ -403,4 +403,61 @@ commit a762449 with 12 jobs (2,075 s), passes::
    PASS  electrical   13 of 13 items passed, 2075 s
    SIGNOFF PARTIAL tredegar_che (not signed off): 1 passed; not run: ...
 
-The whole sign-off command has not yet run on this layout.
+Whole sign-off run on the finished layout
+-----------------------------------------
+
+The whole sign-off command then ran on the finished layout, in a clean clone
+at commit 2316550 with 8 jobs and ``--record`` (7,540 s, 31.8 GB at most in
+the machine's per-minute memory log, with nothing else running). Before it,
+the stamps that the flow computes at that commit for every stage from
+synthesis to finishing were written to a scratch folder and compared with
+those of the build folder: all 12 are equal, so the folder holds what that
+commit builds and no stage would run again. The command's summary::
+
+   PASS  gatesim      24 of 24 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 1132 s
+   PASS  lvs          7 of 7 items passed, 1247 s
+   PASS  drc          3 of 3 items passed, 1537 s
+         note: the deck ran on 166 of the die's 828 windows; --seed draws others
+   PASS  rtl          7 of 7 items passed, 2234 s
+   PASS  power        4 of 4 items passed, 2866 s
+   PASS  electrical   13 of 13 items passed, 3374 s
+   PASS  slack        42 of 42 items passed, 3385 s
+   PASS  ir           2 of 2 items passed, 3624 s
+   PASS  clocks       16 of 16 items passed, 6598 s
+   PASS  routing      5 of 5 items passed, 7540 s
+   SIGNOFF PASS tredegar_che: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Its figures:
+
+==================  ===========================================================
+item                figure
+==================  ===========================================================
+setup               +7.2 ps SS, +119.1 ps TT, +176.4 ps FF (func); the SS path
+                    runs from ``u_responder.dec_valid_q`` to
+                    ``u_responder.sh_b_source[61]``
+hold                +19.3 ps SS, +10.0 ps TT, +2.0 ps FF; the FF path is a
+                    beat pipe stage, ``pipe[13].value[97]`` to
+                    ``pipe[14].value[97]``
+slew                worst 299.2 ps at SS against 320 (``_220374_/B``); the
+                    two buffered nets are no longer the worst
+clocks              port registers 26.2 ps from their mean at SS (limit 50),
+                    clock slew 50.4 ps at TT (limit 60)
+power, IR drop      87.16 mW on the workload at TT; 2.26% (15.8 mV) on VDD
+                    and 2.39% (16.7 mV) on VSS
+size                161,340 cells with buffers and ties aside (limit 300,000)
+wire                2,038,860 um
+mutants             27 of 30 and 19 of 20, the same four survivors
+coverage            98.6% of lines, 97.1% of branches
+==================  ===========================================================
+
+``runs/signoff.csv`` is recorded from this run: against the run at commit
+60fbbf1, hold rose from 1.3 to 2.0 ps, the cell area from 32,182.5 to
+32,182.7 um2 and the wire from 2,038,900 to 2,038,860 um, and the other
+figures are unchanged.
+
+The own clock tree check still fails on this layout (58.3 ps of skew against
+50); it stays on the pending list after three attempts (design review,
+DR-39). The DRC deck's note says that it ran on a sample of windows, 166 of
+828, which the command draws; no run with another ``--seed`` was made.

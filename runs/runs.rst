@@ -32,7 +32,8 @@ stage on 64dde92, its threshold swaps on fb2869c and its slew buffers on
 98ec515, and its figures are those of the final layout with extracted
 parasitics, in the flow's own timing (see its record). The sign-off
 command judged its layout before the slew buffers at commit 60fbbf1: FAIL,
-on one pin's slew in the electrical check alone. Run 18 is the final
+on one pin's slew in the electrical check alone; it judged the finished
+layout at commit 2316550: SIGNOFF PASS, 28 checks passed. Run 18 is the final
 revision again, from an empty build folder at 8 threads, to global route,
 and routed on commit 98ec515 at 12 threads; its timing figures are those of
 the global-route stage after repair, and its DRC figure is the router's

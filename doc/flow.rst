@@ -1,0 +1,155 @@
+Tredegar-CHE flow
+=================
+
+The flow is the project's own Tcl for OpenROAD, one script a stage in
+``flow/``, driven by the Makefile. The project's own checks are in
+``scripts/``. The sign-off is the ``signoff`` command, which reads
+``signoff/tredegar_che.toml`` for the base revision and
+``signoff/tredegar_che_final.toml`` for the final revision.
+
+Tools
+-----
+
+Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog,
+KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts
+(``$FLOW_HOME``), and the ``signoff`` command. The routing stages run with
+jemalloc (Debian's ``libjemalloc2``) where it is installed, so that the
+router hands back the memory of each batch of workers; the slew-buffer stage
+runs without it (design review, DR-40).
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - does
+   * - ``make test``
+     - ``signoff run signoff/tredegar_che.toml --only lock,design,bench,coverage,mutants``
+   * - ``make ci``
+     - the test command of CI (``.ci/run``): ``make test``, ``make xprop``
+       and the flow through global placement side by side, then
+       ``signoff run --early`` on that database and the floorplan check
+       (12 to 17 minutes from a clean clone on 15 cores)
+   * - ``make place``
+     - the flow through detailed placement into ``build/tredegar_che``
+   * - ``make check-floorplan``
+     - the floorplan check on the placed database
+   * - ``make xprop``
+     - four-state Icarus simulation from reset: no control output unknown
+   * - ``make scan``, ``make scan-sim``
+     - scan stitching on the placed database, and the shift simulation
+       through every chain of the final netlist (13 minutes on run 17)
+   * - ``make cts``, ``make global-route``, ``make route``, ``make eco``,
+       ``make vt-swap``, ``make slew-reroute``, ``make final``
+     - the clock tree with its clock gate split and scan reorder, global
+       route with its repair, the router, the repair of the routed database
+       with a full reroute, threshold swaps for the last setup misses, a
+       buffer on the route of each net left near the slew limit, and the
+       final database with its GDS, netlist and SPEF
+   * - ``make own-checks``
+     - utilization, SLVT share, clock tree and outline on the finished
+       database (see Own checks)
+   * - ``make views``
+     - the hand-off views of one finished database in ``$BUILD/views``: GDS,
+       LEF abstract, netlist, a SPEF and a Liberty model for each of the
+       slow, typical and fast corners, and the SDC of each mode (Tredegar-CHE
+       integration, Views); 22 minutes at 4 threads on run 17, up to 8.5 GB
+   * - ``make handoff``
+     - the views of both revisions, each from its own finished database
+   * - ``make signoff``
+     - every stage from an empty build folder to GDS, then the sign-off
+       command, the own checks, the shift simulation and the four-state
+       simulation, and then the same for the final revision
+       (``make signoff-final``)
+   * - ``make final-source``
+     - the final revision's sources: a copy of ``rtl/``, ``tb/``,
+       ``model/``, ``tests/``, ``sim/`` and ``design.json`` in
+       ``build/final_src`` with ``eco/header_token.patch`` applied; the flow
+       builds it with ``BUILD=build/tredegar_che_final
+       DESIGN_JSON=build/final_src/design.json``
+   * - ``make unit-count``
+     - cells by unit, from a synthesis that maps the units apart
+   * - ``python3 tests/cases/gen_cases.py``
+     - regenerates the bench's case files from the reference model
+
+Stage times on run 17, the base revision, at its pinned thread counts:
+
+=================  =========  =========  ==========
+stage              threads    time       peak
+=================  =========  =========  ==========
+clock tree         8          22 min     6.7 GB
+global route       8          43 min     9.0 GB
+router             12         52 min     30.6 GB
+eco stage          12         57 min     35.8 GB
+threshold swaps    12         4 min      6.0 GB
+slew buffers       12         28 min     40.9 GB
+finishing          12         12 min     9.0 GB
+sign-off command   8 jobs     2 h 42 min about 33 GB
+=================  =========  =========  ==========
+
+The machine has 48 GB, so the router, the eco stage and the slew-buffer stage
+each run alone, and none of them beside the sign-off command.
+
+Settings
+--------
+
+``BUILD`` selects the build folder. The stages repeat exactly only at a fixed
+thread count: ``THREADS`` (default 8) serves the stages up to global route
+and the sign-off command, ``ROUTE_THREADS`` (default 12) the router, the eco
+stage, the threshold swaps, the slew buffers and finishing.
+
+``FINISH_INPUT=5_2_route.odb`` finishes from the routed database and leaves
+the eco stage out, ``FINISH_INPUT=5_3_eco.odb`` leaves out the threshold
+swaps, and ``FINISH_INPUT=5_4_vt.odb`` the slew buffers. ``DROUTE_END_ITER``
+(default 20) caps the router's iterations, ``GRT_ALLOW_CONGESTION=1`` lets
+global routing go on past overflow (the final revision's setting), and
+``GRT_HOLD_REPAIR=0`` leaves hold repair at global route out.
+
+Each stage writes a stamp: the checksums of its input database, its scripts
+and its constraints. A stage runs again only when that content changes, so a
+build folder that a session hands back, or one restored on a new checkout,
+resumes where it stopped, and a folder whose stamps all equal those of a
+commit holds what that commit builds.
+
+Own checks
+----------
+
+These measure the targets that the sign-off command does not. Each check is
+seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - passes on
+     - seen to fail on
+   * - floorplan (``scripts/check_floorplan.tcl``)
+     - run 11's placed database
+     - run 4's global placement before it was legalized, with 502 cells in
+       macro keep-outs
+   * - four-state simulation (``make xprop``)
+     - commit 9275e33
+     - the RTL before tlast was gated, and a copy with the ingress reset
+       removed
+   * - scan shift simulation
+     - all 16 chains of run 13's final netlist (617 s), of run 9's netlist
+       once its second driver on ``scan_out[0]`` was removed, of run 10's
+       reordered tree, and of run 17's final netlist (795 s)
+     - a chain list with a wrong length, two swapped chain links, and run
+       9's netlist with the second driver
+   * - utilization
+     - run 8, 50.01%
+     - the placed database, whose repair cells give 50.94%
+   * - SLVT share
+     - run 8, 0.1%
+     - a database with half its cells swapped to SLVT
+   * - outline (the frozen outline)
+     - run 15's placement, die 351.216 x 220.320 um
+     - run 13's final layout, die 362.880 x 227.610 um
+   * - clock tree (skew and insertion)
+     - not yet; on run 17's layout it fails, skew 58.3 ps (run 15: 126.9 ps)
+     - a build with no SPEF
