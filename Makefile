@@ -176,6 +176,13 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route
 # the routing stages run with jemalloc where it is installed.
 JEMALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
+# The eco stage of the final revision runs without it: under it, run 18's
+# first try crashed in dbWire::destroy as it took the wires off, and two
+# sessions that took the same wires off, one of them under jemalloc after
+# the same extraction, did not (see run 18's record). Run 17's eco stage ran
+# under it.
+ECO_JEMALLOC ?= $(JEMALLOC)
+ECO_ENV = $(if $(ECO_JEMALLOC),LD_PRELOAD=$(ECO_JEMALLOC))
 
 # line-buffered, so that the router's iterations can be followed in the log
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
@@ -183,7 +190,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 
 # the last setup and hold misses, repaired on the routed database
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
-	THREADS=$(ROUTE_THREADS) $(ROUTER_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(ECO_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
 # the setup misses that the eco stage's reroute leaves, by threshold swaps
 # that keep every wire
@@ -287,7 +294,7 @@ FINAL_BUILD ?= build/tredegar_che_final
 # connection-table ways 2 and 3, against a capacity that global route derates
 # to 75% of the tracks on M2 to M4 and 90% on M5 and M7, and the floorplan
 # script that could widen that channel is the base's too.
-FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC=
 
 .PHONY: signoff-final
 signoff-final: final-source

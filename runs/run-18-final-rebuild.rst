@@ -71,6 +71,43 @@ The violation lies on M3 at the edge of connection-table way 3's SRAM. The
 eco stage takes every wire off and routes the design again, so it does not
 carry over as it stands.
 
+Eco stage
+---------
+
+The eco stage ran from the routed database on commit 2316550 at 12
+threads, once the base revision's sign-off run had ended. Its first try,
+under jemalloc as the Makefile runs the routing stages, stopped 5 minutes in
+with signal 11 in the loop that takes every signal wire off, after the
+extraction::
+
+   [INFO RCX-0443] 206022 nets finished
+   Signal 11 received
+    2# odb::dbTechVia::getTopLayer()
+    3# odb::dbWireShapeItr::next(odb::dbShape&)
+    4# odb::dbWire::getBBox()
+    5# odb::dbWire::destroy(odb::dbWire*)
+
+Two sessions then read the same routed database and took every wire off,
+naming each net before it: one with the loop alone, under jemalloc and
+without it (206,022 wires, 4 s), and one with the stage's extraction ahead
+of the loop, under jemalloc at 2 threads. Neither crashed, so no wire of the
+database is malformed. The second try ran the stage without jemalloc
+(``JEMALLOC=``) and got past the loop. The slew-buffer stage's first try
+on run 17 crashed under jemalloc in the same family of calls (DR-40); the
+cause is not known.
+
+The stage's timing, on its own extraction of the routed database and after
+its repair (slow corner for setup, fast for hold; ps, TNS in ps)::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow          -99.0      -2790.6         12.3          0.0
+   routed         fast          178.5          0.0         -7.7        -60.2
+   repaired       slow            9.9          0.0         18.1          0.0
+   repaired       fast          192.3          0.0          5.0          0.0
+
+It put 20 delay buffers ahead of early port registers' clock pins and sized
+up 141 drivers near the slew limit in six rounds.
+
 Not run
 -------
 
