@@ -121,12 +121,13 @@ OWN_CHECKS = utilization vt_share clock_tree outline
 TIMED = /usr/bin/time -f '%e s, %M kB peak' -o
 FINAL_VIEWS = $(addprefix $(BUILD)/6_final,.gds .v _slow.spef _fast.spef)
 
-.PHONY: cts global-route route eco vt-swap slew-reroute final gds own-checks signoff
+.PHONY: cts global-route route eco eco-fix vt-swap slew-reroute final gds own-checks signoff
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+eco-fix: $(BUILD)/5_3_fix.odb
 vt-swap: $(BUILD)/5_4_vt.odb
 slew-reroute: $(BUILD)/5_5_slew.odb
 final: $(FINAL_VIEWS) $(BUILD)/reports/6_final_timing_slow.txt $(BUILD)/reports/6_final_timing_fast.txt
@@ -150,8 +151,16 @@ $(BUILD)/stamps/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/electrical.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
-$(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb flow/vt_swap.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(BUILD)/stamps/eco_fix: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_drc.rpt flow/eco_fix.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+
+# VT_INPUT names the database that the threshold swaps start from: the eco
+# stage's, or 5_3_fix.odb after the hold buffers and router fixes of make
+# eco-fix (the final revision's)
+VT_INPUT ?= 5_3_eco.odb
+
+$(BUILD)/stamps/vt_swap: $(BUILD)/$(VT_INPUT) FORCE
+	$(call stamp,$(BUILD)/$(VT_INPUT) flow/vt_swap.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(VT_INPUT))
 
 $(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
 	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
@@ -192,10 +201,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	THREADS=$(ROUTE_THREADS) $(ECO_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
+# the hold misses and router violations that the eco stage's reroute
+# leaves, by delay buffers and blockages around the violations, with every
+# other wire kept; without jemalloc, as the eco stage of the final revision
+$(BUILD)/5_3_fix.odb: $(BUILD)/stamps/eco_fix
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_3_fix.time $(OPENROAD) flow/eco_fix.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_fix.log || { tail -20 $(BUILD)/logs/5_3_fix.log; exit 1; }
+
 # the setup misses that the eco stage's reroute leaves, by threshold swaps
 # that keep every wire
 $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
-	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
+	VT_INPUT=$(VT_INPUT) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
 
 # the slew misses that the eco stage's reroute leaves, by a buffer on each
 # such net's route. It runs without jemalloc: under it, run 17's first try
@@ -294,7 +309,7 @@ FINAL_BUILD ?= build/tredegar_che_final
 # connection-table ways 2 and 3, against a capacity that global route derates
 # to 75% of the tracks on M2 to M4 and 90% on M5 and M7, and the floorplan
 # script that could widen that channel is the base's too.
-FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC=
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC= VT_INPUT=5_3_fix.odb
 
 .PHONY: signoff-final
 signoff-final: final-source

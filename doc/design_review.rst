@@ -499,3 +499,24 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        cause is not known; the stage runs without jemalloc.
      - run 17; the sign-off command's electrical check alone on its
        layout
+   * - DR-41
+     - moderate
+     - The eco stage repairs hold on the parasitics of the old wires and
+       then routes every net again, so the rerouted layout can miss hold
+       by a few ps: on run 18 it left six endpoints from -0.4 to -2.7 ps at
+       the fast corner (segment SRAM 1's write data the worst), and the
+       threshold-swap stage's hold guard stopped the run. The same reroute
+       left one M3 spacing violation at the top edge of connection-table
+       way 3's SRAM, where the router put a via from M2 to M3 on the first
+       M2 track above the macro, 13 nm from its M3 obstruction; the
+       routing stage had left one in the same place on another net.
+     - A stage between the eco stage and the threshold swaps
+       (flow/eco_fix.tcl, final revision) puts a BUFx2 in RVT ahead of
+       each endpoint below 2 ps of hold whose setup slack at the slow
+       corner is 40 ps or more, lets only the new buffers move, blocks the
+       box of each router violation, grown by 0.06 um, on its layer while
+       its nets and the buffers' nets are routed again, takes the
+       blockages off, and checks its own extraction: no hold miss, setup
+       no worse than its input's. The base revision's layout was built
+       without it and is left as it is.
+     - run 18

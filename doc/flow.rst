@@ -51,6 +51,11 @@ Commands
        with a full reroute, threshold swaps for the last setup misses, a
        buffer on the route of each net left near the slew limit, and the
        final database with its GDS, netlist and SPEF
+   * - ``make eco-fix``
+     - the final revision's stage between the eco stage and the threshold
+       swaps: a delay buffer ahead of each endpoint below 2 ps of hold at
+       the fast corner, and the eco stage's router violations routed again
+       around a blockage on their layer, with every other wire kept
    * - ``make own-checks``
      - utilization, SLVT share, clock tree and outline on the finished
        database (see Own checks)
@@ -103,7 +108,10 @@ thread count: ``THREADS`` (default 8) serves the stages up to global route
 and the sign-off command, ``ROUTE_THREADS`` (default 12) the router, the eco
 stage, the threshold swaps, the slew buffers and finishing.
 
-``FINISH_INPUT=5_2_route.odb`` finishes from the routed database and leaves
+``VT_INPUT=5_3_fix.odb`` starts the threshold swaps from ``make eco-fix``;
+the final revision's make calls set it, and the base revision's threshold
+swaps start from the eco stage's database. ``FINISH_INPUT=5_2_route.odb``
+finishes from the routed database and leaves
 the eco stage out, ``FINISH_INPUT=5_3_eco.odb`` leaves out the threshold
 swaps, and ``FINISH_INPUT=5_4_vt.odb`` the slew buffers. ``DROUTE_END_ITER``
 (default 20) caps the router's iterations, ``GRT_ALLOW_CONGESTION=1`` lets

@@ -22,12 +22,15 @@ set_thread_count $threads
 # 87 MB of wiring in its DEF against 218 MB, and the sign-off's drc found
 # some 46,000 markers and its lvs 13 open nets. The parasitics therefore
 # come from a session of their own.
-set ::env(EXTRACT_INPUT) 5_3_eco.odb
+# VT_INPUT names the routed database: the eco stage's, or its fixes'
+# (flow/eco_fix.tcl) where the revision runs them.
+set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_3_eco.odb"}]
+set ::env(EXTRACT_INPUT) $vt_input
 set ::env(EXTRACT_OUTPUT) 5_4_vt_routed.spef
 exec openroad -no_init -exit flow/extract_routed.tcl >@ stdout 2>@ stderr
 
 read_kit_corners
-read_db $build/5_3_eco.odb
+read_db $build/$vt_input
 set_wire_parasitics
 set_dont_use $dont_use_cells
 

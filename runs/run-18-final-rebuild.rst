@@ -106,12 +106,104 @@ its repair (slow corner for setup, fast for hold; ps, TNS in ps)::
    repaired       fast          192.3          0.0          5.0          0.0
 
 It put 20 delay buffers ahead of early port registers' clock pins and sized
-up 141 drivers near the slew limit in six rounds.
+up 141 drivers near the slew limit in six rounds. The stage took 5,339 s and
+44.1 GB without jemalloc, against 3,408 s and 35.8 GB for run 17's under it,
+with nothing else on the machine. Its router's first pass took 43 minutes,
+and it ran to the 20-iteration limit::
+
+   violations by iteration: 44,331  6,618  3,092  359  18  7  7  1 (iterations 7 to 19)
+
+   violation type: Metal Spacing
+     srcs: inst:u_conn_table.way\[3\].u_way.u_macro net:net54058
+     bbox = (277.6680, 85.1040) - (277.6860, 85.1170) on Layer M3
+
+This is the same place as the router's one violation, 6 um to the east and
+on another net. Way 3's SRAM spans y 1.104 to 85.104 um, and the net, a
+wire between two long-wire buffers, has a via from M2 to M3 at (277.677,
+85.131) on the first M2 track above the macro. The via's M3 pad comes 13 nm
+from the macro's M3 obstruction.
+
+The eco stage extracts the routed database in the same session in which
+it then takes the wires off. Run 17's record found that the extractor
+re-encodes the wires that it reads, which is why the later stages extract
+in a session of their own; whether the crash above comes from that is not
+known, and the eco stage is left as it is, since the base revision's
+layout was built and signed off with it.
+
+Threshold swaps
+---------------
+
+The threshold swaps ran next (273 s, 6.5 GB), and the stage's hold guard
+stopped them: the first time any of its guards has stopped a run::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow           -7.3         -9.3          3.3          0.0
+   routed         fast          190.2          0.0         -2.7         -5.6
+
+   [INFO FLW-0135] threshold swap round 5: worst slack 0.1 ps, 2 cells swapped
+   [INFO FLW-0130] 44 cells swapped to a faster threshold flavour
+   [ERROR FLW-0134] hold at the fast corner is -2.7 ps after the threshold swaps
+
+The hold miss was there before the swaps: the eco stage's reroute left six
+endpoints below zero at the fast corner. A session on the eco stage's
+database with the stage's extraction reported them:
+
+=====================================================  ==========
+endpoint                                               hold (ps)
+=====================================================  ==========
+``u_scanner.u_store.u_store1.u_macro/wd_in[208]``      -2.70
+``u_front_end.front_valid/SI``                         -0.68
+``u_allow_list.check_match[0]/D``                      -0.68
+``u_responder.ack_waiting[1]/D``                       -0.60
+``u_allow_list.query_source[35]/D``                    -0.60
+``u_responder.ack_waiting[4]/D``                       -0.36
+=====================================================  ==========
+
+The SRAM's write data path runs from ``u_scanner.u_store.previous[208]``
+through a hold buffer and two gates to a BUFx2 that drives 15.9 fF, and
+the macro's 50 ps hold time at every corner dominates it.
+
+
+Eco fixes
+---------
+
+A stage between the eco stage and the threshold swaps (``make eco-fix``,
+flow/eco_fix.tcl, DR-41) was written for these misses: a BUFx2 in RVT ahead
+of each endpoint below 2 ps of hold whose setup slack at the slow corner is
+40 ps or more, placed at the pin with only the new cells free to move, and
+the eco stage's router violation routed again while its box, grown by
+0.06 um, is blocked on M3. The threshold swaps then start from its
+database (``VT_INPUT=5_3_fix.odb`` in the final revision's make calls).
+
+Its first try stopped on an assertion in the timer's edge table while it
+looked up the setup of each hold endpoint; a session that repeated the loop
+crashed (signal 11) reading the second endpoint's slack, since a search of
+the setup path frees the path ends of the hold search that the loop was
+reading. The stage now reads every hold endpoint and slack before it looks
+up their setup. The second try (1,013 s, 42.9 GB
+at 12 threads, without jemalloc) found 25 endpoints below 2 ps of hold, all
+with 99 ps or more of setup at the slow corner, inserted and placed 25
+buffers, and left 119 violations after the router's first pass, which
+routes only the nets without wires. The router then stopped in its second
+pass::
+
+   [ERROR DRT-1231] Pin u_responder.u_frame.reply_entries\[13\]$_DFF_P_/SE does not have access point
+
+That flip-flop stands at (187.9, 159.6) um, 50 um from the nearest new
+buffer, and its SE pin is on a scan-enable net that the repair pass had
+ripped up near a violation. The pin access pass at the start of the router
+had completed all 204,838 pin groups. The cause is not yet known, and the
+stage has not yet given a database.
+
+The threshold swaps as changed to read ``VT_INPUT`` were run on run 17's
+eco-stage database, in a scratch build folder at 12 threads (257 s, 6.0
+GB). Their database has the same MD5 checksum as run 17's
+``5_4_vt.odb``, so the base revision's later stages and its signed-off
+layout are what the changed script builds.
 
 Not run
 -------
 
-The eco stage, the threshold swaps, the slew buffers, finishing, the frozen
-check and the sign-off command have not run on the final revision. The eco
-stage takes about 36 GB and the slew-buffer stage about 41 GB, so neither
-can share the machine with a sign-off run.
+The slew buffers, finishing, the frozen check, the shift simulation, the
+own checks on the finished layout, the sign-off command and the views have
+not run on the final revision: its chain stops at the eco fixes.

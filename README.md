@@ -21,8 +21,11 @@ The design is not signed off as a whole.
   project's own checks measure is not met: the clock tree's skew, 58.3 ps
   against 50, after three attempts (`signoff/pending`).
 * **Final revision: not signed off.** Its RTL passes the bench, coverage and
-  mutants; its layout (run 18) is routed, and the later stages and the
-  sign-off command have not yet run on it.
+  mutants. Its layout (run 18) is through the eco stage, which left hold
+  -2.7 ps at the fast corner and one router violation at an SRAM edge; the
+  stage written to mend them stopped in its router (DRT-1231, a pin with no
+  access point), and the later stages and the sign-off command have not
+  yet run on it.
 * **Release 1.0: not made.** The release runs (`signoff run --release`) have
   not run on either revision.
 
@@ -57,7 +60,8 @@ Final revision:
 |---|---|---|---|
 | added cells | about 4,000 | 11,044 (184,484 after synthesis) | commit e304dc8 |
 | utilization | about 54% | 52.1% (30,784.4 um2 of cells); bands at 54.1%, 53.4% (middle, where the drop lands) and 49.4% | run 18, floorplan check at commit 2316550 |
-| clock | 1.0 GHz | setup -17.2 ps and hold -2.4 ps after global route's repair, no overflow; the router left 1 violation after 20 iterations | run 18 |
+| clock | 1.0 GHz | after the eco stage's reroute: setup -7.3 ps at SS (the threshold swaps reach +0.1), hold -2.7 ps at FF on six endpoints | run 18 |
+| routing | no violation | 1 M3 spacing violation at connection-table way 3's SRAM edge after the eco stage (20 iterations) | run 18 |
 | bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.4% of branches; mutants 27 of 30 and 19 of 20 | commit e304dc8 and its tests |
 | pins, outline, macros | those of the base | the floorplan check passes (pins, outline, macro orientation); the frozen check has not run | run 18 |
 
@@ -67,8 +71,9 @@ Final revision:
   The routed wires add about 15 ps to the tree stage's 43.3 ps, and
   threshold swaps of early clock gates reached 55.3 ps before setup failed
   (design review, DR-39).
-* The final revision's eco stage, threshold swaps, slew buffers, finishing,
-  frozen check, sign-off and views.
+* The final revision from its eco fixes on: the fixes stage's router stop
+  (DRT-1231), then threshold swaps, slew buffers, finishing, frozen check,
+  sign-off and views.
 * The release runs on both revisions.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
@@ -87,9 +92,10 @@ two cycles. Three mutants of the base's draw of 30 survive (a counter's bit
 scrub rewind that the interface gives no bound to see), and one of the
 control draw of 20 (the segment store's `beat_last` held at 1 in its flush
 condition, which writes a row that the next beat writes whole). Scan
-reordering roughly doubles the scan wire (run 12). The guards of the
-threshold-swap stage and of the slew-buffer stage have not yet been seen to
-stop a run. The sign-off's DRC deck runs on a drawn sample of the die's
+reordering roughly doubles the scan wire (run 12). The threshold-swap
+stage's hold guard stopped run 18 on a hold miss that the eco stage's
+reroute had left; its other guards, and those of the slew-buffer stage,
+have not yet been seen to stop a run. The sign-off's DRC deck runs on a drawn sample of the die's
 windows (166 of 828 on run 17).
 
 ## Use
