@@ -84,21 +84,27 @@ Commands
 
 Stage times on run 17, the base revision, at its pinned thread counts:
 
-=================  =========  =========  ==========
-stage              threads    time       peak
-=================  =========  =========  ==========
-clock tree         8          22 min     6.7 GB
-global route       8          43 min     9.0 GB
-router             12         52 min     30.6 GB
-eco stage          12         57 min     35.8 GB
-threshold swaps    12         4 min      6.0 GB
-slew buffers       12         28 min     40.9 GB
-finishing          12         12 min     9.0 GB
-sign-off command   8 jobs     2 h 42 min about 33 GB
-=================  =========  =========  ==========
+=================  =========  ===========  ==========
+stage              threads    time         peak
+=================  =========  ===========  ==========
+clock tree         8          22 min       6.7 GB
+global route       8          43 min       9.0 GB
+router             12         52 min       30.6 GB
+eco stage          12         57 min       35.8 GB
+threshold swaps    12         4 min        6.0 GB
+slew buffers       12         28 min       40.9 GB
+finishing          12         12 min       9.0 GB
+sign-off command   8 jobs     2 h 6 min    31.8 GB
+=================  =========  ===========  ==========
 
-The machine has 48 GB, so the router, the eco stage and the slew-buffer stage
-each run alone, and none of them beside the sign-off command.
+The sign-off command's figures are those of its whole run on the finished
+layout at commit 2316550, alone on the machine, with the peak read from a
+per-minute log of the machine's memory. On the final revision (run 18) the
+eco stage, run without jemalloc, took 89 min and 44.1 GB.
+
+The machine has 48 GB, so the router, the eco stage, the eco fixes and the
+slew-buffer stage each run alone, and none of them beside the sign-off
+command.
 
 Settings
 --------

@@ -16,18 +16,18 @@ the placement is run 16's:
 
 .. image:: run-16-place.png
 
-=================================  ==============  ==============
-figure                             run 16          run 18
-=================================  ==============  ==============
-utilization, core less macros      52.1%           52.1%
-tree stage: setup WNS after repair -125.0 ps       -119.6 ps
-tree stage: hold buffers           7,023           7,079
-tree stage: delay cells (trim)     none            129
-registers' clock, placement RC     not measured    325.8 to 365.7 ps
-global route overflow              4 gcells        none
-global route: setup WNS (slow)     -193.1 ps       -17.2 ps
-global route: hold WNS (fast)      clean           -2.4 ps
-=================================  ==============  ==============
+===================================  ==============  ==============
+figure                               run 16          run 18
+===================================  ==============  ==============
+utilization, core less macros        52.1%           52.1%
+tree stage: setup WNS after repair   -125.0 ps       -119.6 ps
+tree stage: hold buffers             7,023           7,079
+tree stage: delay cells (trim)       none            129
+registers' clock, placement RC       not measured    325.8 to 365.7 ps
+global route overflow                4 gcells        none
+global route: setup WNS (slow)       -193.1 ps       -17.2 ps
+global route: hold WNS (fast)        clean           -2.4 ps
+===================================  ==============  ==============
 
 The tree stage took 1,145 s (7.0 GB) and global route 3,659 s (9.5 GB)::
 
