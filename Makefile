@@ -202,8 +202,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	THREADS=$(ROUTE_THREADS) $(ECO_ENV) $(TIMED) $(BUILD)/logs/5_3_eco.time $(OPENROAD) flow/eco.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_eco.log || { tail -20 $(BUILD)/logs/5_3_eco.log; exit 1; }
 
 # the hold misses and router violations that the eco stage's reroute
-# leaves, by delay buffers and blockages around the violations, with every
-# other wire kept; without jemalloc, as the eco stage of the final revision
+# leaves, by slower threshold flavours on the hold paths and a blockage
+# around each violation while its nets are routed again, every other wire
+# kept; without jemalloc, as the eco stage of the final revision
 $(BUILD)/5_3_fix.odb: $(BUILD)/stamps/eco_fix
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_3_fix.time $(OPENROAD) flow/eco_fix.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_3_fix.log || { tail -20 $(BUILD)/logs/5_3_fix.log; exit 1; }
 

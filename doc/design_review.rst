@@ -511,12 +511,18 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        M2 track above the macro, 13 nm from its M3 obstruction; the
        routing stage had left one in the same place on another net.
      - A stage between the eco stage and the threshold swaps
-       (flow/eco_fix.tcl, final revision) puts a BUFx2 in RVT ahead of
-       each endpoint below 2 ps of hold whose setup slack at the slow
-       corner is 40 ps or more, lets only the new buffers move, blocks the
-       box of each router violation, grown by 0.06 um, on its layer while
-       its nets and the buffers' nets are routed again, takes the
-       blockages off, and checks its own extraction: no hold miss, setup
-       no worse than its input's. The base revision's layout was built
-       without it and is left as it is.
+       (flow/eco_fix.tcl, final revision) swaps the cells on the hold path
+       of each endpoint below 2 ps of hold, whose setup slack at the slow
+       corner is 40 ps or more, to the next slower threshold flavour, in
+       rounds, the launching register included and the clock network
+       aside; the wires stay valid. It blocks the box of each router violation, grown by
+       0.06 um and, for a violation against a macro's edge, stretched
+       along that whole edge, on its layer while the violation's nets are
+       routed again,
+       takes the blockages off, and checks its own extraction: no hold
+       miss, setup no worse than its input's. A first version put an RVT
+       BUFx2 ahead of each endpoint and routed the buffers' nets again;
+       its router stopped on DRT-1231 (a pin with no access point, 50 um
+       from any new buffer). The base revision's layout was built without
+       the stage and is left as it is.
      - run 18

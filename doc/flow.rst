@@ -53,9 +53,10 @@ Commands
        final database with its GDS, netlist and SPEF
    * - ``make eco-fix``
      - the final revision's stage between the eco stage and the threshold
-       swaps: a delay buffer ahead of each endpoint below 2 ps of hold at
-       the fast corner, and the eco stage's router violations routed again
-       around a blockage on their layer, with every other wire kept
+       swaps: the cells on the hold paths of each endpoint below 2 ps of
+       hold at the fast corner swapped to a slower threshold flavour, and
+       the eco stage's router violations routed again around a blockage on
+       their layer, with every other wire kept
    * - ``make own-checks``
      - utilization, SLVT share, clock tree and outline on the finished
        database (see Own checks)

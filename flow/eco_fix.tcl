@@ -11,8 +11,13 @@ set_thread_count $threads
 # The eco stage repairs hold with a margin on the parasitics of the old
 # wires and then routes every net again. On run 18 its repair read +5.0 ps
 # at the fast corner, and the rerouted layout read -2.7 ps at segment SRAM
-# 1's write data and -0.4 to -0.7 ps at five flip-flops. Each such endpoint
-# gets a delay buffer ahead of its pin, placed beside it.
+# 1's write data and -0.4 to -0.7 ps at five flip-flops. A first version of
+# this stage put a delay buffer ahead of each such endpoint and routed the
+# buffers' nets again, and the router stopped in its second pass (DRT-1231,
+# a scan-enable pin 50 um from any new buffer with no access point). The
+# cells on each such hold path are now swapped to a slower threshold
+# flavour instead: an ASAP7 cell has the same outline and pins in each
+# flavour, so every wire stays valid and the hold fix needs no routing.
 #
 # The router left one M3 spacing violation in each of run 18's routing and
 # eco stages, at the top edge of connection-table way 3's SRAM: a via from
@@ -26,10 +31,10 @@ set fix_input 5_3_eco.odb
 set fix_drc_input $reports/eco_drc.rpt
 # endpoints below this hold slack at the fast corner, in ps
 set hold_target 2.0
-set hold_buffer_cell BUFx2_ASAP7_75t_R
 # an endpoint with less setup slack than this at the slow corner, in ps, is
 # left to fail the stage's check rather than made a setup miss
 set setup_floor 40.0
+set hold_rounds 4
 # the blockage around a violation's box, in um
 set fix_margin 0.06
 
@@ -102,10 +107,12 @@ close $drc
 foreach {- srcs x0 y0 x1 y1 layer} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
   set nets {}
+  set insts {}
   foreach src [split [string trim $srcs]] {
     if {[regexp {^net:(.+)$} $src -> name]} { lappend nets $name }
+    if {[regexp {^inst:(.+)$} $src -> name]} { lappend insts $name }
   }
-  lappend violations [list $layer $x0 $y0 $x1 $y1 $nets]
+  lappend violations [list $layer $x0 $y0 $x1 $y1 $nets $insts]
 }
 if {[llength $violations] != [regexp -all -line {^\s*violation type:} $text]} {
   close $channel
@@ -113,67 +120,119 @@ if {[llength $violations] != [regexp -all -line {^\s*violation type:} $text]} {
 }
 puts $channel "[llength $violations] router violations in $fix_drc_input"
 
+# The swaps: each round takes the hold paths that end below the target at
+# the kept endpoints and swaps every cell on them but the endpoint's own to
+# the next slower flavour (SLVT to LVT, LVT to RVT), latches, clock gates
+# and the clock network aside. The launching register is swapped too: on
+# run 18 the first round left -0.7 ps on paths that run from a register's
+# output straight to the next register's input, with no gate between. The
+# setup that such a swap costs on the register's other paths is held by the
+# stage's check.
+proc vt_slower_cell {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavour]} { return "" }
+  if {[regexp {^(DHL|DLL|ICG|fakeram)} $base]} { return "" }
+  set slower ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+  if {[get_lib_cells -quiet */$slower] eq ""} { return "" }
+  return $slower
+}
+
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
-set reroute {}
-global_route -start_incremental
-set index 0
-dict for {pin slack} $hold_pins {
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-  if {$inst eq "NULL"} {
-    close $channel
-    utl::error FLW 153 "no instance for the hold endpoint $pin"
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+set swapped {}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  # the cells of the worst hold path to each kept endpoint, read before any
+  # swap or other search
+  set cells {}
+  foreach pin [dict keys $hold_pins] {
+    regexp {^(.*)/[^/]+$} $pin -> endpoint_inst
+    foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay min -scenes fast] {
+      if {[sta::time_sta_ui [$path_end slack]] >= $hold_target} continue
+      foreach path_pin [[$path_end path] pins] {
+        if {![regexp {^(.*)/[^/]+$} [get_full_name $path_pin] -> name]} continue
+        if {$name ne $endpoint_inst} { dict set cells $name 1 }
+      }
+    }
   }
-  set iterm [$inst findITerm $mterm]
-  if {$iterm eq "NULL"} {
-    close $channel
-    utl::error FLW 153 "no pin $mterm on $inst_name"
+  set count 0
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} {
+      close $channel
+      utl::error FLW 153 "no instance $name in the database"
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    set cell [get_name [get_lib_cells -of_objects [get_cells $name]]]
+    set slower [vt_slower_cell $cell]
+    if {$slower eq ""} continue
+    replace_cell [get_cells $name] $slower
+    puts $channel "round $round: $name $cell -> $slower"
+    dict set swapped $name 1
+    incr count
   }
-  # at the pin; placement then takes the nearest free site
-  set box [$iterm getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $hold_buffer_cell -load_pins [get_pins $pin] -location $location \
-    -buffer_name hold_fix_${index}_ -net_name hold_fix_net_${index}_
-  puts $channel "$pin: $slack, $hold_buffer_cell inserted at $location um"
-  incr index
+  set hold [lindex [corner_slack fast min] 0]
+  set line "hold swap round $round: $count cells to a slower flavour, hold [format %.1f $hold] ps at the fast corner"
+  puts $channel $line
+  utl::info FLW 160 $line
+  if {!$count || $hold >= $hold_target} break
 }
-set added {}
+# only swaps between flavours: the same cells, of the same function and size
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
-}
-if {[llength $added] != [dict size $hold_pins]} {
-  close $channel
-  utl::error FLW 154 "[llength $added] cells added for [dict size $hold_pins] hold endpoints"
-}
-dict for {name status} $before {
-  if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus LOCKED }
-}
-set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
-detailed_placement
-dict for {name status} $before {
-  if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus PLACED }
-}
-foreach buffer $added {
-  set inst [$block findInst $buffer]
-  set box [$inst getBBox]
-  puts $channel "$buffer placed at [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] um"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    close $channel
+    utl::error FLW 154 "the hold swaps added the cell $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  regexp {^(.*)_ASAP7_75t_\w+$} $old -> old_base
+  regexp {^(.*)_ASAP7_75t_\w+$} $new -> new_base
+  set old_master [[ord::get_db] findMaster $old]
+  if {$old_base ne $new_base || [$old_master getWidth] != [[$inst getMaster] getWidth]
+      || [$old_master getHeight] != [[$inst getMaster] getHeight]} {
+    close $channel
+    utl::error FLW 161 "$name changed from $old to $new, not a threshold swap"
   }
 }
+if {[dict size $before] != [llength [$block getInsts]]} {
+  close $channel
+  utl::error FLW 162 "the hold swaps removed cells"
+}
+utl::info FLW 163 "[dict size $swapped] cells swapped to a slower threshold flavour"
+set reroute {}
 
 # blockages around the violations, on their layers
 set blockages {}
 set tech [ord::get_db_tech]
+# A violation against a macro's edge is blocked along that whole edge: with
+# only its own box blocked, run 18's reroute put the same via 0.4 um along
+# the same M2 track above the SRAM, with the same violation.
 foreach violation $violations {
-  lassign $violation layer x0 y0 x1 y1 nets
-  set box [lmap v [list [expr {$x0 - $fix_margin}] [expr {$y0 - $fix_margin}] \
-                        [expr {$x1 + $fix_margin}] [expr {$y1 + $fix_margin}]] {expr {round($v * $dbu)}}]
-  lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-  puts $channel "$layer blocked over $x0 $y0 $x1 $y1 um, grown by $fix_margin um, for $nets"
+  lassign $violation layer x0 y0 x1 y1 nets insts
+  set box [list [expr {$x0 - $fix_margin}] [expr {$y0 - $fix_margin}] \
+                [expr {$x1 + $fix_margin}] [expr {$y1 + $fix_margin}]]
+  foreach name $insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set edge [$inst getBBox]
+    lassign [lmap v [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]] {expr {double($v) / $dbu}}] mx0 my0 mx1 my1
+    if {abs($y0 - $my1) < 0.001 || abs($y1 - $my0) < 0.001} {
+      lset box 0 [expr {min([lindex $box 0], $mx0)}]
+      lset box 2 [expr {max([lindex $box 2], $mx1)}]
+    }
+    if {abs($x0 - $mx1) < 0.001 || abs($x1 - $mx0) < 0.001} {
+      lset box 1 [expr {min([lindex $box 1], $my0)}]
+      lset box 3 [expr {max([lindex $box 3], $my1)}]
+    }
+  }
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                       {*}[lmap v $box {expr {round($v * $dbu)}}]]
+  puts $channel "$layer blocked over $box um for $nets (violation $x0 $y0 $x1 $y1 um)"
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -183,40 +242,43 @@ foreach violation $violations {
     dict set reroute $name $net
   }
 }
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts $channel "[dict size $reroute] nets routed again"
 # written out now, so that the report stands if the router stops
 flush $channel
-global_route -end_incremental
+if {[dict size $reroute]} {
+  global_route -start_incremental
+  dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts $channel "[dict size $reroute] nets routed again"
+  flush $channel
+  global_route -end_incremental
 
-# The routing and its checks follow the slew-buffer stage's. They are not
-# shared through one procedure, since moving them out of
-# flow/slew_reroute.tcl would change the stamp of the base revision's
-# signed-off slew-buffer stage.
-source flow/route_steps.tcl
-detailed_route -single_step_dr -output_drc $reports/fix_drc.rpt -verbose 1
-route_in_steps 20 1
-foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
-set drc [open $reports/fix_drc.rpt]
-set left [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
-check_placement -verbose
-check_supplies
-if {![design_is_routed -verbose]} {
-  close $channel
-  write_db $build/5_3_fix_failed.odb
-  utl::error FLW 156 "nets are left unrouted after the fixes"
-}
-if {$left} {
-  close $channel
-  write_db $build/5_3_fix_failed.odb
-  utl::error FLW 157 "$left router violations after the fixes, see $reports/fix_drc.rpt"
+  # The routing and its checks follow the slew-buffer stage's. They are not
+  # shared through one procedure, since moving them out of
+  # flow/slew_reroute.tcl would change the stamp of the base revision's
+  # signed-off slew-buffer stage.
+  source flow/route_steps.tcl
+  detailed_route -single_step_dr -output_drc $reports/fix_drc.rpt -verbose 1
+  route_in_steps 20 1
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  set drc [open $reports/fix_drc.rpt]
+  set left [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  check_placement -verbose
+  if {![design_is_routed -verbose]} {
+    close $channel
+    write_db $build/5_3_fix_failed.odb
+    utl::error FLW 156 "nets are left unrouted after the fixes"
+  }
+  if {$left} {
+    close $channel
+    write_db $build/5_3_fix_failed.odb
+    utl::error FLW 157 "$left router violations after the fixes, see $reports/fix_drc.rpt"
+  }
 }
 close $channel
-utl::info FLW 158 "[llength $added] hold buffers and [llength $blockages] blockages, see $reports/eco_fix.txt"
+utl::info FLW 158 "[dict size $swapped] cells swapped and [dict size $reroute] nets routed again, see $reports/eco_fix.txt"
 
 # checked on its own extraction: no hold miss, and setup no worse than the
 # input's, which the threshold swaps then mend

@@ -168,20 +168,21 @@ Eco fixes
 ---------
 
 A stage between the eco stage and the threshold swaps (``make eco-fix``,
-flow/eco_fix.tcl, DR-41) was written for these misses: a BUFx2 in RVT ahead
-of each endpoint below 2 ps of hold whose setup slack at the slow corner is
-40 ps or more, placed at the pin with only the new cells free to move, and
-the eco stage's router violation routed again while its box, grown by
-0.06 um, is blocked on M3. The threshold swaps then start from its
-database (``VT_INPUT=5_3_fix.odb`` in the final revision's make calls).
+flow/eco_fix.tcl, DR-41) mends these misses. The threshold swaps then start
+from its database (``VT_INPUT=5_3_fix.odb`` in the final revision's make
+calls).
 
-Its first try stopped on an assertion in the timer's edge table while it
-looked up the setup of each hold endpoint; a session that repeated the loop
-crashed (signal 11) reading the second endpoint's slack, since a search of
-the setup path frees the path ends of the hold search that the loop was
-reading. The stage now reads every hold endpoint and slack before it looks
-up their setup. The second try (1,013 s, 42.9 GB
-at 12 threads, without jemalloc) found 25 endpoints below 2 ps of hold, all
+Its first version put a BUFx2 in RVT ahead of each endpoint below 2 ps of
+hold whose setup slack at the slow corner is 40 ps or more, placed at the
+pin with only the new cells free to move, and routed the buffers' nets and
+the eco stage's violation again, the violation's box, grown by 0.06 um,
+blocked on M3. Its first try stopped on an assertion in the timer's edge
+table while it looked up the setup of each hold endpoint; a session that
+repeated the loop crashed (signal 11) reading the second endpoint's slack,
+since a search of the setup path frees the path ends of the hold search
+that the loop was reading. The stage now reads every hold endpoint and
+slack before it looks up their setup. The second try (1,013 s, 42.9 GB at
+12 threads, without jemalloc) found 25 endpoints below 2 ps of hold, all
 with 99 ps or more of setup at the slow corner, inserted and placed 25
 buffers, and left 119 violations after the router's first pass, which
 routes only the nets without wires. The router then stopped in its second
@@ -192,8 +193,29 @@ pass::
 That flip-flop stands at (187.9, 159.6) um, 50 um from the nearest new
 buffer, and its SE pin is on a scan-enable net that the repair pass had
 ripped up near a violation. The pin access pass at the start of the router
-had completed all 204,838 pin groups. The cause is not yet known, and the
-stage has not yet given a database.
+had completed all 204,838 pin groups. The cause is not known.
+
+The stage now mends hold without routing: it swaps the cells on the hold
+path of each such endpoint, the endpoint's own aside, to the next slower
+threshold flavour, which keeps every wire valid, and routes only the
+violation's nets. Two trials ran on a copy of the eco stage's database with
+an empty violation list, so that no net was routed (12 threads):
+
+==============================  ===============  ===============
+trial                           first            second
+==============================  ===============  ===============
+registers swapped               no               yes (launching)
+cells swapped                   44               61
+hold at the fast corner         -0.7 ps          +1.5 ps
+setup at the slow corner        not read         -7.3 ps, TNS -9.3 ps
+                                                 (as its input)
+time, peak                      stopped          546 s, 8.8 GB
+==============================  ===============  ===============
+
+After the first trial's round the -0.7 ps paths ran from a register's
+output straight to the next register's input, with no gate between, so the
+stage now swaps the launching register too; the second trial's own
+extraction read hold +1.5 ps and the input's setup.
 
 The threshold swaps as changed to read ``VT_INPUT`` were run on run 17's
 eco-stage database, in a scratch build folder at 12 threads (257 s, 6.0
