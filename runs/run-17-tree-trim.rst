@@ -460,4 +460,6 @@ figures are unchanged.
 The own clock tree check still fails on this layout (58.3 ps of skew against
 50); it stays on the pending list after three attempts (design review,
 DR-39). The DRC deck's note says that it ran on a sample of windows, 166 of
-828, which the command draws; no run with another ``--seed`` was made.
+828, which the command draws. The drc check run alone with ``--seed 2``
+on the same layout (1,514 s, 8.1 GB at 4 jobs) drew other windows and
+passed, 3 of 3 items.

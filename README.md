@@ -96,7 +96,7 @@ reordering roughly doubles the scan wire (run 12). The threshold-swap
 stage's hold guard stopped run 18 on a hold miss that the eco stage's
 reroute had left; its other guards, and those of the slew-buffer stage,
 have not yet been seen to stop a run. The sign-off's DRC deck runs on a drawn sample of the die's
-windows (166 of 828 on run 17).
+windows (166 of 828 on run 17); a second sample (`--seed 2`) passed too.
 
 ## Use
 
