@@ -180,9 +180,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   utl::info FLW 160 $line
   if {!$count || $hold >= $hold_target} break
 }
-# only swaps between flavours: the same cells, of the same function and
-# size (the check of flow/vt_swap.tcl, kept apart for the reason given
-# before the routing below)
+# only swaps between flavours: the same cells, of the same function and size
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
