@@ -20,7 +20,7 @@ into the ``views`` folder of that build folder. Each revision is built in a
 folder of its own and has its own views; ``make handoff`` builds both. The
 base revision's views were built from run 17's finished layout. The final
 revision's have not been built, since its layout is not finished (run 18
-stops between the eco stage and the threshold swaps).
+stops in the eco fixes, between the eco stage and the threshold swaps).
 
 =============================  ================================================
 view                           content
@@ -288,9 +288,9 @@ hold           The fast corner keeps 2.0 ps, the typical 10.0 ps and the
                slow 19.3 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
 final          The final revision's layout is not finished, and its
-               sign-off has not run: run 18 stops between the eco stage and
-               the threshold swaps, with hold -2.7 ps at the fast corner
-               and one M3 spacing violation at an SRAM's edge.
+               sign-off has not run: run 18 stops in the eco fixes between
+               the eco stage and the threshold swaps, on an M3 spacing
+               violation at an SRAM's edge.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                some SYN-ACKs, counted as dropped responses (DR-30).

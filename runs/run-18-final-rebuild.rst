@@ -217,6 +217,28 @@ output straight to the next register's input, with no gate between, so the
 stage now swaps the launching register too; the second trial's own
 extraction read hold +1.5 ps and the input's setup.
 
+The stage then ran on the eco stage's database in the build folder, with
+the violation's net routed again (12 threads, without jemalloc). With only
+the violation's box blocked (891 s, 41.9 GB), the router put the same via
+at x 277.236 um, 0.4 um along the same M2 track, with the same violation,
+for 20 iterations. The stage now stretches the blockage of a violation
+against a macro's edge along that whole edge: M3 from x 265.768 to 282.488
+um and y 85.044 to 85.177 um over way 3's SRAM. With it (939 s, 41.8 GB)
+the net's via left the first track, and the router ended its 20 iterations
+with two violations, both against the blockage itself::
+
+   violations by iteration: 55  7  5  4  4  3 (iterations 5 to 15)  2 (16 to 19)
+
+   violation type: Metal Spacing
+     srcs: obstruction:  net:net37641
+     bbox = (273.1680, 85.1770) - (273.1860, 85.1890) on Layer M3
+
+Those two are via pads 12 nm above the blockage's top edge and 73 nm above
+the SRAM's; the stage counts every violation that the router reports, so it
+stopped with FLW-0157 and wrote its routed database, without the blockage,
+as ``5_3_fix_failed.odb``. Whether a check of that database without the
+blockage finds it clean has not been run.
+
 The threshold swaps as changed to read ``VT_INPUT`` were run on run 17's
 eco-stage database, in a scratch build folder at 12 threads (257 s, 6.0
 GB). Their database has the same MD5 checksum as run 17's
@@ -226,6 +248,7 @@ layout are what the changed script builds.
 Not run
 -------
 
-The slew buffers, finishing, the frozen check, the shift simulation, the
-own checks on the finished layout, the sign-off command and the views have
-not run on the final revision: its chain stops at the eco fixes.
+The threshold swaps on the eco fixes' database, the slew buffers,
+finishing, the frozen check, the shift simulation, the own checks on the
+finished layout, the sign-off command and the views have not run on the
+final revision: its chain stops at the eco fixes.

@@ -22,10 +22,12 @@ The design is not signed off as a whole.
   against 50, after three attempts (`signoff/pending`).
 * **Final revision: not signed off.** Its RTL passes the bench, coverage and
   mutants. Its layout (run 18) is through the eco stage, which left hold
-  -2.7 ps at the fast corner and one router violation at an SRAM edge; the
-  stage written to mend them stopped in its router (DRT-1231, a pin with no
-  access point), and the later stages and the sign-off command have not
-  yet run on it.
+  -2.7 ps at the fast corner and one router violation at an SRAM edge. The
+  eco fixes stage brings hold to +1.5 ps by slower threshold flavours, and
+  its reroute of the violation's net, around a blockage along the SRAM's
+  edge, ended with two violations against the blockage itself, so it has
+  not yet given a database. The later stages and the sign-off command have
+  not yet run on it.
 * **Release 1.0: not made.** The release runs (`signoff run --release`) have
   not run on either revision.
 
@@ -60,7 +62,7 @@ Final revision:
 |---|---|---|---|
 | added cells | about 4,000 | 11,044 (184,484 after synthesis) | commit e304dc8 |
 | utilization | about 54% | 52.1% (30,784.4 um2 of cells); bands at 54.1%, 53.4% (middle, where the drop lands) and 49.4% | run 18, floorplan check at commit 2316550 |
-| clock | 1.0 GHz | after the eco stage's reroute: setup -7.3 ps at SS (the threshold swaps reach +0.1), hold -2.7 ps at FF on six endpoints | run 18 |
+| clock | 1.0 GHz | after the eco stage's reroute: setup -7.3 ps at SS (the threshold swaps reach +0.1), hold -2.7 ps at FF on six endpoints; +1.5 ps after the eco fixes' slower threshold swaps | run 18 |
 | routing | no violation | 1 M3 spacing violation at connection-table way 3's SRAM edge after the eco stage (20 iterations) | run 18 |
 | bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.4% of branches; mutants 27 of 30 and 19 of 20 | commit e304dc8 and its tests |
 | pins, outline, macros | those of the base | the floorplan check passes (pins, outline, macro orientation); the frozen check has not run | run 18 |
@@ -71,9 +73,9 @@ Final revision:
   The routed wires add about 15 ps to the tree stage's 43.3 ps, and
   threshold swaps of early clock gates reached 55.3 ps before setup failed
   (design review, DR-39).
-* The final revision from its eco fixes on: the fixes stage's router stop
-  (DRT-1231), then threshold swaps, slew buffers, finishing, frozen check,
-  sign-off and views.
+* The final revision from its eco fixes on: the two violations against the
+  fixes stage's own blockage, then threshold swaps, slew buffers,
+  finishing, frozen check, sign-off and views.
 * The release runs on both revisions.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
