@@ -37,6 +37,10 @@ set setup_floor 40.0
 set hold_rounds 4
 # the blockage around a violation's box, in um
 set fix_margin 0.06
+# how far a blockage along a macro's edge reaches past the violation's box,
+# in um: enough to overlap a via pad on the first track outside the edge,
+# and far below the distance to the second track's pads (72 nm pitch)
+set edge_reach 0.005
 
 proc extract_routed_copy {input output} {
   set ::env(EXTRACT_INPUT) $input
@@ -211,7 +215,11 @@ set blockages {}
 set tech [ord::get_db_tech]
 # A violation against a macro's edge is blocked along that whole edge: with
 # only its own box blocked, run 18's reroute put the same via 0.4 um along
-# the same M2 track above the SRAM, with the same violation.
+# the same M2 track above the SRAM, with the same violation. Along the edge
+# the blockage spans the macro's width only, and reaches edge_reach past the
+# violation's box away from the macro: grown by fix_margin there, it came
+# 12 nm from two via pads on the second track, and the router counted those
+# against the blockage itself.
 foreach violation $violations {
   lassign $violation layer x0 y0 x1 y1 nets insts
   set box [list [expr {$x0 - $fix_margin}] [expr {$y0 - $fix_margin}] \
@@ -221,13 +229,18 @@ foreach violation $violations {
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
     set edge [$inst getBBox]
     lassign [lmap v [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]] {expr {double($v) / $dbu}}] mx0 my0 mx1 my1
-    if {abs($y0 - $my1) < 0.001 || abs($y1 - $my0) < 0.001} {
-      lset box 0 [expr {min([lindex $box 0], $mx0)}]
-      lset box 2 [expr {max([lindex $box 2], $mx1)}]
-    }
-    if {abs($x0 - $mx1) < 0.001 || abs($x1 - $mx0) < 0.001} {
-      lset box 1 [expr {min([lindex $box 1], $my0)}]
-      lset box 3 [expr {max([lindex $box 3], $my1)}]
+    if {abs($y0 - $my1) < 0.001} {
+      # above the macro's top edge
+      set box [list $mx0 [expr {$y0 - $fix_margin}] $mx1 [expr {$y1 + $edge_reach}]]
+    } elseif {abs($y1 - $my0) < 0.001} {
+      # below its bottom edge
+      set box [list $mx0 [expr {$y0 - $edge_reach}] $mx1 [expr {$y1 + $fix_margin}]]
+    } elseif {abs($x0 - $mx1) < 0.001} {
+      # right of its right edge
+      set box [list [expr {$x0 - $fix_margin}] $my0 [expr {$x1 + $edge_reach}] $my1]
+    } elseif {abs($x1 - $mx0) < 0.001} {
+      # left of its left edge
+      set box [list [expr {$x0 - $edge_reach}] $my0 [expr {$x1 + $fix_margin}] $my1]
     }
   }
   lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
