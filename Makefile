@@ -101,14 +101,20 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/layout_image.py
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212 | tee $(BUILD)/logs/check_floorplan.log
 
-# continuous integration: the function checks, the flow through global
-# placement, the early sign-off on that database and the floorplan check
+# continuous integration: the flow scripts' own tests, the function checks,
+# the flow through global placement, the early sign-off on that database and
+# the floorplan check
 .PHONY: ci test
 test:
 	signoff run signoff/tredegar_che.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 
+# the flow scripts' own tests, on report excerpts
+.PHONY: test-flow
+test-flow:
+	tclsh tests/flow/router_violations_test.tcl
+
 # the function checks and the flow run side by side, to keep CI near 20 minutes
-ci:
+ci: test-flow
 	$(MAKE) -j 3 test xprop ci-flow
 	signoff run signoff/tredegar_che.toml --early $(BUILD)/3_1_global_place.odb -j $(THREADS) --out build/signoff/ci_early
 	CHECK_DB=$(BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212 | tee $(BUILD)/logs/check_floorplan_ci.log
@@ -152,7 +158,7 @@ $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/electrical.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/stamps/eco_fix: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_drc.rpt flow/eco_fix.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_drc.rpt flow/eco_fix.tcl flow/router_violations.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 # VT_INPUT names the database that the threshold swaps start from: the eco
 # stage's, or 5_3_fix.odb after the hold buffers and router fixes of make

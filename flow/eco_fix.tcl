@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source flow/router_violations.tcl
 set build $::env(BUILD)
 set reports $build/reports
 set_thread_count $threads
@@ -37,10 +38,15 @@ set setup_floor 40.0
 set hold_rounds 4
 # the blockage around a violation's box, in um
 set fix_margin 0.06
-# how far a blockage along a macro's edge reaches past the violation's box,
-# in um: enough to overlap a via pad on the first track outside the edge,
-# and far below the distance to the second track's pads (72 nm pitch)
-set edge_reach 0.005
+# How far a blockage along a macro's edge reaches past the violation's box,
+# in um. It covers the first M2 track outside the edge (14 nm past the box),
+# so that the router's grid marks a via there as blocked: at 5 nm the track
+# lay outside it, and run 18's router kept the via there, shorted to the
+# blockage, for 20 iterations. It stays 27 nm from the M3 pad of a via on
+# the second track (72 nm pitch), past the M3 end-of-line spacing of 25 nm.
+set edge_reach 0.045
+# the widest M3 spacing of the technology LEF (end of line), in um
+set spacing_floor 0.025
 
 proc extract_routed_copy {input output} {
   set ::env(EXTRACT_INPUT) $input
@@ -210,16 +216,23 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 utl::info FLW 163 "[dict size $swapped] cells swapped to a slower threshold flavour"
 set reroute {}
 
-# blockages around the violations, on their layers
+# blockages around the violations, on their layers. The design has no
+# obstruction of its own, so that every obstruction in the router's report
+# is one of these.
 set blockages {}
 set tech [ord::get_db_tech]
+if {[llength [$block getObstructions]]} {
+  close $channel
+  utl::error FLW 164 "the design has obstructions of its own"
+}
 # A violation against a macro's edge is blocked along that whole edge: with
 # only its own box blocked, run 18's reroute put the same via 0.4 um along
 # the same M2 track above the SRAM, with the same violation. Along the edge
 # the blockage spans the macro's width only, and reaches edge_reach past the
 # violation's box away from the macro: grown by fix_margin there, it came
 # 12 nm from two via pads on the second track, and the router counted those
-# against the blockage itself.
+# against the blockage itself. Such violations against the blockage alone
+# are left out of the stage's count (flow/router_violations.tcl).
 foreach violation $violations {
   lassign $violation layer x0 y0 x1 y1 nets insts
   set box [list [expr {$x0 - $fix_margin}] [expr {$y0 - $fix_margin}] \
@@ -276,8 +289,22 @@ if {[dict size $reroute]} {
   route_in_steps 20 1
   foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
   set drc [open $reports/fix_drc.rpt]
-  set left [regexp -all -line {^\s*violation type:} [read $drc]]
+  set text [read $drc]
   close $drc
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set edge [$inst getBBox]
+    lappend macros [lmap v [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]] {expr {double($v) / $dbu}}]
+  }
+  if {[catch {sort_router_violations $text $macros $spacing_floor} sorted]} {
+    close $channel
+    utl::error FLW 165 "$reports/fix_drc.rpt: $sorted"
+  }
+  lassign $sorted left against_blockage
+  foreach line $against_blockage { puts $channel "left out: $line" }
+  puts $channel "$left router violations counted, [llength $against_blockage] against the blockages alone left out"
+  flush $channel
   check_placement -verbose
   if {![design_is_routed -verbose]} {
     close $channel
