@@ -39,12 +39,16 @@ set hold_rounds 4
 # the blockage around a violation's box, in um
 set fix_margin 0.06
 # How far a blockage along a macro's edge reaches past the violation's box,
-# in um. It covers the first M2 track outside the edge (14 nm past the box),
-# so that the router's grid marks a via there as blocked: at 5 nm the track
-# lay outside it, and run 18's router kept the via there, shorted to the
-# blockage, for 20 iterations. It stays 27 nm from the M3 pad of a via on
-# the second track (72 nm pitch), past the M3 end-of-line spacing of 25 nm.
-set edge_reach 0.045
+# in um. On run 18 the M2 tracks above way 3's SRAM lie 27, 63 and 99 nm
+# above its edge (36 nm pitch), and a via's M3 pad reaches 14 nm either side
+# of its track. At 5 nm past the box the blockage missed the first track,
+# and the router kept the violating via there, shorted to the blockage, for
+# 20 iterations. At 45 nm it cut the second track's via pads, and the router
+# left another net's via there shorted to it. At 60 nm it covers both
+# tracks, and the third track's pads come 12 nm above it: the router reports
+# those as spacing violations against the blockage alone, which are left out
+# of the count.
+set edge_reach 0.060
 # the widest M3 spacing of the technology LEF (end of line), in um
 set spacing_floor 0.025
 

@@ -44,6 +44,12 @@ expect "short to the blockage" {violation type: Short
 	bbox = (277.2360, 85.1170) - (277.2540, 85.1220) on Layer M3
 } 1 0
 
+# run 18, blockage up to 85.162 um: another net's via on the second track
+expect "another net's via shorted to the blockage" {violation type: Short
+	srcs: obstruction:  net:_080472_
+	bbox = (269.3880, 85.1530) - (269.4060, 85.1620) on Layer M3
+} 1 0
+
 # made up: spacing to a blockage, but within 25 nm of the SRAM
 expect "spacing to the blockage near the SRAM" {violation type: Metal Spacing
 	srcs: obstruction:  net:net1
