@@ -169,7 +169,7 @@ $(BUILD)/stamps/vt_swap: $(BUILD)/$(VT_INPUT) FORCE
 	$(call stamp,$(BUILD)/$(VT_INPUT) flow/vt_swap.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(VT_INPUT))
 
 $(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
-	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/route_retry.sh flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 # FINISH_INPUT names the database that finishing starts from: the repaired
 # one after its threshold swaps and slew buffers, 5_4_vt.odb without the
@@ -224,8 +224,10 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 # crashed in the router's reading of the design (in its handler of ports
 # above the top routing layer, of which the block has none), though a trial
 # of the same steps under jemalloc did not, and the try without it ran on.
+# Where its router stops with DRT-1231, it runs again with that pin's net
+# routed again too (flow/route_retry.sh).
 $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
-	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time $(OPENROAD) flow/slew_reroute.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_5_slew.log || { tail -20 $(BUILD)/logs/5_5_slew.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }

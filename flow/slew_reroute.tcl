@@ -178,6 +178,28 @@ if {[dict size $nets]} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
   }
+  # Pins on which an earlier try of this stage found no access point
+  # (DRT-1231), listed by flow/route_retry.sh: the wires of their nets are
+  # taken off too, and routed again.
+  if {[info exists ::env(NO_ACCESS_PINS)]} {
+    foreach pin_name [split [string trim $::env(NO_ACCESS_PINS)] "\n"] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        close $channel
+        utl::error FLW 148 "no pin $pin_name in the design"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        close $channel
+        utl::error FLW 149 "no net on the pin $pin_name"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts $channel "[$net getName] routed again: $pin_name had no access point in an earlier try"
+    }
+  }
   global_route -end_incremental
 
   source flow/route_steps.tcl

@@ -1,0 +1,37 @@
+#!/bin/bash
+# flow/route_retry.sh LOG TRIES COMMAND...
+#
+# Runs a stage that routes a changed database again. Where its router stops
+# with DRT-1231 (a pin with no access point), the stage runs again with that
+# pin added to NO_ACCESS_PINS, one pin a line, and takes the wires of the
+# pin's net off too, so that the router reaches the pin afresh; at most
+# TRIES runs. Run 18's slew-buffer stage stopped so in its first iteration,
+# on a scan-enable pin that none of the new buffers' nets touched. Any other
+# failure, and DRT-1231 again on a pin already listed, ends it at once.
+set -o pipefail
+log=$1
+tries=$2
+shift 2
+export NO_ACCESS_PINS=""
+for try in $(seq 1 "$tries"); do
+  if "$@" 2>&1 | grep --line-buffered -v STA-1212 > "$log"; then
+    exit 0
+  fi
+  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$/\1/p' "$log" | head -1)
+  if [ -z "$pin" ]; then
+    tail -20 "$log"
+    exit 1
+  fi
+  if printf '%s\n' "$NO_ACCESS_PINS" | grep -qxF -- "$pin"; then
+    echo "route_retry: DRT-1231 again on $pin, which this run already routed again"
+    tail -20 "$log"
+    exit 1
+  fi
+  cp "$log" "$log.try$try"
+  NO_ACCESS_PINS="${NO_ACCESS_PINS:+$NO_ACCESS_PINS
+}$pin"
+  echo "route_retry: try $try stopped with DRT-1231 on $pin; its net is routed again in the next"
+done
+echo "route_retry: DRT-1231 in each of $tries tries"
+tail -20 "$log"
+exit 1
