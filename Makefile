@@ -112,6 +112,7 @@ test:
 .PHONY: test-flow
 test-flow:
 	tclsh tests/flow/router_violations_test.tcl
+	bash tests/flow/route_retry_test.sh
 
 # the function checks and the flow run side by side, to keep CI near 20 minutes
 ci: test-flow

@@ -56,7 +56,10 @@ Commands
        swaps: the cells on the hold paths of each endpoint below 2 ps of
        hold at the fast corner swapped to a slower threshold flavour, and
        the eco stage's router violations routed again around a blockage on
-       their layer, with every other wire kept
+       their layer, with every other wire kept (design review, DR-41)
+   * - ``make test-flow``
+     - the flow scripts' own tests in tclsh: the eco fixes stage's count of
+       router violations, on report excerpts (part of ``make ci``)
    * - ``make own-checks``
      - utilization, SLVT share, clock tree and outline on the finished
        database (see Own checks)
@@ -125,6 +128,11 @@ swaps, and ``FINISH_INPUT=5_4_vt.odb`` the slew buffers. ``DROUTE_END_ITER``
 global routing go on past overflow (the final revision's setting), and
 ``GRT_HOLD_REPAIR=0`` leaves hold repair at global route out.
 
+The slew-buffer stage runs under ``flow/route_retry.sh``: where its router
+stops with DRT-1231 (a pin with no access point), the stage runs again with
+that pin's net routed again too, at most four tries (design review, DR-42).
+Each try's log is kept beside the stage's log.
+
 Each stage writes a stamp: the checksums of its input database, its scripts
 and its constraints. A stage runs again only when that content changes, so a
 build folder that a session hands back, or one restored on a new checkout,
@@ -170,3 +178,15 @@ seen to fail once on a bad input.
    * - clock tree (skew and insertion)
      - not yet; on run 17's layout it fails, skew 58.3 ps (run 15: 126.9 ps)
      - a build with no SPEF
+   * - eco fixes' count of router violations
+       (``tests/flow/router_violations_test.tcl``)
+     - run 18's report with two spacing violations against the blockage
+       alone, 73 nm from the SRAM (left out), and an empty report
+     - run 18's reports with a spacing violation to the SRAM, a via shorted
+       to the blockage and another net's via shorted to it; made-up
+       reports with a violation within 25 nm of the SRAM, a second net, a
+       cell, and an unread line
+   * - slew stage's retry (``flow/route_retry.sh``)
+     - a stand-in command that stops with DRT-1231 once
+     - the stand-in stopping with DRT-1231 on the same pin again, and with
+       another error
