@@ -167,10 +167,10 @@ $(BUILD)/stamps/eco_fix: $(BUILD)/5_3_eco.odb FORCE
 VT_INPUT ?= 5_3_eco.odb
 
 $(BUILD)/stamps/vt_swap: $(BUILD)/$(VT_INPUT) FORCE
-	$(call stamp,$(BUILD)/$(VT_INPUT) flow/vt_swap.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(VT_INPUT))
+	$(call stamp,$(BUILD)/$(VT_INPUT) flow/vt_swap.tcl flow/vt_procs.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(VT_INPUT))
 
 $(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
-	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/route_retry.sh flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/vt_procs.tcl flow/route_retry.sh $(NO_ACCESS_FILE) flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 # FINISH_INPUT names the database that finishing starts from: the repaired
 # one after its threshold swaps and slew buffers, 5_4_vt.odb without the
@@ -226,9 +226,12 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 # above the top routing layer, of which the block has none), though a trial
 # of the same steps under jemalloc did not, and the try without it ran on.
 # Where its router stops with DRT-1231, it runs again with that pin's net
-# routed again too (flow/route_retry.sh).
+# routed again too (flow/route_retry.sh). NO_ACCESS_FILE names pins whose
+# nets are routed again from the first try: those that an earlier run of
+# the same revision found with no access point.
+NO_ACCESS_FILE ?=
 $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
-	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
+	NO_ACCESS_FILE=$(NO_ACCESS_FILE) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
@@ -319,7 +322,8 @@ FINAL_BUILD ?= build/tredegar_che_final
 # connection-table ways 2 and 3, against a capacity that global route derates
 # to 75% of the tracks on M2 to M4 and 90% on M5 and M7, and the floorplan
 # script that could widen that channel is the base's too.
-FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC= VT_INPUT=5_3_fix.odb
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC= VT_INPUT=5_3_fix.odb \
+  NO_ACCESS_FILE=flow/final_no_access_pins.txt
 
 .PHONY: signoff-final
 signoff-final: final-source

@@ -4,7 +4,8 @@
 # Runs a stage that routes a changed database again. Where its router stops
 # with DRT-1231 (a pin with no access point), the stage runs again with that
 # pin added to NO_ACCESS_PINS, one pin a line, and takes the wires of the
-# pin's net off too, so that the router reaches the pin afresh; at most
+# pin's net off too (as for the pins listed in the file NO_ACCESS_FILE, if
+# set, from the first try), so that the router reaches the pin afresh; at most
 # TRIES runs. Run 18's slew-buffer stage stopped so in its first iteration,
 # on a scan-enable pin that none of the new buffers' nets touched. Any other
 # failure, and DRT-1231 again on a pin already listed, ends it at once.
@@ -12,7 +13,15 @@ set -o pipefail
 log=$1
 tries=$2
 shift 2
+# pins known from an earlier run of the same revision, one a line
 export NO_ACCESS_PINS=""
+if [ -n "$NO_ACCESS_FILE" ]; then
+  if [ ! -f "$NO_ACCESS_FILE" ]; then
+    echo "route_retry: $NO_ACCESS_FILE is missing"
+    exit 1
+  fi
+  NO_ACCESS_PINS=$(grep -v '^#' "$NO_ACCESS_FILE" | grep -v '^ *$')
+fi
 for try in $(seq 1 "$tries"); do
   if "$@" 2>&1 | grep --line-buffered -v STA-1212 > "$log"; then
     exit 0

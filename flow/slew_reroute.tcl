@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 source flow/electrical.tcl
+source flow/vt_procs.tcl
 set build $::env(BUILD)
 set reports $build/reports
 set_thread_count $threads
@@ -26,6 +27,10 @@ set slew_limit 320.0
 # nets whose load pins are within this many percent of the limit
 set slew_margin 3
 set slew_buffer_cell BUFx4_ASAP7_75t_SL
+# Setup that the buffers and the reroute cost is mended by threshold swaps
+# up to this slack at the slow corner, in ps: on run 18 the ten buffers left
+# -0.6 ps, and the stage's check stopped it.
+set slew_setup_margin 3
 
 # The parasitics come from an extraction in a session of its own, since the
 # extractor reorders and re-encodes the wires that it reads (flow/vt_swap.tcl).
@@ -225,7 +230,8 @@ close $channel
 utl::info FLW 144 "[llength $added] slew buffers, see $reports/slew_reroute.txt"
 
 # The database is checked on its own extraction before it takes the stage's
-# name: no load pin over the limit, no setup or hold miss.
+# name: no load pin over the limit, no setup or hold miss once the threshold
+# swaps below have mended setup.
 write_db $build/5_5_slew_unchecked.odb
 extract_in_own_session 5_5_slew_unchecked.odb 5_5_slew_routed.spef
 foreach corner {slow fast} {
@@ -235,6 +241,16 @@ report_corner_slack $reports/slew_rerouted.txt rerouted
 set left [slew_pins_over_limit 1.0 $reports/slew_pins_left.txt]
 if {[llength $left]} {
   utl::error FLW 145 "[llength $left] load pins over the slew limit after the slew buffers, see $reports/slew_pins_left.txt"
+}
+# a setup miss is mended by threshold swaps, which keep every wire
+if {[lindex [corner_slack slow max] 0] < 0} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  swap_path_cells $slew_setup_margin 8 $reports/slew_vt_rounds.txt
+  set swapped [check_threshold_swaps $masters $reports/slew_vt_swaps.txt]
+  utl::info FLW 166 "[llength $swapped] cells swapped to a faster threshold flavour after the slew buffers, see $reports/slew_vt_swaps.txt"
+  report_corner_slack $reports/slew_swapped.txt swapped
+  write_db $build/5_5_slew_unchecked.odb
 }
 set setup [lindex [corner_slack slow max] 0]
 set hold [lindex [corner_slack fast min] 0]
