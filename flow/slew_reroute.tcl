@@ -247,6 +247,7 @@ if {[lindex [corner_slack slow max] 0] < 0} {
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   swap_path_cells $slew_setup_margin 8 $reports/slew_vt_rounds.txt
+  swap_capture_registers 4 $reports/slew_vt_registers.txt
   set swapped [check_threshold_swaps $masters $reports/slew_vt_swaps.txt]
   utl::info FLW 166 "[llength $swapped] cells swapped to a faster threshold flavour after the slew buffers, see $reports/slew_vt_swaps.txt"
   report_corner_slack $reports/slew_swapped.txt swapped

@@ -45,6 +45,39 @@ proc swap_path_cells {margin rounds report} {
   close $channel
 }
 
+# Where a path stays below zero with no combinational cell left to swap,
+# its capturing flip-flop goes to the fastest flavour, whose setup time is
+# shorter. On run 18, after the slew buffers, a chain of 35 SLVT gates from
+# u_scanner.first_stop[3] to u_scanner.u_match.all_hex_q missed by 0.6 ps;
+# on a copy of the stage's database the SLVT twin of all_hex_q took the
+# worst slack at the slow corner to +3.3 ps, with hold at the fast corner
+# unchanged. Each round takes the paths at the slow corner below zero;
+# latches, clock gates and macros stay.
+proc swap_capture_registers {rounds report} {
+  set channel [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set wns [lindex [corner_slack slow max] 0]
+    if {$wns >= 0} break
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      if {![regexp {^(.*)/[^/]+$} [get_full_name [$path_end pin]] -> name]} continue
+      set cell [get_name [get_lib_cells -of_objects [get_cells $name]]]
+      if {![regexp {^((DFF|SDF)\w*)_ASAP7_75t_(L|R)$} $cell -> base]} continue
+      set faster ${base}_ASAP7_75t_SL
+      if {[get_lib_cells -quiet */$faster] eq ""} continue
+      replace_cell [get_cells $name] $faster
+      puts $channel "$name $cell -> $faster"
+      incr swapped
+    }
+    set line "capturing register round $round: worst slack [format %.1f $wns] ps, $swapped registers swapped"
+    puts $channel $line
+    utl::info FLW 167 $line
+    if {!$swapped} break
+  }
+  close $channel
+}
+
 # Every cell that changed since before (instance name to master name) keeps
 # its function and outline, and none was added or removed; the swaps are
 # written to report. Returns the swapped instances.
