@@ -545,6 +545,25 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
      - The slew-buffer stage runs under flow/route_retry.sh, which, where
        the router stops with DRT-1231, runs the stage again with the wires
        of that pin's net taken off too, at most four tries, and ends at
-       once on any other failure or on a pin already listed. The base
+       once on any other failure or on a pin already listed. Pins that an
+       earlier run of the same revision found are listed in a file
+       (``NO_ACCESS_FILE``; the final revision's is
+       flow/final_no_access_pins.txt), and their nets are routed again
+       from the first try. On run 18 the second try routed clean. The base
        revision's slew stage ran without it, on its first try.
+     - run 18
+   * - DR-43
+     - moderate
+     - The slew-buffer stage's reroute moves the slack of nearby paths: on
+       run 18 its ten buffers routed clean and left setup -0.6 ps at the
+       slow corner, on a chain of 35 gates already in SLVT from
+       ``u_scanner.first_stop[3]`` to ``u_scanner.u_match.all_hex_q``, so
+       the threshold swaps of the stage before had nothing left to swap.
+     - After its reroute the stage mends a setup miss by threshold swaps of
+       the gates on the failing paths up to 3 ps, and where a path stays
+       below zero, by the SLVT twin of its capturing flip-flop, whose
+       setup time is shorter (flow/vt_procs.tcl, shared with the
+       threshold-swap stage). On a copy of run 18's slew database the
+       capturing flip-flop's swap took the worst slack to +3.3 ps with hold
+       at the fast corner unchanged at +0.6 ps.
      - run 18

@@ -131,7 +131,11 @@ global routing go on past overflow (the final revision's setting), and
 The slew-buffer stage runs under ``flow/route_retry.sh``: where its router
 stops with DRT-1231 (a pin with no access point), the stage runs again with
 that pin's net routed again too, at most four tries (design review, DR-42).
-Each try's log is kept beside the stage's log.
+Each try's log is kept beside the stage's log. ``NO_ACCESS_FILE`` names a
+file of pins whose nets the stage routes again from its first try; the
+final revision's make calls name ``flow/final_no_access_pins.txt``. The
+stage mends a setup miss that its reroute leaves by threshold swaps, of
+gates and then of capturing flip-flops (DR-43).
 
 Each stage writes a stamp: the checksums of its input database, its scripts
 and its constraints. A stage runs again only when that content changes, so a
