@@ -104,7 +104,20 @@ sign-off command   8 jobs     2 h 6 min    31.8 GB
 The sign-off command's figures are those of its whole run on the finished
 layout at commit 2316550, alone on the machine, with the peak read from a
 per-minute log of the machine's memory. On the final revision (run 18) the
-eco stage, run without jemalloc, took 89 min and 44.1 GB.
+eco stage, run without jemalloc, took 89 min and 44.1 GB, the eco fixes 18
+min and 41.8 GB, the slew buffers 27 min and 43.3 GB (with the pin listed
+in ``flow/final_no_access_pins.txt``, on the first try) and finishing 9
+min and 9.4 GB.
+
+At the commit of these notes the threshold-swap and slew-buffer scripts
+differ from those that built run 17: the swap procedures moved to
+``flow/vt_procs.tcl``, and the slew stage gained its retry and its setup
+swaps. A rebuild of the base revision would run those two stages and
+finishing again. On the final revision the moved procedures gave a
+threshold-swap database with the same MD5 checksum; the slew stage's new
+steps act only on a DRT-1231 stop or a setup miss, and run 17's slew stage
+had neither. The base revision's stages have not been run again at this
+commit.
 
 The machine has 48 GB, so the router, the eco stage, the eco fixes and the
 slew-buffer stage each run alone, and none of them beside the sign-off

@@ -1,5 +1,5 @@
-Run 18: the final revision from an empty build folder, to global route
-======================================================================
+Run 18: the final revision from an empty build folder to its finished layout
+============================================================================
 
 Run 18 is the final revision built again from an empty build folder at the
 pinned 8 threads, in a clean clone of commit 6fdd55e: ``make global-route
@@ -311,10 +311,68 @@ with the wires of that pin's net taken off too (``flow/route_retry.sh``,
 at most four tries; the wrapper was tried on a stand-in command that fails
 once, always, and on another error).
 
+The second try, with that net's wires taken off too (about 46 minutes
+for both tries), routed clean in four iterations (223, 1, 1 and 0
+violations) and put in 10 buffers with no load pin left over the limit,
+but its own extraction read setup -0.6 ps at the slow corner, and the
+stage's check stopped it (FLW-0146). The failing path ran through a chain
+of 35 gates, all in SLVT already, from ``u_scanner.first_stop[3]`` to
+``u_scanner.u_match.all_hex_q``, with the capture clock 51 ps ahead of the
+launch clock, so threshold swaps of its gates found nothing to swap (a
+trial on a copy of the stage's database). The stage now mends a setup miss
+after its reroute: gates first, then the SLVT twin of the capturing
+flip-flop (DR-43). The pin that the first try found is listed in
+``flow/final_no_access_pins.txt``, so that the next run routed its net
+again from the first try. That run (the threshold swaps ran again first,
+since their procedures moved to a shared file, and gave a ``5_4_vt.odb``
+with the same MD5 checksum) routed clean in four iterations (223, 1, 1, 0)
+in 1,618 s at a 43.3 GB peak, swapped one flip-flop and passed its check::
+
+   [INFO FLW-0144] 10 slew buffers, see build/tredegar_che_final/reports/slew_reroute.txt
+   [INFO FLW-0135] threshold swap round 1: worst slack -0.6 ps, 0 cells swapped
+   [INFO FLW-0167] capturing register round 1: worst slack -0.6 ps, 1 registers swapped
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   swapped        slow            3.3          0.0         11.5          0.0
+   swapped        fast          189.9          0.0          0.6          0.0
+
+Hold at the fast corner is +0.6 ps in the flow's own timing: the slew
+buffers' reroute took 0.7 ps from the eco fixes' +1.3 ps.
+
+Finishing
+---------
+
+Finishing took 555 s (9.4 GB) and wrote the GDS, netlist and SPEF. The
+flow's own timing of the finished layout, one corner a session::
+
+   stage      corner    setup WNS    setup TNS     hold WNS     hold TNS
+   6_final    slow            3.3          0.0         11.5          0.0
+   6_final    fast          189.2          0.0          1.2          0.0
+
+The fast corner's hold reads +1.2 ps with that corner alone loaded, and
++0.6 ps in the slew stage's session with both corners loaded.
+
+Own checks and floorplan check
+------------------------------
+
+On the finished layout (``UTILIZATION_TARGET=54 UTILIZATION_TOLERANCE=2
+make own-checks`` with the final revision's make variables, beside the
+sign-off run)::
+
+   PASS utilization 52.10% (target 54.0% +- 2.0), cells 30784.4 um2 over core 76150.1 um2 less macros 17060.2 um2, build/tredegar_che_final/2_floorplan.odb
+   PASS slvt_share 3.9% of 204823 cells are SLVT (limit 35%), build/tredegar_che_final/6_final.odb
+   FAIL clock_tree skew 62.9 ps (limit 50), insertion delay 355.3 ps (limit 400), slow corner, build/tredegar_che_final/6_final.odb
+   PASS outline layout die 351.216 x 220.320 um, 77380 um2, against 351.216 x 220.320 um (+- 0.001), build/tredegar_che_final/6_final.odb
+
+The clock tree misses its skew target as the base revision's does (58.3
+ps on run 17). The floorplan check with ``FINAL_REVISION=1`` passes, with
+the bands at 54.1% (south), 53.4% (middle) and 49.4% (north).
+
+The finished layout, drawn from its DEF by ``flow/layout_image.py``:
+
+.. image:: run-18-final.png
+
 Not run
 -------
 
-The threshold swaps on the eco fixes' database, the slew buffers,
-finishing, the frozen check, the shift simulation, the own checks on the
-finished layout, the sign-off command and the views have not run on the
-final revision: its chain stops at the eco fixes.
+The views have not been built from the finished layout.

@@ -35,9 +35,10 @@ command judged its layout before the slew buffers at commit 60fbbf1: FAIL,
 on one pin's slew in the electrical check alone; it judged the finished
 layout at commit 2316550: SIGNOFF PASS, 28 checks passed. Run 18 is the final
 revision again, from an empty build folder at 8 threads, to global route,
-routed on commit 98ec515 at 12 threads, and through the eco stage on
-2316550; its figures are those of the eco stage's rerouted layout on the threshold-swap stage's
-extraction, before the threshold swaps, and its DRC figure is the eco
+routed on commit 98ec515 at 12 threads, through the eco stage on 2316550,
+its eco fixes on 10a7f5d, and its threshold swaps, slew buffers and
+finishing on dd20a76; its figures are those of the finished layout in the
+flow's own timing, one corner a session, and its DRC figure is the slew
 stage's router's (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
@@ -65,5 +66,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 15     ce84930  final     -121.4      -16.0       -14.6   0         1          76,150       run-15-frozen-outline.rst
 16     02004e3  grt       -193.1      -1.14       3.4     4                    76,150       run-16-final-placement.rst
 17     98ec515  final     7.2         0.0         2.0     0         0          76,150       run-17-tree-trim.rst
-18     2316550  eco       -7.3        -0.0093     -2.7    0         1          76,150       run-18-final-rebuild.rst
+18     dd20a76  final     3.3         0.0         1.2     0         0          76,150       run-18-final-rebuild.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
