@@ -113,11 +113,12 @@ At the commit of these notes the threshold-swap and slew-buffer scripts
 differ from those that built run 17: the swap procedures moved to
 ``flow/vt_procs.tcl``, and the slew stage gained its retry and its setup
 swaps. A rebuild of the base revision would run those two stages and
-finishing again. On the final revision the moved procedures gave a
-threshold-swap database with the same MD5 checksum; the slew stage's new
-steps act only on a DRT-1231 stop or a setup miss, and run 17's slew stage
-had neither. The base revision's stages have not been run again at this
-commit.
+finishing again. The moved procedures gave threshold-swap databases with
+the same MD5 checksums as before on both revisions (the base's from run
+17's eco database, in a scratch folder at 12 threads, 24 cells swapped).
+The slew stage's new steps act only on a DRT-1231 stop or a setup miss,
+and run 17's slew stage had neither; the base's slew stage and finishing
+have not been run again at this commit.
 
 The machine has 48 GB, so the router, the eco stage, the eco fixes and the
 slew-buffer stage each run alone, and none of them beside the sign-off

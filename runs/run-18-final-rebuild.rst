@@ -368,6 +368,11 @@ The clock tree misses its skew target as the base revision's does (58.3
 ps on run 17). The floorplan check with ``FINAL_REVISION=1`` passes, with
 the bands at 54.1% (south), 53.4% (middle) and 49.4% (north).
 
+The shift simulation through all 16 chains of the finished netlist
+(``make scan-sim``, 592 s) passes::
+
+   scan shift: PASS, 16 chains, lengths 1 to 3113 (592 s)
+
 The finished layout, drawn from its DEF by ``flow/layout_image.py``:
 
 .. image:: run-18-final.png
