@@ -113,6 +113,6 @@ reason = "Bits 6 to 3 of inj_tuser are 0 on every beat, as the interface documen
 registers = [
   "u_front_end.tcp_end_byte[0]", "u_front_end.tcp_end_byte[1]", "fd_offset[1]",
   "u_conn_table.u_entries.compare[*].entry[127]", "u_conn_table.u_entries.wb_stage_entry[127]",
-  "u_conn_table.u_entries.wb_entry[127]",
+  "u_conn_table.u_entries.wb_entry[127]", "u_scanner.open_behind[0]",
 ]
-reason = "Each of these flip-flops only ever loads one constant and has no reset, so Yosys replaces it with that constant. They can differ from the RTL only before their first load after power-up."
+reason = "Each of these flip-flops only ever loads one constant and has no reset, so Yosys replaces it with that constant. They can differ from the RTL only before their first load after power-up. In the header-token mode, u_scanner.open_behind[0] loads open_later[0], the inverse of open_upto[0], which is open_value[0] and so colon_before[0], tied to 0 (scanner_match.v): it always loads 1."
