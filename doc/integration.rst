@@ -19,8 +19,8 @@ Views
 into the ``views`` folder of that build folder. Each revision is built in a
 folder of its own and has its own views; ``make handoff`` builds both. The
 base revision's views were built from run 17's finished layout. The final
-revision's have not been built, since its layout is not finished (run 18
-stops in the eco fixes, between the eco stage and the threshold swaps).
+revision's layout is finished (run 18), and its views have not yet been
+built from it.
 
 =============================  ================================================
 view                           content
@@ -287,10 +287,13 @@ clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
 hold           The fast corner keeps 2.0 ps, the typical 10.0 ps and the
                slow 19.3 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
-final          The final revision's layout is not finished, and its
-               sign-off has not run: run 18 stops in the eco fixes between
-               the eco stage and the threshold swaps, on an M3 spacing
-               violation at an SRAM's edge.
+final          The final revision's layout is finished (run 18): setup
+               +3.3 ps at the slow corner and hold +1.2 ps at the fast one
+               in the flow's own timing, clock tree skew 62.9 ps.
+               The sign-off command's whole run on it failed its rtl
+               check on a register that synthesis replaced by a constant
+               and the configuration had not listed; with it listed the
+               rtl check alone passes. A whole run is still to come.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                some SYN-ACKs, counted as dropped responses (DR-30).

@@ -377,6 +377,38 @@ The finished layout, drawn from its DEF by ``flow/layout_image.py``:
 
 .. image:: run-18-final.png
 
+Sign-off command
+----------------
+
+The sign-off command's whole run on the finished layout ran in the build
+folder with 10 jobs and ``--record``, with the flow of commit dd20a76 and
+the configuration as it stood before commit 732f049. By the time of these
+notes 21 checks had passed (lock, size, bench, structure, design, grid,
+equiv, coverage, frozen, mutants, gatesim, placement, crossings, macros,
+electrical, parasitics, corners, slack, power, lvs and drc), and one had
+failed::
+
+   FAIL  rtl          4 of 6 items passed, 1994 s
+           fail registers: 136 of 47040 registers' next states differ from the RTL: u_conn_table.u_contexts.slot[0].word[515], ...
+           fail macros: 4 of 1457 macro inputs differ from the RTL: u_conn_table.way[3].u_way.u_macro/wd_in[127], ...
+           note: 14 registers of the RTL have no partner: u_scanner.open_behind[0], u_front_end.tcp_end_byte[1], ...
+
+Of the 14 registers without a partner, 13 are under the configuration's
+``[[retimed]]``, as in the base revision; the header-token mode's
+``u_scanner.open_behind[0]`` is not. It loads ``open_later[0]``, the
+inverse of ``open_upto[0]``, which is ``open_value[0]`` and so
+``colon_before[0]``, tied to 0: it always loads 1, and synthesis replaces
+it with that constant. With it listed (commit 732f049), the rtl check
+alone on the same layout passed (``--only rtl``, 4 jobs, 1,695 s), with
+230 of 142,552 compare points resting on random cycles, as in the base
+revision's run::
+
+   PASS  rtl          7 of 7 items passed, 1695 s
+
+The whole run's verdict is therefore FAIL, and a whole run at the current
+commit is still to come. Routing, IR drop, clocks, the SDC checks and the
+record had not ended when these notes were written.
+
 Not run
 -------
 

@@ -39,7 +39,9 @@ routed on commit 98ec515 at 12 threads, through the eco stage on 2316550,
 its eco fixes on 10a7f5d, and its threshold swaps, slew buffers and
 finishing on dd20a76; its figures are those of the finished layout in the
 flow's own timing, one corner a session, and its DRC figure is the slew
-stage's router's (see its record).
+stage's router's. The sign-off command's whole run on it failed its rtl
+check, on a register that synthesis replaced by a constant and the
+configuration did not yet list (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6

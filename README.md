@@ -21,15 +21,21 @@ The design is not signed off as a whole.
   project's own checks measure is not met: the clock tree's skew, 58.3 ps
   against 50, after three attempts (`signoff/pending`).
 * **Final revision: not signed off.** Its RTL passes the bench, coverage and
-  mutants. Its layout (run 18) is through the eco stage, which left hold
-  -2.7 ps at the fast corner and one router violation at an SRAM edge. The
-  eco fixes stage brings hold to +1.5 ps by slower threshold flavours, and
-  its reroute of the violation's net, around a blockage along the SRAM's
-  edge, ended with two violations against the blockage itself, so it has
-  not yet given a database. The later stages and the sign-off command have
-  not yet run on it.
-* **Release 1.0: not made.** The release runs (`signoff run --release`) have
-  not run on either revision.
+  mutants. Its layout (run 18) is finished: setup +3.3 ps at the slow
+  corner and hold +1.2 ps at the fast one in the flow's own timing, no
+  router violation, and the own checks pass but the clock tree's skew
+  (62.9 ps). The sign-off command's whole run on it (run 18, 10 jobs) failed
+  its rtl check: synthesis had replaced `u_scanner.open_behind[0]`, which
+  always loads 1, with a constant, and the configuration's `[[retimed]]`
+  list lacked it. The list now has it, and the rtl check alone then passed
+  (1,695 s). Of the other checks, the 21 that had ended when these notes
+  were written passed, among them slack, electrical, frozen, drc and lvs;
+  routing, IR drop, clocks and the SDC checks had not ended. A whole run
+  at the current commit is still to come.
+* **Release 1.0: not made.** `make signoff` from an empty build folder and
+  the release runs (`signoff run --release`) have not run on either
+  revision. At run 17's and run 18's stage times that is about 16 hours of
+  work, mostly stages that cannot share the machine's 48 GB.
 
 The base figures below come from commit 2316550, the final revision's from
 the commits named in their rows.
@@ -62,26 +68,29 @@ Final revision:
 |---|---|---|---|
 | added cells | about 4,000 | 11,044 (184,484 after synthesis) | commit e304dc8 |
 | utilization | about 54% | 52.1% (30,784.4 um2 of cells); bands at 54.1%, 53.4% (middle, where the drop lands) and 49.4% | run 18, floorplan check at commit 2316550 |
-| clock | 1.0 GHz | after the eco stage's reroute: setup -7.3 ps at SS (the threshold swaps reach +0.1), hold -2.7 ps at FF on six endpoints; +1.5 ps after the eco fixes' slower threshold swaps | run 18 |
-| routing | no violation | 1 M3 spacing violation at connection-table way 3's SRAM edge after the eco stage (20 iterations) | run 18 |
+| clock | 1.0 GHz | setup +3.3 ps at SS; hold +1.2 ps at FF (flow's own timing, one corner a session) | run 18 |
+| routing | no violation | no router violation; drc and lvs checks pass, the routing check had not ended | run 18 |
+| clock tree | skew 50 ps, insertion 400 ps | **skew 62.9 ps**, insertion 355.3 ps (own check) | run 18 |
+| SLVT share | 35% of cells at most | 3.9% of 204,823 cells (own check) | run 18 |
+| scan | as the base | shift simulation passes on all 16 chains (lengths 1 to 3,113) | run 18 |
 | bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.4% of branches; mutants 27 of 30 and 19 of 20 | commit e304dc8 and its tests |
-| pins, outline, macros | those of the base | the floorplan check passes (pins, outline, macro orientation); the frozen check has not run | run 18 |
+| pins, outline, macros | those of the base | the floorplan check passes (pins, outline, macro orientation); outline 351.216 x 220.320 um (own check); the frozen check passes (pins, their order, outline) | run 18 |
 
 ## Open items
 
-* Clock tree skew, 58.3 ps against 50 on run 17 (from 126.9 ps on run 15).
-  The routed wires add about 15 ps to the tree stage's 43.3 ps, and
-  threshold swaps of early clock gates reached 55.3 ps before setup failed
-  (design review, DR-39).
-* The final revision from its eco fixes on: the two violations against the
-  fixes stage's own blockage, then threshold swaps, slew buffers,
-  finishing, frozen check, sign-off and views.
+* Clock tree skew, 58.3 ps against 50 on run 17 (from 126.9 ps on run 15),
+  and 62.9 ps on run 18. The routed wires add about 15 ps to the tree
+  stage's 43.3 ps, and threshold swaps of early clock gates reached 55.3 ps
+  before setup failed (design review, DR-39).
+* The final revision's whole sign-off run at the current commit, with its
+  rtl check's `[[retimed]]` entry, and its views.
 * The release runs on both revisions.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* Hold at the fast corner has 2.0 ps in hand.
+* Hold at the fast corner has 2.0 ps in hand on the base revision, and
+  1.2 ps in the flow's own timing on the final revision.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
 flood at the line rate loses some SYN-ACKs, because 7 records would be
@@ -94,10 +103,16 @@ two cycles. Three mutants of the base's draw of 30 survive (a counter's bit
 scrub rewind that the interface gives no bound to see), and one of the
 control draw of 20 (the segment store's `beat_last` held at 1 in its flush
 condition, which writes a row that the next beat writes whole). Scan
-reordering roughly doubles the scan wire (run 12). The threshold-swap
-stage's hold guard stopped run 18 on a hold miss that the eco stage's
-reroute had left; its other guards, and those of the slew-buffer stage,
-have not yet been seen to stop a run. The sign-off's DRC deck runs on a drawn sample of the die's
+reordering roughly doubles the scan wire (run 12). On run 18 the
+threshold-swap stage's hold guard stopped the chain on a hold miss that the
+eco stage's reroute had left, the eco fixes' check on a setup loss of 0.9
+ps, and the slew-buffer stage's check on a setup miss of 0.6 ps; their
+other guards have not yet been seen to stop a run. The eco fixes leave out
+of their count router violations against their own temporary blockage,
+and the sign-off's sampled DRC may not read the one place where they did
+so (DR-41). The eco fixes stage keeps its own copy of the swap check that
+the threshold-swap and slew-buffer stages now share, so that its stamp
+holds. The sign-off's DRC deck runs on a drawn sample of the die's
 windows (166 of 828 on run 17); a second sample (`--seed 2`) passed too.
 
 ## Use
