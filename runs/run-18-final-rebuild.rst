@@ -383,10 +383,10 @@ Sign-off command
 The sign-off command's whole run on the finished layout ran in the build
 folder with 10 jobs and ``--record``, with the flow of commit dd20a76 and
 the configuration as it stood before commit 732f049. By the time of these
-notes 21 checks had passed (lock, size, bench, structure, design, grid,
+notes 22 checks had passed (lock, size, bench, structure, design, grid,
 equiv, coverage, frozen, mutants, gatesim, placement, crossings, macros,
-electrical, parasitics, corners, slack, power, lvs and drc), and one had
-failed::
+electrical, parasitics, corners, slack, power, lvs, drc and ir), and one
+had failed::
 
    FAIL  rtl          4 of 6 items passed, 1994 s
            fail registers: 136 of 47040 registers' next states differ from the RTL: u_conn_table.u_contexts.slot[0].word[515], ...
@@ -406,8 +406,9 @@ revision's run::
    PASS  rtl          7 of 7 items passed, 1695 s
 
 The whole run's verdict is therefore FAIL, and a whole run at the current
-commit is still to come. Routing, IR drop, clocks, the SDC checks and the
-record had not ended when these notes were written.
+commit is still to come. Routing, clocks, the SDC checks and the record
+had not ended when these notes were written; the end of the session ends
+the run.
 
 Not run
 -------

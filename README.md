@@ -28,9 +28,9 @@ The design is not signed off as a whole.
   its rtl check: synthesis had replaced `u_scanner.open_behind[0]`, which
   always loads 1, with a constant, and the configuration's `[[retimed]]`
   list lacked it. The list now has it, and the rtl check alone then passed
-  (1,695 s). Of the other checks, the 21 that had ended when these notes
-  were written passed, among them slack, electrical, frozen, drc and lvs;
-  routing, IR drop, clocks and the SDC checks had not ended. A whole run
+  (1,695 s). Of the other checks, the 22 that had ended when these notes
+  were written passed, among them slack, electrical, IR drop, frozen, drc
+  and lvs; routing, clocks and the SDC checks had not ended. A whole run
   at the current commit is still to come.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
