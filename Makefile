@@ -101,12 +101,15 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.odb flow/layout_image.py
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212 | tee $(BUILD)/logs/check_floorplan.log
 
-# continuous integration: the flow scripts' own tests, the function checks,
-# the flow through global placement, the early sign-off on that database and
-# the floorplan check
-.PHONY: ci test
+# continuous integration: the flow scripts' own tests, the function checks
+# and four-state simulation of both revisions, the flow through global
+# placement, the early sign-off on that database and the floorplan check
+.PHONY: ci test test-final xprop-final
 test:
 	signoff run signoff/tredegar_che.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+
+test-final: final-source
+	signoff run signoff/tredegar_che_final.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function_final
 
 # the flow scripts' own tests, on report excerpts
 .PHONY: test-flow
@@ -115,8 +118,8 @@ test-flow:
 	bash tests/flow/route_retry_test.sh
 
 # the function checks and the flow run side by side, to keep CI near 20 minutes
-ci: test-flow
-	$(MAKE) -j 3 test xprop ci-flow
+ci: test-flow final-source
+	$(MAKE) -j 5 test test-final xprop xprop-final ci-flow
 	signoff run signoff/tredegar_che.toml --early $(BUILD)/3_1_global_place.odb -j $(THREADS) --out build/signoff/ci_early
 	CHECK_DB=$(BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212 | tee $(BUILD)/logs/check_floorplan_ci.log
 
@@ -333,6 +336,7 @@ signoff-final: final-source
 	UTILIZATION_TARGET=54 UTILIZATION_TOLERANCE=2 $(FINAL_MAKE) own-checks || status=1; \
 	FINAL_REVISION=1 $(FINAL_MAKE) check-floorplan | grep -q 'FLOORPLAN CHECK PASSED' || status=1; \
 	$(FINAL_MAKE) scan-sim || status=1; \
+	$(MAKE) --no-print-directory xprop-final || status=1; \
 	exit $$status
 
 # scan chains, stitched by placement on the placed database
@@ -355,3 +359,6 @@ scan-sim: $(BUILD)/6_final.v
 .PHONY: xprop
 xprop:
 	scripts/xprop_check.sh
+
+xprop-final: final-source
+	BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json scripts/xprop_check.sh

@@ -31,10 +31,16 @@ Commands
    * - ``make test``
      - ``signoff run signoff/tredegar_che.toml --only lock,design,bench,coverage,mutants``
    * - ``make ci``
-     - the test command of CI (``.ci/run``): ``make test``, ``make xprop``
-       and the flow through global placement side by side, then
-       ``signoff run --early`` on that database and the floorplan check
-       (12 to 17 minutes from a clean clone on 15 cores)
+     - the test command of CI (``.ci/run``): the final revision's source
+       copy, then ``make test``, ``make test-final``, ``make xprop``,
+       ``make xprop-final`` and the flow through global placement side by
+       side, then ``signoff run --early`` on that database and the floorplan
+       check
+   * - ``make test-final``, ``make xprop-final``
+     - the same function checks and four-state simulation on the final
+       revision's source copy (``make final-source``); on the sources of
+       commit 9fe6dd7 the function checks took 13.8 minutes at 3 jobs and
+       the four-state simulation 3 seconds
    * - ``make place``
      - the flow through detailed placement into ``build/tredegar_che``
    * - ``make check-floorplan``

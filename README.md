@@ -124,8 +124,8 @@ the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): the function checks of the sign-off command, the four-state simulation, the flow through global placement, the early sign-off on that database and the floorplan check |
-| `make test` | the sign-off command's function checks alone |
+| `make ci` | the test command of CI (`.ci/run`): the function checks of the sign-off command and the four-state simulation on both revisions, the flow through global placement, the early sign-off on that database and the floorplan check |
+| `make test` | the sign-off command's function checks alone (`make test-final` for the final revision) |
 | `make signoff` | both revisions from an empty build folder to GDS, with the sign-off command, the own checks and the shift simulation on each |
 | `make handoff` | the hand-off views of both revisions (integration notes) |
 
