@@ -332,10 +332,11 @@ aaa73d6: 205,216 cells before flattening, 48,270 flip-flops).
        trial syntheses of 574e441; synthesis of 8f28dff (run 15)
    * - DR-30
      - moderate
-     - A SYN-ACK holds its response record for 21 cycles, and at the line
-       rate 7 SYNs can arrive in that time, while only 6 of the 8 records may
-       take SYN-ACKs. A SYN flood of 300 frames at the line rate lost 48
-       SYN-ACKs, counted as dropped responses.
+     - Under a SYN flood a SYN-ACK holds its response record for about 24
+       cycles, since its token waits for a free slot of the SipHash loop, and
+       only 6 of the 8 records may take SYN-ACKs, so one leaves every 4
+       cycles against a SYN every 3.36. A SYN flood of 300 frames at the line
+       rate lost 48 SYN-ACKs, counted as dropped responses.
      - None in the base. The count stays at 8, a power of two, because 9
        would double the largest store of the responder (specification,
        Sizes and margins). The interface lets a burst be cut short, and a

@@ -70,7 +70,7 @@ frames of 14 to 1,518 bytes on ingress and never sends a frame longer than
 ``ing_tready`` and ``egr_tvalid`` and ``inj_tvalid`` come from registers. The
 engine takes one ingress beat in every cycle while egress is not
 back-pressured, except that frames of a single beat are taken at most one
-every two cycles. When ``egr_tready`` is held low, ingress stops within a few
+every two cycles. When ``egr_tready`` is held low, ingress stops within 2
 cycles, and no beat is lost. Admitted frames leave on egress in their ingress
 order, with every byte, ``tkeep`` and ``tlast`` unchanged. ``egr_tuser`` holds
 the frame's verdict record on every beat. Frames that are not admitted never
@@ -234,8 +234,14 @@ segment is filled, the stored segment is taken as if it had arrived then, in
 sequence order. Other segments are ignored. From the segment that fills the
 gap until its stored segments have been taken, every new segment of that
 connection counts as early. A stored segment is freed when it is taken, when its connection's entry
-is replaced, or at the second epoch advance after it was stored. The store
-holds 32 segments.
+is replaced, or at the second epoch advance after it was stored. If that
+advance falls during the replay, the stored segments not yet taken are freed.
+A stored segment that lies behind the expected number when its turn comes is
+not taken and not answered, and is freed at the second epoch advance. A copy
+of a stored segment that arrives while that segment is being taken is
+answered with an ACK, ignored (0x008B) or stored again (0x008A), depending on
+the cycle. A copy stored again is never taken and is freed at the second
+epoch advance. The store holds 32 segments.
 
 The payload of a segment is the bytes that the IP length gives after the TCP
 header. Ethernet padding behind the datagram is not payload and is never
@@ -458,7 +464,7 @@ Templates
 
 The template memory holds 64 rows of 32 bytes. Template ``t`` (0 to 2) is
 ``TEMPLATE_LENGTH_t`` bytes (1 to 1,024) starting at byte 0 of row
-``TEMPLATE_START_t``, taken in row order. Its token field starts at byte
+``TEMPLATE_START_t``, taken in row order. Rows wrap from 63 to 0. Its token field starts at byte
 ``TEMPLATE_TOKEN_t`` of the template and must lie wholly inside it.
 ``TEMPLATE_SUM_t`` is the 16-bit one's complement sum of the template taken as
 big-endian 16-bit words from its first byte, with the token field counted as
@@ -487,7 +493,8 @@ Commands are carried out in order until an end command or the end of the
 frame. A command cut by the end of the frame is ignored. Every command of a
 configuration frame has taken effect before the next ingress frame is
 classified, and ingress is held while commands are carried out (one a cycle).
-Each read sends one reply frame on inject, in command order:
+Each read sends one reply frame on inject, in command order. A reply may
+leave before its configuration frame has ended.
 
 =======  ==========================================================
 bytes    content
@@ -600,7 +607,7 @@ address  counts
          handshake checks not started for want of an in-flight item
 0x0089   responses dropped because their queue was full
 0x008A   early segments stored
-0x008B   early segments not stored
+0x008B   segments ahead of the expected number that are not stored
 0x008C   stored segments taken
 0x008D   cycles in which ingress was held by a full allow-list insert queue
 =======  ===================================================================
@@ -652,7 +659,8 @@ Timebase and epoch
 Each rising edge of ``tb_clk`` is one tick. The engine counts ticks and advances
 its 32-bit epoch by one every 2^``EPOCH_SHIFT`` ticks. A write to ``EPOCH``
 sets the epoch and restarts the count, and is not an epoch advance. A write to
-``EPOCH_SHIFT`` changes only the rate. The epoch never goes back on its own.
+``EPOCH_SHIFT`` changes only the rate, and the next advance comes within one
+new period. The epoch never goes back on its own.
 
 Resets
 ------
@@ -675,7 +683,8 @@ tb_rst_n   The ticks stop while it is low and start again after it. The epoch   
 =========  ===================================================================  =====================
 
 A core reset ends two rising edges of ``clk`` after ``rst_n`` rises, when its
-synchronizer releases the core. A query presented before that is not answered.
+synchronizer releases the core. A query in the cycle that ends at that second
+edge is answered, with 0. A query presented before that is not answered.
 A timebase reset ends likewise two rising edges of ``tb_clk`` after
 ``tb_rst_n`` rises.
 
@@ -700,6 +709,12 @@ Where requests meet
   tokens that start after it. A token for a segment whose last beat was taken
   less than 100 cycles before the configuration frame's first beat may use the
   old or the new value.
+* A write to ``URL_MARKER``, ``URL_MARKER_LEN``, ``COOKIE_MARKER``,
+  ``COOKIE_MARKER_LEN`` or ``CONTROL`` follows the same rule: a segment whose
+  last beat was taken less than 100 cycles before the configuration frame's
+  first beat is searched, and its 302's template chosen by ``CONTROL.cookie``,
+  with the old or the new value. The header registers have their own rule
+  (see Header token).
 * A template write while a response is built: see Registers.
 * An early segment stored while another is taken from the store: neither is
   lost. When both use the same memory, the write goes first and taking the
@@ -717,7 +732,8 @@ Where requests meet
   inject beats, so 3-beat requests at the 200 Gb/s line rate (one every 4.4
   cycles) need about 160% of the inject port, and 302s are then dropped. A
   client whose 302 was dropped gets it when it sends the request again (see
-  Payload of a live entry).
+  Payload of a live entry). Read replies are never dropped. Ingress waits
+  while a reply has no room.
 * A handshake ACK and the check table: an ACK makes an entry only when its
   token check is taken by the SipHash queue and the in-flight entry table
   holds at least three free items (two are kept for write-backs). Otherwise the

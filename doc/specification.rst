@@ -483,10 +483,13 @@ freed when the last beat of its frame is issued. A SYN-ACK that never waits
 holds its record for 21 cycles: the token request leaves in the cycle after
 the record is written, the result comes back 13 cycles later, the capture and
 the three finishing stages take 4 cycles, and the two beats leave in the next
-two. At the line rate 7 SYNs can arrive within 21 cycles, so 7 records are
-needed for SYN-ACKs. They may take only 6, because 2 of the 8 are kept for the
-ends of requests, so a SYN flood at the line rate loses some SYN-ACKs, which
-are counted as dropped responses. The count stays at 8, a power of two set by
+two. Under a SYN flood each token also waits for a free slot of the SipHash
+loop, and a record is then held about 24 cycles. SYN-ACKs may take only 6 of
+the 8 records, because 2 are kept for the ends of requests, so at
+``SIPHASH_STAGES`` = 4 one SYN-ACK leaves every 4 cycles. SYNs at the line
+rate arrive every 3.36 cycles, so 16% of their SYN-ACKs are lost and counted
+as dropped responses (5,000 SYN-ACKs for 5,952 SYNs in 20,000 cycles). The
+probe of DR-30 lost 48 of 300. The count stays at 8, a power of two set by
 ``INDEX_WIDTH``, because the next one would double the largest store in the
 responder.
 

@@ -93,8 +93,10 @@ Final revision:
   1.2 ps in the flow's own timing on the final revision.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
-flood at the line rate loses some SYN-ACKs, because 7 records would be
-needed and 6 may take them (DR-30); no bench run fills the descriptor queue
+flood at the line rate loses 16% of its SYN-ACKs at `SIPHASH_STAGES` 4,
+because the 6 response records that SYN-ACKs may take are each held about 24
+cycles, so one SYN-ACK leaves every 4 cycles against a SYN every 3.36
+(specification, Sizes and margins; DR-30); no bench run fills the descriptor queue
 to its derived depth of 19 (DR-31); a malformed frame whose IP length runs
 past a long frame's end can stall the scanner; the allow-list loses a lookup
 when queries exceed 3 in 8 cycles; frames of one beat are taken at one every
