@@ -111,6 +111,7 @@ module conn_table (
   wire [3:0]    way_match;
   wire [3:0]    way_pending;
   wire [15:0]   way_diff;
+  wire [3:0]    way_closed;
   wire [11:0]   way_check;
   wire [7:0]    check_busy;
   wire [7:0]    check_gen;
@@ -192,6 +193,7 @@ module conn_table (
     .way_match          (way_match),
     .way_pending        (way_pending),
     .way_diff           (way_diff),
+    .way_closed         (way_closed),
     .way_check          (way_check),
     .check_busy         (check_busy),
     .check_gen          (check_gen),
@@ -278,6 +280,7 @@ module conn_table (
     .way_match          (way_match),
     .way_pending        (way_pending),
     .way_diff           (way_diff),
+    .way_closed         (way_closed),
     .way_check          (way_check),
     .rd_req_valid       (rd_req_valid),
     .rd_req_handle      (rd_req_handle),

@@ -31,6 +31,7 @@ module conn_table_lookup (
   input  wire [3:0]    way_match,
   input  wire [3:0]    way_pending,
   input  wire [15:0]   way_diff,
+  input  wire [3:0]    way_closed,
   input  wire [11:0]   way_check,
   input  wire [7:0]    check_busy,
   input  wire [7:0]    check_gen,
@@ -219,6 +220,7 @@ module conn_table_lookup (
   wire [3:0]  merged_match;
   wire [3:0]  merged_pending;
   wire [15:0] merged_diff;
+  wire [3:0]  merged_closed;
   wire [11:0] merged_check;
   wire [3:0]  merged_gen;
 
@@ -228,12 +230,14 @@ module conn_table_lookup (
       wire [127:0] stored = sram_rdata[k*128 +: 128];
       wire         stored_match = stored[ENTRY_TAG +: 24] == search_tag;
       wire [3:0]   stored_diff = epoch[3:0] - stored[ENTRY_AGE +: 4];
+      wire         stored_closed = stored[ENTRY_STATE +: 3] == STATE_CLOSED;
       wire         forward = alloc_valid && alloc_handle == {search_set, WAY};
 
       assign merged_valid[k] = forward || (way_present[k] ? way_valid[k] : stored[ENTRY_VALID]);
       assign merged_match[k] = forward ? (request_tag == search_tag) : (way_present[k] ? way_match[k] : stored_match);
       assign merged_pending[k] = forward || (way_present[k] && way_pending[k]);
       assign merged_diff[k*4 +: 4] = forward ? 4'd0 : (way_present[k] ? way_diff[k*4 +: 4] : stored_diff);
+      assign merged_closed[k] = !forward && (way_present[k] ? way_closed[k] : stored_closed);
       assign merged_check[k*3 +: 3] = forward ? alloc_check : way_check[k*3 +: 3];
       assign merged_gen[k] = forward ? alloc_gen : check_gen[way_check[k*3 +: 3]];
     end
@@ -262,6 +266,7 @@ module conn_table_lookup (
   reg  [3:0]         snap_match;
   reg  [3:0]         snap_pending;
   reg  [15:0]        snap_diff;
+  reg  [3:0]         snap_closed;
   reg  [2:0]         snap_pend_check;
   reg                snap_pend_gen;
   reg                snap_ahead_set;
@@ -286,6 +291,7 @@ module conn_table_lookup (
       snap_match <= merged_match;
       snap_pending <= merged_pending;
       snap_diff <= merged_diff;
+      snap_closed <= merged_closed;
       snap_pend_check <= merged_pend_check;
       snap_pend_gen <= merged_pend_gen;
       snap_ahead_set <= (s2_word[Q_SET +: 8] == search_set);
@@ -342,18 +348,27 @@ module conn_table_lookup (
   assign s2_handle = {s2_word[Q_SET +: 8], hit_index};
 
   // victim way
-  wire [3:0] eligible = ~held;
-  wire [3:0] empty_way = eligible & ~snap_valid;
-  wire [3:0] empty_first = empty_way & (~empty_way + 4'd1);
-  reg  [3:0] oldest;
+  // The closed flag is the top bit of the rank, which puts every closed
+  // entry ahead of the open ones whatever their ages.
+  wire [3:0]  eligible = ~held;
+  wire [3:0]  empty_way = eligible & ~snap_valid;
+  wire [3:0]  empty_first = empty_way & (~empty_way + 4'd1);
+  wire [19:0] rank;
+  reg  [3:0]  oldest;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : way_rank
+      assign rank[k*5 +: 5] = {snap_closed[k], snap_diff[k*4 +: 4]};
+    end
+  endgenerate
 
   always @* begin
     for (i = 0; i < 4; i = i + 1) begin
       oldest[i] = eligible[i];
       for (j = 0; j < 4; j = j + 1) begin
-        if (j < i && eligible[j] && snap_diff[j*4 +: 4] >= snap_diff[i*4 +: 4])
+        if (j < i && eligible[j] && rank[j*5 +: 5] >= rank[i*5 +: 5])
           oldest[i] = 1'b0;
-        if (j > i && eligible[j] && snap_diff[j*4 +: 4] > snap_diff[i*4 +: 4])
+        if (j > i && eligible[j] && rank[j*5 +: 5] > rank[i*5 +: 5])
           oldest[i] = 1'b0;
       end
     end
