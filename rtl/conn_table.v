@@ -131,6 +131,7 @@ module conn_table (
   wire          s2_payload;
   wire [6:0]    s2_record;
   wire          s2_live;
+  wire          s2_open;
   wire          s2_pend;
   wire [2:0]    s2_pend_check;
   wire          s2_pend_gen;
@@ -213,6 +214,7 @@ module conn_table (
     .s2_payload         (s2_payload),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
+    .s2_open            (s2_open),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),
@@ -325,6 +327,7 @@ module conn_table (
     .s2_payload         (s2_payload),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
+    .s2_open            (s2_open),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),

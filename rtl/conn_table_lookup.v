@@ -53,6 +53,7 @@ module conn_table_lookup (
   output wire          s2_payload,
   output wire [6:0]    s2_record,
   output wire          s2_live,
+  output wire          s2_open,
   output wire          s2_pend,
   output wire [2:0]    s2_pend_check,
   output wire          s2_pend_gen,
@@ -342,6 +343,7 @@ module conn_table_lookup (
   wire pend_killed = pend_killed_now || pend_killed_late || pend_refused;
 
   assign s2_live = s2_connection && has_live;
+  assign s2_open = s2_connection && |(live_way & ~snap_closed);
   assign s2_pend = s2_connection && has_pend && !pend_killed;
   assign s2_pend_check = pend_check;
   assign s2_pend_gen = pend_gen;

@@ -29,6 +29,7 @@ module conn_table_wait (
   input  wire          s2_payload,
   input  wire [6:0]    s2_record,
   input  wire          s2_live,
+  input  wire          s2_open,
   input  wire          s2_pend,
   input  wire [2:0]    s2_pend_check,
   input  wire          s2_pend_gen,
@@ -59,7 +60,8 @@ module conn_table_wait (
   localparam W_HANDLE = 20;
   localparam W_TAG = 30;
   localparam W_OFFSET = 54;
-  localparam W_WIDTH = 65;
+  localparam W_OPEN = 65;
+  localparam W_WIDTH = 66;
 
   genvar  k;
 
@@ -78,7 +80,7 @@ module conn_table_wait (
   reg  [3:0]         count;
   reg  [7:0]         pend;
   wire [W_WIDTH*8-1:0] words;
-  wire [W_WIDTH-1:0] push_word = {s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
+  wire [W_WIDTH-1:0] push_word = {s2_open, s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
   wire [W_WIDTH-1:0] head = words[read_index*W_WIDTH +: W_WIDTH];
 
   assign room_ok = (count + {3'd0, s1_valid} + {3'd0, s2_valid}) < 4'd8;
@@ -124,7 +126,9 @@ module conn_table_wait (
   wire       head_connection = head[W_CONNECTION];
   wire [2:0] head_ticket = head[W_TICKET +: 3];
   wire       head_killed = kill_valid && head[W_PEND_CHECK +: 3] == kill_check && head[W_PEND_GEN] == kill_gen;
-  wire       head_entry = head[W_LIVE] || (pend[read_index] && !head_killed);
+  wire       head_pend = pend[read_index] && !head_killed;
+  wire       head_entry = head[W_LIVE] || head_pend;
+  wire       head_open = head[W_OPEN] || head_pend;
   wire       stored = result_valid[head_ticket];
   wire       arriving = lk_res_valid && arrival_ticket == head_ticket;
   wire       allowed = stored ? result_hit[head_ticket] : lk_res_hit;
@@ -132,8 +136,11 @@ module conn_table_wait (
 
   assign decide = (count != 4'd0) && (!head_challenge || stored || arriving) && !verdict_full && !job_full;
 
-  wire admit = !head_challenge || (allowed && !(head_connection && head_entry));
-  wire scan = head_connection && head[W_ACK] && head[W_PAYLOAD] && head_entry;
+  // An allowed source is held back only by an open entry or a pending
+  // allocation. Other sources still send their segments to a closed entry,
+  // where a request sent again reopens it.
+  wire admit = !head_challenge || (allowed && !(head_connection && head_open));
+  wire scan = head_connection && head[W_ACK] && head[W_PAYLOAD] && head_entry && !admit;
   wire syn = head_connection && head[W_SYN] && !admit;
 
   assign verdict_word = {admit, head[W_RECORD +: 7]};
