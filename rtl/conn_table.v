@@ -111,6 +111,7 @@ module conn_table (
   wire [3:0]    way_match;
   wire [3:0]    way_pending;
   wire [15:0]   way_diff;
+  wire [3:0]    way_closed;
   wire [11:0]   way_check;
   wire [7:0]    check_busy;
   wire [7:0]    check_gen;
@@ -130,6 +131,7 @@ module conn_table (
   wire          s2_payload;
   wire [6:0]    s2_record;
   wire          s2_live;
+  wire          s2_open;
   wire          s2_pend;
   wire [2:0]    s2_pend_check;
   wire          s2_pend_gen;
@@ -192,6 +194,7 @@ module conn_table (
     .way_match          (way_match),
     .way_pending        (way_pending),
     .way_diff           (way_diff),
+    .way_closed         (way_closed),
     .way_check          (way_check),
     .check_busy         (check_busy),
     .check_gen          (check_gen),
@@ -211,6 +214,7 @@ module conn_table (
     .s2_payload         (s2_payload),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
+    .s2_open            (s2_open),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),
@@ -278,6 +282,7 @@ module conn_table (
     .way_match          (way_match),
     .way_pending        (way_pending),
     .way_diff           (way_diff),
+    .way_closed         (way_closed),
     .way_check          (way_check),
     .rd_req_valid       (rd_req_valid),
     .rd_req_handle      (rd_req_handle),
@@ -322,6 +327,7 @@ module conn_table (
     .s2_payload         (s2_payload),
     .s2_record          (s2_record),
     .s2_live            (s2_live),
+    .s2_open            (s2_open),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),
