@@ -14,6 +14,9 @@ ASSUME = {
     # TCP payload length comes from the IP length fields, and Ethernet
     # padding behind the IP datagram is neither scanned nor acknowledged
     "payload_from_ip_length": True,
+    # a segment ahead is stored when its IP length gives at most 128 bytes
+    # of payload, and it holds the bytes that its frame carries
+    "store_judged_on_ip_length": True,
     # a new connection entry takes the lowest invalid way of its set
     "lowest_invalid_way": True,
     # the age stamp of a connection entry is written at allocation only, and
@@ -43,6 +46,8 @@ ASSUME = {
 STOPPED_SHIFT = 18
 
 EXTENSION_HEADERS = {0, 43, 44, 50, 51, 60, 135, 139, 140, 253, 254}
+# classification reads bytes past the end of a frame as 0, up to this far
+HEADER_REACH = 128
 VLAN_TPIDS = (0x8100, 0x88A8)
 CONFIG_ETHERTYPE = 0x88B5
 
@@ -288,35 +293,33 @@ class Parsed:
         self.seq = self.ack = self.flags = 0
         self.payload = b""
         self.payload_offset = 0
+        self.ip_length = 0
 
 
 def parse(data):
     p = Parsed()
     p.length = len(data)
-    p.destination_mac = bytes(data[0:6])
-    p.source_mac = bytes(data[6:12])
+    view = bytes(data) + bytes(HEADER_REACH)
+    p.destination_mac = view[0:6]
+    p.source_mac = view[6:12]
     offset = 12
-    while len(p.tags) < 2 and offset + 2 <= len(data) and _be16(data, offset) in VLAN_TPIDS:
-        p.tags.append(bytes(data[offset:offset + 4]))
+    while len(p.tags) < 2 and _be16(view, offset) in VLAN_TPIDS:
+        p.tags.append(view[offset:offset + 4])
         offset += 4
-    if offset + 2 > len(data):
-        raise Ambiguous("frame ends inside its Ethernet header")
-    p.ethertype = _be16(data, offset)
+    p.ethertype = _be16(view, offset)
     l3 = offset + 2
     if len(p.tags) == 2 and p.ethertype in VLAN_TPIDS:
         p.third_tag = True
         p.kind = "unresolved"
         return p
     if p.ethertype == 0x0800:
-        if len(data) < l3 + 20:
-            raise Ambiguous("frame ends inside its IPv4 header")
-        ihl = data[l3] & 0x0F
-        protocol = data[l3 + 9]
-        fragment = _be16(data, l3 + 6)
-        p.source = ipv4_mapped(data[l3 + 12:l3 + 16])
-        p.destination = bytes(data[l3 + 16:l3 + 20])
+        ihl = view[l3] & 0x0F
+        protocol = view[l3 + 9]
+        fragment = _be16(view, l3 + 6)
+        p.source = ipv4_mapped(view[l3 + 12:l3 + 16])
+        p.destination = view[l3 + 16:l3 + 20]
         tcp = l3 + 4 * ihl
-        ip_payload = _be16(data, l3 + 2) - 4 * ihl
+        ip_payload = _be16(view, l3 + 2) - 4 * ihl
         if protocol != 6:
             p.kind = "ip"
             return p
@@ -324,14 +327,12 @@ def parse(data):
             p.kind = "unresolved"
             return p
     elif p.ethertype == 0x86DD:
-        if len(data) < l3 + 40:
-            raise Ambiguous("frame ends inside its IPv6 header")
         p.ipv6 = True
-        next_header = data[l3 + 6]
-        p.source = bytes(data[l3 + 8:l3 + 24])
-        p.destination = bytes(data[l3 + 24:l3 + 40])
+        next_header = view[l3 + 6]
+        p.source = view[l3 + 8:l3 + 24]
+        p.destination = view[l3 + 24:l3 + 40]
         tcp = l3 + 40
-        ip_payload = _be16(data, l3 + 4)
+        ip_payload = _be16(view, l3 + 4)
         if next_header in EXTENSION_HEADERS:
             p.kind = "unresolved"
             return p
@@ -355,7 +356,8 @@ def parse(data):
         length = ip_payload - data_offset
     else:
         length = len(data) - p.payload_offset
-    if length < 0 or p.payload_offset + length > len(data):
+    p.ip_length = length
+    if length < 0 or p.payload_offset > len(data):
         p.payload = None
     else:
         p.payload = bytes(data[p.payload_offset:p.payload_offset + length])
@@ -450,8 +452,6 @@ class Engine:
         self.inject = []
         self.replies = []
         self.frame_id = 0
-        self.tie_evictions = 0
-        self.take_before_eviction = False
         self.reset_core()
 
     # core reset
@@ -477,6 +477,8 @@ class Engine:
         self.sets = [[None] * 4 for _ in range(256)]
         self.store = []
         self.allow = [[None] * 2048, [None] * 2048]
+        self.unsettled = set()
+        self.closing = set()
         self.discard_next = True
         self.last_check = {}
 
@@ -520,6 +522,8 @@ class Engine:
         for entry in self.live_entries():
             if entry.replay_pending:
                 self.replay(entry)
+        self.unsettled = set()
+        self.closing = set()
         self.settle()
 
     def live_entries(self):
@@ -547,10 +551,22 @@ class Engine:
         if not self.control & CONTROL_ENABLE:
             return self.admit(p, 4)
         allowed = p.source is not None and self.allowed(p.source)
+        changing = p.source is not None and allow_fingerprint(p.source) in self.unsettled
         entry = self.find_entry(p) if p.kind == "tcp" else None
         if allowed:
             self.renew(p.source)
-        if allowed and entry is None:
+        if (allowed or changing) and entry is not None and entry.replay_pending:
+            if behind:
+                raise Ambiguous("allowed source's segment while its stored segments wait to be taken")
+            self.replay(entry)
+        outside_challenge = entry is None or entry.closed
+        if allowed and entry in self.closing:
+            raise Ambiguous("frame of an allowed source while its entry is being closed")
+        if changing and outside_challenge:
+            # the insert or the replacement of this source may not be
+            # written yet when the frame is looked up
+            raise Ambiguous("frame of a source whose allow-list entry is being written")
+        if allowed and outside_challenge:
             return self.admit(p, 3)
         self.count(CNT_DROPPED)
         if p.kind == "tcp":
@@ -591,26 +607,27 @@ class Engine:
         return entry
 
     def victim(self, ways):
+        # an entry whose replay may close it, or whose close may not be
+        # written yet, is taken as open and as closed
+        closed = [w for w in range(4) if ways[w].closed and ways[w] not in self.closing]
+        closing = [w for w in range(4) if ways[w].replay_pending or ways[w] in self.closing]
+        choices = set()
+        for seen in (closed, closed + closing):
+            for use_write in (False, True):
+                choices.add(self.oldest_way(ways, seen or range(4), use_write))
+        if len(choices) > 1:
+            raise Ambiguous("victim depends on when entry stamps or states are written")
+        return choices.pop()
+
+    def oldest_way(self, ways, candidates, use_write):
         now = self.epoch & 0xF
-        choices = []
-        for use_write in (False, True):
-            ages = [(now - (e.write_stamp if use_write else e.stamp)) & 0xF for e in ways]
-            oldest = max(ages)
-            candidates = [w for w in range(4) if ages[w] == oldest]
-            if len(candidates) > 1:
-                self.tie_evictions += 1
-            choices.append(candidates[0])
-        if choices[0] != choices[1]:
-            raise Ambiguous("victim depends on when entry stamps are written")
-        return choices[0]
+        ages = {w: (now - (ways[w].write_stamp if use_write else ways[w].stamp)) & 0xF for w in candidates}
+        oldest = max(ages.values())
+        return min(w for w in candidates if ages[w] == oldest)
 
     def evict(self, entry):
+        # an allocation waits until the replay of the entry it replaces ends
         if entry.replay_pending:
-            # Stored segments whose gap is filled may still be taken or may be
-            # freed when their entry is replaced, so only a case that accepts
-            # either answer has them taken here.
-            if not self.take_before_eviction:
-                raise Ambiguous("entry replaced while its replay is pending")
             self.replay(entry)
         self.store = [s for s in self.store if s.entry is not entry]
         self.sets[entry.set_index][entry.way] = None
@@ -736,7 +753,8 @@ class Engine:
             raise Ambiguous("early segment without payload")
         self.age_store()
         own = sum(1 for s in self.store if s.entry is entry)
-        if len(p.payload) <= 128 and len(self.store) < 32 and own < 8:
+        size = p.ip_length if ASSUME["store_judged_on_ip_length"] else len(p.payload)
+        if size <= 128 and len(self.store) < 32 and own < 8:
             self.store.append(Slot(entry, p.seq, p.payload))
             self.count(CNT_STORED)
         else:
@@ -810,6 +828,7 @@ class Engine:
     def finish(self, entry, p, seq, ack, length, digits):
         entry.closed = True
         entry.collecting = False
+        self.closing.add(entry)
         self.touch(entry)
         if not self.control & CONTROL_RESPOND:
             return
@@ -951,6 +970,11 @@ class Engine:
                     way = 0
                 else:
                     raise Ambiguous("older allow-list stamp not known")
+        replaced = self.allow[way][indexes[way]]
+        if replaced is not None and replaced.fingerprint != x:
+            self.unsettled.add(replaced.fingerprint)
+        if not holders or self.expired(items[holders[0]]):
+            self.unsettled.add(x)
         self.allow[way][indexes[way]] = AllowEntry(x, self.aging.copy())
 
     def query(self, source):

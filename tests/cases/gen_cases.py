@@ -76,11 +76,12 @@ def record(op, flags=0, a=0, b=0, c=0, d=0):
     return (op << 328) | (flags << 320) | (a << 304) | (b << 288) | (c << 256) | d
 
 
-def split_beats(data):
+def split_beats(data, null=b"\0"):
     beats = []
     for offset in range(0, len(data), 32):
         chunk = data[offset:offset + 32]
-        beats.append((int.from_bytes(chunk, "little"), (1 << len(chunk)) - 1))
+        word = bytes(chunk) + (bytes(null) * 32)[:32 - len(chunk)]
+        beats.append((int.from_bytes(word, "little"), (1 << len(chunk)) - 1))
     return beats
 
 
@@ -184,6 +185,34 @@ def get_request(path=b"/", host=b"a", cookie=None, extra=b""):
     return text + extra + b"\r\n"
 
 
+def sized_request(path, length):
+    shortest = len(get_request(path, extra=b"X-Pad: \r\n"))
+    if length < shortest:
+        raise ValueError("a request to %r needs at least %d bytes" % (path, shortest))
+    return get_request(path, extra=b"X-Pad: " + b"p" * (length - shortest) + b"\r\n")
+
+
+def overlong(frame, extra, ipv6=False):
+    # the IP length claims extra bytes past the end of the frame, with the
+    # IPv4 header checksum kept correct
+    data = bytearray(frame)
+    field = 18 if ipv6 else 16
+    data[field:field + 2] = (int.from_bytes(data[field:field + 2], "big") + extra).to_bytes(2, "big")
+    if not ipv6:
+        data[24:26] = bytes(2)
+        data[24:26] = m.internet_checksum(data[14:34]).to_bytes(2, "big")
+    return bytes(data)
+
+
+def empty_set(case):
+    return next(k for k in range(256) if not any(case.engine.sets[k]))
+
+
+def set_member(case, numbers, set_index, low_byte):
+    host = Host(next(numbers))
+    return Connection(case, host, port_for_set(host, 80, set_index, low_byte))
+
+
 class Case:
     def __init__(self, name, watchdog=400000):
         self.name = name
@@ -219,16 +248,16 @@ class Case:
 
     # ingress
 
-    def beats(self, data, user=0, gap=0, later_user=None):
-        beats = split_beats(data)
+    def beats(self, data, user=0, gap=0, later_user=None, null=b"\0"):
+        beats = split_beats(data, null)
         for i, (word, keep) in enumerate(beats):
             flags = (1 if i == len(beats) - 1 else 0) | (2 if i == 0 else 0)
             beat_user = user if i == 0 or later_user is None else later_user
             self.emit(record(OP_BEAT, flags=flags, a=(beat_user << 8) | (gap if i == 0 else 0),
                              b=self.frame_id & 0xFFFF, c=keep, d=word))
 
-    def send(self, data, user=0, gap=0, behind=False, later_user=None, latency=True, data_frame=True):
-        self.beats(data, user, gap, later_user)
+    def send(self, data, user=0, gap=0, behind=False, later_user=None, latency=True, data_frame=True, null=b"\0"):
+        self.beats(data, user, gap, later_user, null)
         if data_frame:
             self.idle_cycles = 0
         self.engine.frame_id = self.frame_id
@@ -428,8 +457,6 @@ class Case:
     # output
 
     def write_file(self):
-        if self.engine.tie_evictions:
-            raise m.Ambiguous("%s: a connection entry was replaced on a stamp tie" % self.name)
         self.engine.drain()
         self.collect(False)
         self.emit(record(OP_END, c=0, d=self.counts[0] | (self.counts[1] << 32) | (self.counts[2] << 64)
@@ -662,6 +689,24 @@ def case_classify():
     case.send(udp_frame(outside, 53, b"u" * 20))
     case.config([case.write(m.REG_CONTROL, m.CONTROL_ENABLE | m.CONTROL_RESPOND)])
     case.drain()
+
+    case.label("frames cut before their EtherType or protocol byte, with data in the null bytes")
+    # the null bytes of the last beat hold a TCP or UDP protocol number, or
+    # the rest of the frame that was cut, and must not change the verdict
+    cut4 = Connection(case, outside, 3080, 80).frame(1, 0, m.SYN, pad_to=0)
+    cut6 = Connection(case, inside6, 3081, 80).frame(1, 0, m.SYN, pad_to=0)
+    cut_tagged = udp_frame(outside, 53, b"t" * 20, tags=(TAG_C,))
+    for whole, lengths in ((cut4, (14, 18, 23)), (cut6, (14, 17, 20))):
+        for length in lengths:
+            for null in (b"\x06", b"\x11"):
+                case.send(whole[:length], null=null)
+    for length in (14, 15, 16):
+        case.send(cut_tagged[:length], null=cut_tagged[length:])
+    case.config([case.write(m.REG_CONTROL, m.CONTROL_RESPOND)])
+    for null in (b"\x06", b"\x11"):
+        case.send(cut6[:20], null=null)
+    case.config([case.write(m.REG_CONTROL, m.CONTROL_ENABLE | m.CONTROL_RESPOND)])
+    case.drain()
     read_counters(case)
     case.write_file()
 
@@ -855,16 +900,19 @@ def case_challenge():
     handshake(case, oldest)
     case.send(oldest.data(get_request(b"/?tok=" + oldest.token())))
     case.drain()
-    case.send(oldest.data(b"dropped while the entry lives"))
+    case.send(oldest.data(b"admitted beside its closed entry"))
     case.drain()
     case.config([case.write(m.REG_EPOCH, 0x31)])
     case.drain()
+    newer = []
     for index in range(4):
         other = Host(53 + index)
-        newer = Connection(case, other, port_for_set(other, 80, set_index, 0x40 + index))
-        handshake(case, newer)
+        newer.append(Connection(case, other, port_for_set(other, 80, set_index, 0x40 + index)))
+        handshake(case, newer[-1])
         case.drain()
     case.send(oldest.data(b"admitted after the entry was replaced"))
+    for connection in newer:
+        case.send(connection.data(get_request()))
     case.drain()
 
     case.label("two connections with one set and tag share an entry")
@@ -951,10 +999,23 @@ def case_challenge():
     case.drain()
     case.query(valid_host.source)
 
-    case.label("DR-22 new data on a closed entry gets no answer")
-    case.send(valid.data(b"new data behind the close"))
-    case.send(valid.data(b"further ahead", seq=valid.seq + 200))
-    case.send(valid.frame(valid.seq, valid.server_isn + 1, m.ACK))
+    case.label("DR-22 new data on a closed entry, dropped unless the source is allowed")
+    for closed in (split, valid):
+        case.send(closed.data(b"new data behind the close"))
+        case.send(closed.data(b"further ahead", seq=closed.seq + 200))
+        case.send(closed.frame(closed.seq, closed.server_isn + 1, m.ACK))
+    case.drain()
+
+    case.label("an allowed source reconnects on the 4-tuple of its finished challenge")
+    reuse_host = Host(75)
+    finished = Connection(case, reuse_host, 50112)
+    handshake(case, finished)
+    case.drain()
+    case.send(finished.data(get_request(b"/?tok=" + finished.token())))
+    case.drain()
+    reuse = Connection(case, reuse_host, 50112, isn=finished.seq + 0x10000)
+    case.send(reuse.syn())
+    case.send(reuse.data(get_request(b"/again"), seq=reuse.seq + 1, ack=0x5000), gap=20)
     case.drain()
 
     case.label("DR-23 handshake ACK lost, the GET completes the handshake")
@@ -1116,7 +1177,12 @@ def case_markers():
     case.label("short segments with Ethernet padding")
     c = connect()
     request = get_request(b"/?tok=" + c.token())
+    # the segments behind the last digit wait until the source is allowed,
+    # since a frame in that window may or may not be admitted
+    token_end = request.index(URL_MARKER) + len(URL_MARKER) + 16
     for start in range(0, len(request), 3):
+        if start - 3 < token_end <= start:
+            case.drain()
         case.send(c.data(request[start:start + 3]))
     case.drain()
 
@@ -1317,21 +1383,67 @@ def case_early():
             case.send(c.data(lines))
             case.drain()
 
+    case.label("segments whose IP length runs past the end of the frame")
+    # each length must be cut at the end of its frame, else the first three
+    # hold every scanner record, and the CR LF in the null bytes behind the
+    # last one must not end its request
+    ipv6_host = Host(next(numbers), ipv6=True)
+    cut = [connect(), connect(), connect(host=ipv6_host), connect(), connect()]
+    requests = [sized_request(b"/cut", 90), sized_request(b"/cut", 600), sized_request(b"/cut", 90),
+                sized_request(b"/cut", 44), sized_request(b"/cut", 90)]
+    ends = [60, 500, 60, 44, 60]
+    for c, request, end in zip(cut, requests, ends):
+        frame = overlong(c.data(request[:end]), 1000, ipv6=c.host.ipv6)
+        case.send(frame, null=b"\r\n" if c is cut[-1] else b"\0")
+        for number in range(2):
+            case.send(udp_frame(Host(next(numbers)), 53, b"admitted behind" + bytes(number)))
+    for c, request, end in zip(cut, requests, ends):
+        if end < len(request):
+            case.send(c.data(request[end:]))
+    case.drain()
+    # stored on an IP length of 90 bytes with the 50 that its frame holds,
+    # and not stored on one of 160
+    c = connect()
+    request = sized_request(b"/cut", 120)
+    case.send(overlong(at(c, 10, request[10:60]), 40))
+    case.send(overlong(at(c, 60, request[60:]), 100))
+    case.drain()
+    case.send(c.data(request[:10]))
+    c.seq += 50
+    case.drain()
+    case.send(c.data(request[60:]))
+    case.drain()
+
+    case.label("gap filled while another connection's stored segments are taken")
+    for gap in (0, 16, 28, 40):
+        first, second = connect(), connect()
+        first_request = sized_request(b"/first", 150)
+        second_request = sized_request(b"/second", 80)
+        for start in range(30, 150, 30):
+            case.send(at(first, start, first_request[start:start + 30]))
+        case.send(at(second, 28, second_request[28:35]))
+        case.send(at(second, 35, second_request[35:]))
+        case.drain()
+        case.send(first.data(first_request[:30]))
+        first.seq += 120
+        case.send(second.data(second_request[:28]), gap=gap)
+        second.seq += len(second_request) - 28
+        case.drain()
+
     case.label("entry replaced while its stored segments are taken")
     # 20 idle cycles put the newcomer's lookup behind the filler's scan read,
     # and its check ends while the stored segments are read back
-    replaced_taken = replace_during_replay(case, numbers, gap=20)
+    replace_during_replay(case, numbers, gap=20)
 
     stored, taken = case.engine.counters[10], case.engine.counters[12]
     read_counters(case, checks={m.CNT_STORED: (CHECK_RANGE, stored, stored - 1),
-                                m.CNT_TAKEN: (CHECK_RANGE, taken, taken - 1 - replaced_taken)})
+                                m.CNT_TAKEN: (CHECK_RANGE, taken, taken - 1)})
     case.write_file()
 
 
 def replace_during_replay(case, numbers, gap):
-    # The stored segments may be answered or freed when their entry is
-    # replaced, so their answers are optional. The filler's ACK and the
-    # newcomer's 302 are required.
+    # the newcomer's allocation waits for the replay, so every stored
+    # segment is answered before its entry is replaced
     case.config([case.write(m.REG_EPOCH, 0x60)])
     case.drain()
     owner_host = Host(next(numbers))
@@ -1363,28 +1475,93 @@ def replace_during_replay(case, numbers, gap):
 
     case.send(owner.data(lines[:cuts[1]]))
     owner.seq += len(lines) - cuts[1]
-    ties = case.engine.tie_evictions
-    case.engine.take_before_eviction = True
-    case.optional_responses = True
     case.send(newcomer.handshake(), gap=gap)
-    case.optional_responses = False
-    case.engine.take_before_eviction = False
     if case.engine.sets[set_index][0].tag != newcomer.key()[1]:
         raise ValueError("the newcomer did not replace way 0")
-    # the write-stamp reading ties all four ways, and the lowest way wins
-    # that tie as well
-    case.engine.tie_evictions = ties
     case.drain()
     case.send(newcomer.data(get_request(b"/after")))
     case.drain()
-    return len(cuts) - 2
+
+
+def replace_behind_filler(case, numbers, gaps):
+    # the whole rest of the request is stored, so the entry that the
+    # newcomer replaces still owes its 302
+    for gap in gaps:
+        set_index = empty_set(case)
+        members = [set_member(case, numbers, set_index, 0x60 + index) for index in range(4)]
+        for connection in members:
+            handshake(case, connection, syn=False)
+            case.drain()
+        owner = members[0]
+        request = sized_request(b"/four", 80)
+        cuts = (0, 12, 24, 36, 48, 80)
+        for index in range(1, len(cuts) - 1):
+            case.send(owner.data(request[cuts[index]:cuts[index + 1]], seq=(owner.seq + cuts[index]) & m.M32))
+        newcomer = set_member(case, numbers, set_index, 0x64)
+        case.send(newcomer.syn())
+        case.drain()
+
+        case.send(owner.data(request[:cuts[1]]))
+        owner.seq += len(request) - cuts[1]
+        case.send(newcomer.handshake(), gap=gap)
+        if case.engine.sets[set_index][0].tag != newcomer.key()[1]:
+            raise ValueError("the newcomer did not replace way 0")
+        case.drain()
+        case.send(newcomer.data(get_request(b"/after")))
+        case.drain()
+
+
+def closed_ways_first(case, numbers):
+    case.label("closed entries of one epoch, then four handshakes in their set")
+    set_index = empty_set(case)
+    for index in range(4):
+        finished = set_member(case, numbers, set_index, 0x40 + index)
+        handshake(case, finished, syn=False)
+        case.drain()
+        case.send(finished.data(get_request()))
+        case.drain()
+    newer = [set_member(case, numbers, set_index, 0x50 + index) for index in range(4)]
+    for connection in newer:
+        case.send(connection.handshake(), gap=20)
+    for connection in newer:
+        case.send(connection.data(get_request(b"/new")), gap=20)
+    case.drain()
+
+    case.label("a closed entry is replaced ahead of an older live one")
+    set_index = empty_set(case)
+    oldest = set_member(case, numbers, set_index, 0x48)
+    handshake(case, oldest, syn=False)
+    case.drain()
+    case.config([case.write(m.REG_EPOCH, case.engine.epoch + 1)])
+    case.drain()
+    finished = set_member(case, numbers, set_index, 0x49)
+    handshake(case, finished, syn=False)
+    case.drain()
+    case.send(finished.data(get_request()))
+    case.drain()
+    waiting = [oldest] + [set_member(case, numbers, set_index, 0x4A + index) for index in range(3)]
+    for connection in waiting[1:]:
+        handshake(case, connection, syn=False)
+        case.drain()
+    if case.engine.sets[set_index][1].tag != waiting[-1].key()[1]:
+        raise ValueError("the newcomer did not replace the closed way")
+    for connection in waiting:
+        case.send(connection.data(get_request(b"/live")))
+    case.drain()
 
 
 def case_replace():
     case = Case("replace")
     standard_setup(case)
+    numbers = iter(range(800, 900))
     case.label("handshake ACK right behind a gap filler of the entry it replaces")
-    replace_during_replay(case, iter(range(800, 900)), gap=0)
+    replace_during_replay(case, numbers, gap=0)
+
+    case.label("handshake ACK 0 to 36 cycles behind the filler of a stored request")
+    replace_behind_filler(case, numbers, gaps=(0, 14, 28, 36))
+
+    closed_ways_first(case, numbers)
+    read_counters(case)
     case.write_file()
 
 
@@ -1400,8 +1577,12 @@ def aging_step(case, target, epoch=EPOCH):
 
 
 def same_allow_entries(count, start):
+    return hosts_at(allow_indexes_of(start), count)
+
+
+def hosts_at(indexes, count, group=0):
     found = []
-    h0, h1 = allow_indexes_of(start)
+    h0, h1 = indexes
     low = 0
     while len(found) < count:
         low += 1
@@ -1414,10 +1595,16 @@ def same_allow_entries(count, start):
         host = Host(0)
         host.ip = ip.to_bytes(4, "big")
         host.source = m.ipv4_mapped(host.ip)
-        host.mac = bytes([0x02, 0x20, 0, 0, len(found), 1])
+        host.mac = bytes([0x02, 0x20, 0, group, len(found), 1])
         if allow_indexes_of(host.source) == (h0, h1):
             found.append(host)
     return found
+
+
+def empty_allow_indexes(case, *indexes):
+    for way, index in indexes:
+        if case.engine.allow[way][index] is not None:
+            raise ValueError("allow-list entry %d of way %d is not empty" % (index, way))
 
 
 def allow_indexes_of(source):
@@ -1492,6 +1679,50 @@ def case_allowlist():
     allow_source(case, t, 54020)
     for host in (p, q, r, t):
         case.query(host.source)
+    case.drain()
+
+    case.label("two inserts at one entry of way 0, 0 to 44 cycles apart")
+    pairs = []
+    for group, gap in enumerate((0, 18, 38, 44), start=1):
+        shared, apart = 0x150 + 0x61 * group, 0x400 + 0x35 * group
+        empty_allow_indexes(case, (0, shared), (1, apart), (1, apart + 1))
+        pair = [Connection(case, hosts_at((shared, way1), 1, group)[0], 54030) for way1 in (apart, apart + 1)]
+        for connection in pair:
+            handshake(case, connection)
+        pairs.append((pair, gap))
+    case.drain()
+    for pair, gap in pairs:
+        for connection, before in zip(pair, (0, gap)):
+            case.send(connection.data(b"GET /?tok=" + connection.token()), gap=before)
+        case.drain()
+        for connection in pair:
+            case.query(connection.host.source)
+    case.drain()
+
+    case.label("an insert 0 to 6 cycles behind a renewal of the way 0 source")
+    # the renewal makes the way 1 source the older one, which the insert
+    # then replaces
+    trios = []
+    for group, gap in enumerate((0, 2, 6), start=8):
+        shared, renewed_way1, older_way1 = 0x2A0 + 0x47 * group, 0x600 + 0x1D * group, 0x080 + 0x2B * group
+        empty_allow_indexes(case, (0, shared), (1, renewed_way1), (1, older_way1))
+        renewed = hosts_at((shared, renewed_way1), 1, group)[0]
+        older, newcomer = hosts_at((shared, older_way1), 2, group)
+        trios.append((renewed, older, Connection(case, newcomer, 54041), gap))
+    for renewed, _, _, _ in trios:
+        allow_source(case, renewed, 54040)
+    aging_step(case, 83)
+    for _, older, newcomer, _ in trios:
+        allow_source(case, older, 54040)
+        handshake(case, newcomer)
+        case.drain()
+    aging_step(case, 84)
+    for renewed, older, newcomer, gap in trios:
+        case.send(Connection(case, renewed, 54042).syn())
+        case.send(newcomer.data(b"GET /?tok=" + newcomer.token()), gap=gap)
+        case.drain()
+        for host in (renewed, older, newcomer.host):
+            case.query(host.source)
     case.drain()
     read_counters(case, checks={m.CNT_FRAMES: (CHECK_RANGE, 0xFFFFFFFF), m.CNT_CONFIG: (CHECK_RANGE, 0xFFFFFFFF)})
     case.write_file()
