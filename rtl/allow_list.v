@@ -18,11 +18,9 @@ module allow_list (
   input  wire [127:0]        lk_source,
   output wire                lk_res_valid,
   output wire                lk_res_hit,
-  output wire                lk_res_way,
 
   input  wire                ins_valid,
   input  wire [127:0]        ins_source,
-  input  wire                ins_way,
   output wire                ins_ready,
 
   output wire                al_init_done,
@@ -78,11 +76,9 @@ module allow_list (
   // insert queue
   wire        insert_ready;
   wire [31:0] insert_fingerprint;
-  wire        insert_way;
   wire        insert_issue;
   reg  [31:0] read_fingerprint;
   wire        queue_hit;
-  wire        queue_way;
 
   allow_list_insert_queue u_inserts (
     .clk                (clk),
@@ -90,15 +86,12 @@ module allow_list (
     .scan_en            (scan_en),
     .push               (ins_valid),
     .source             (ins_source),
-    .way                (ins_way),
     .ready              (ins_ready),
     .issue              (insert_issue),
     .head_ready         (insert_ready),
     .head_fingerprint   (insert_fingerprint),
-    .head_way           (insert_way),
     .search_fingerprint (read_fingerprint),
-    .search_hit         (queue_hit),
-    .search_way         (queue_way)
+    .search_hit         (queue_hit)
   );
 
   // sweep, scrub and aging epoch
@@ -167,22 +160,30 @@ module allow_list (
   // writers, per way
   // A refresh or clear never follows another write to its way directly, so that
   // a write to the same row cancels it before it can issue.
+  // An insert reads both of its rows in a slot of its own, after every write
+  // that is waiting, and writes once its way has been chosen.
   reg         refresh_valid;
   reg         refresh_way;
   reg  [31:0] refresh_fingerprint;
+  reg         insert_open;
+  reg         insert_chosen;
+  reg         insert_way;
+  wire        insert_waiting = init_done && insert_ready && !insert_open;
+  wire        insert_fetch;
   wire [1:0]  insert_go;
   wire [1:0]  refresh_go;
   wire [1:0]  write_go;
   wire [1:0]  write_entry;
 
-  assign insert_go[0] = slot_writer && insert_ready && !insert_way;
-  assign insert_go[1] = slot_writer && insert_ready && insert_way;
+  assign insert_go[0] = slot_writer && insert_chosen && !insert_way;
+  assign insert_go[1] = slot_writer && insert_chosen && insert_way;
   assign clear_go = {2{slot_writer}} & ~insert_go & clear_valid & ~sram_write;
   assign refresh_go[0] = slot_writer && !insert_go[0] && !clear_valid[0] && !sram_write[0] && refresh_valid && !refresh_way;
   assign refresh_go[1] = slot_writer && !insert_go[1] && !clear_valid[1] && !sram_write[1] && refresh_valid && refresh_way;
   assign write_entry = insert_go | refresh_go;
   assign write_go = write_entry | clear_go;
-  assign scrub_go = slot_writer && write_go == 2'b00;
+  assign insert_fetch = slot_writer && write_go == 2'b00 && insert_waiting;
+  assign scrub_go = slot_writer && write_go == 2'b00 && !insert_waiting;
   assign insert_issue = |insert_go;
 
   // SRAM inputs
@@ -192,10 +193,13 @@ module allow_list (
   wire [31:0] slot_fingerprint;
   wire [31:0] write_fingerprint0;
   wire [31:0] write_fingerprint1;
-  wire        slot_read = slot_query || slot_lookup || scrub_go;
+  wire        slot_read = slot_query || slot_lookup || insert_fetch || scrub_go;
 
   // scrub and sweep rows go in as fingerprints whose row is the same in both ways
-  assign slot_fingerprint = slot_query ? query_fingerprint : slot_lookup ? lookup_fingerprint : {21'd0, scrub_row};
+  assign slot_fingerprint = slot_query ? query_fingerprint :
+                            slot_lookup ? lookup_fingerprint :
+                            insert_waiting ? insert_fingerprint :
+                            {21'd0, scrub_row};
   assign write_fingerprint0 = ({32{insert_go[0]}} & insert_fingerprint) | ({32{refresh_go[0]}} & refresh_fingerprint);
   assign write_fingerprint1 = ({32{insert_go[1]}} & insert_fingerprint) | ({32{refresh_go[1]}} & refresh_fingerprint);
 
@@ -255,6 +259,7 @@ module allow_list (
   reg        issue_answer;
   reg        issue_query;
   reg        issue_lookup;
+  reg        issue_insert;
   reg        issue_scrub;
   reg [31:0] issue_fingerprint;
   reg [7:0]  issue_tag;
@@ -264,11 +269,13 @@ module allow_list (
       issue_answer <= 1'b0;
       issue_query <= 1'b0;
       issue_lookup <= 1'b0;
+      issue_insert <= 1'b0;
       issue_scrub <= 1'b0;
     end else begin
       issue_answer <= query_valid;
       issue_query <= slot_query;
       issue_lookup <= slot_lookup;
+      issue_insert <= insert_fetch;
       issue_scrub <= scrub_go && !rewind;
     end
   end
@@ -280,10 +287,11 @@ module allow_list (
 
   // access stage, SRAM cycle
   // Each stage notes writes to its rows that the read could not see. Such a
-  // row gets no refresh or clear from this read.
+  // row gets no refresh or clear from this read, and an insert reads it again.
   reg        access_answer;
   reg        access_query;
   reg        access_lookup;
+  reg        access_insert;
   reg        access_scrub;
   reg [31:0] access_fingerprint;
   reg [7:0]  access_tag;
@@ -294,11 +302,13 @@ module allow_list (
       access_answer <= 1'b0;
       access_query <= 1'b0;
       access_lookup <= 1'b0;
+      access_insert <= 1'b0;
       access_scrub <= 1'b0;
     end else begin
       access_answer <= issue_answer;
       access_query <= issue_query;
       access_lookup <= issue_lookup;
+      access_insert <= issue_insert;
       access_scrub <= issue_scrub && !rewind;
     end
   end
@@ -315,6 +325,7 @@ module allow_list (
   reg        read_answer;
   reg        read_query;
   reg        read_lookup;
+  reg        read_insert;
   reg        read_scrub;
   reg [7:0]  read_tag;
   reg [1:0]  read_overwritten;
@@ -328,11 +339,13 @@ module allow_list (
       read_answer <= 1'b0;
       read_query <= 1'b0;
       read_lookup <= 1'b0;
+      read_insert <= 1'b0;
       read_scrub <= 1'b0;
     end else begin
       read_answer <= access_answer;
       read_query <= access_query;
       read_lookup <= access_lookup;
+      read_insert <= access_insert;
       read_scrub <= access_scrub && !rewind;
     end
   end
@@ -345,7 +358,7 @@ module allow_list (
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access_query || access_lookup || access_scrub),
+    .enable      (access_query || access_lookup || access_insert || access_scrub),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -362,6 +375,7 @@ module allow_list (
   reg        check_answer;
   reg        check_query;
   reg        check_lookup;
+  reg        check_insert;
   reg [7:0]  check_tag;
   reg [1:0]  check_overwritten;
   reg [1:0]  check_valid;
@@ -369,18 +383,19 @@ module allow_list (
   reg [5:0]  check_age0;
   reg [5:0]  check_age1;
   reg        check_queued;
-  reg        check_queued_way;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
       check_answer <= 1'b0;
       check_query <= 1'b0;
       check_lookup <= 1'b0;
+      check_insert <= 1'b0;
       check_scrub <= 1'b0;
     end else begin
       check_answer <= read_answer;
       check_query <= read_query;
       check_lookup <= read_lookup;
+      check_insert <= read_insert;
       check_scrub <= read_scrub && !rewind;
     end
   end
@@ -396,7 +411,6 @@ module allow_list (
     check_age0 <= age_epoch - read_data0[37:32];
     check_age1 <= age_epoch - read_data1[37:32];
     check_queued <= queue_hit;
-    check_queued_way <= queue_way;
   end
 
   wire [1:0] check_overwritten_now;
@@ -410,14 +424,6 @@ module allow_list (
   wire [1:0] hits = holds & live;
   wire [1:0] vacant = ~check_valid | ~live;
   wire       found = check_queued || hits != 2'b00;
-  wire       older1 = check_age1 > check_age0;
-  wire       chosen_way;
-
-  assign chosen_way = check_queued ? check_queued_way :
-                      hits != 2'b00 ? !hits[0] :
-                      holds != 2'b00 ? !holds[0] :
-                      vacant != 2'b00 ? !vacant[0] :
-                      older1;
 
   assign clear_request = {2{check_scrub}} & check_valid & ~live & ~check_overwritten_now;
 
@@ -451,13 +457,41 @@ module allow_list (
       refresh_valid <= refresh_request;
   end
 
+  // insert way
+  // A refresh still waiting for either row also sends the insert back to read
+  // again, so that the choice sees every renewal posted before it.
+  wire [1:0] renewing;
+
+  assign renewing[0] = refresh_valid && !refresh_way && row(1'b0, refresh_fingerprint) == row(1'b0, check_fingerprint);
+  assign renewing[1] = refresh_valid && refresh_way && row(1'b1, refresh_fingerprint) == row(1'b1, check_fingerprint);
+
+  wire insert_retry = check_overwritten_now != 2'b00 || renewing != 2'b00;
+  wire insert_choice = hits != 2'b00 ? !hits[0] :
+                       holds != 2'b00 ? !holds[0] :
+                       vacant != 2'b00 ? !vacant[0] :
+                       check_age1 > check_age0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      insert_open <= 1'b0;
+      insert_chosen <= 1'b0;
+    end else begin
+      insert_open <= (insert_open || insert_fetch) && !insert_issue && !(check_insert && insert_retry);
+      insert_chosen <= (insert_chosen || (check_insert && !insert_retry)) && !insert_issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_insert)
+      insert_way <= insert_choice;
+  end
+
   // outputs
   reg       answer_valid;
   reg       answer_hit;
   reg [7:0] answer_tag;
   reg       result_valid;
   reg       result_hit;
-  reg       result_way;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -473,7 +507,6 @@ module allow_list (
     answer_hit <= check_query && found;
     answer_tag <= check_tag;
     result_hit <= found;
-    result_way <= chosen_way;
   end
 
   assign alr_valid = answer_valid && port_rst_n;
@@ -481,6 +514,5 @@ module allow_list (
   assign alr_tag = answer_tag;
   assign lk_res_valid = result_valid;
   assign lk_res_hit = result_hit;
-  assign lk_res_way = result_way;
 
 endmodule

@@ -5,22 +5,18 @@ module allow_list_insert_queue (
 
   input  wire         push,
   input  wire [127:0] source,
-  input  wire         way,
   output reg          ready,
 
   input  wire         issue,
   output wire         head_ready,
   output wire [31:0]  head_fingerprint,
-  output wire         head_way,
 
   input  wire [31:0]  search_fingerprint,
-  output wire         search_hit,
-  output wire         search_way
+  output wire         search_hit
 );
 
   wire [31:0]  fingerprint;
-  wire [131:0] entries;
-  wire [3:0]   ways;
+  wire [127:0] entries;
   wire [3:0]   hits;
   reg  [3:0]   valid;
   reg  [1:0]   write_pointer;
@@ -39,7 +35,7 @@ module allow_list_insert_queue (
     for (k = 0; k < 4; k = k + 1) begin : entry
       localparam [1:0] INDEX = k;
       wire        entry_clk;
-      reg  [32:0] value;
+      reg  [31:0] value;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -49,23 +45,18 @@ module allow_list_insert_queue (
       );
 
       always @(posedge entry_clk)
-        value <= {way, fingerprint};
+        value <= fingerprint;
 
-      assign entries[33*k +: 33] = value;
-      assign ways[k] = value[32];
-      assign hits[k] = valid[k] && value[31:0] == search_fingerprint;
+      assign entries[32*k +: 32] = value;
+      assign hits[k] = valid[k] && value == search_fingerprint;
     end
   endgenerate
 
   // search
   assign search_hit = |hits;
-  assign search_way = |(hits & ways);
 
   // head
-  wire [32:0] head = entries[33*read_pointer +: 33];
-
-  assign head_fingerprint = head[31:0];
-  assign head_way = head[32];
+  assign head_fingerprint = entries[32*read_pointer +: 32];
   assign head_ready = valid[read_pointer] && issued == 2'b00;
 
   // An issued entry stays searchable for two more cycles, until every read that

@@ -47,7 +47,6 @@ module conn_table (
   output wire [127:0]        lk_source,
   input  wire                lk_res_valid,
   input  wire                lk_res_hit,
-  input  wire                lk_res_way,
 
   output wire                sh_a_valid,
   output wire                sh_a_slot,
@@ -159,7 +158,7 @@ module conn_table (
 
   wire          decide;
   wire [7:0]    verdict_word;
-  wire [48:0]   job_word;
+  wire [47:0]   job_word;
   wire          verdict_full;
   wire          job_full;
 
@@ -307,7 +306,6 @@ module conn_table (
     .room_ok            (room_ok),
     .lk_res_valid       (lk_res_valid),
     .lk_res_hit         (lk_res_hit),
-    .lk_res_way         (lk_res_way),
     .allow_valid        (allow_valid),
     .allow_ticket       (allow_ticket),
     .allow_hit          (allow_hit),
@@ -388,10 +386,10 @@ module conn_table (
 
   // scan jobs
   wire        job_empty;
-  wire [48:0] job_head;
+  wire [47:0] job_head;
 
   conn_table_fifo #(
-    .WIDTH (49),
+    .WIDTH (48),
     .DEPTH (16),
     .INDEX (4)
   ) u_jobs (
@@ -407,10 +405,10 @@ module conn_table (
   );
 
   assign job_valid = !job_empty;
-  assign job_scan = job_head[48];
-  assign job_handle = job_head[47:38];
-  assign job_tag = job_head[37:14];
-  assign job_offset = job_head[13:3];
+  assign job_scan = job_head[47];
+  assign job_handle = job_head[46:37];
+  assign job_tag = job_head[36:13];
+  assign job_offset = job_head[12:2];
 
   // contexts
   // A connection frame has two beats at least, and its first beat stops at
@@ -426,18 +424,18 @@ module conn_table (
     .push_context (fd_ctx[530:0]),
     .issue_take   (sram_read),
     .issue_fields (issue_fields),
-    .job_take     (job_pop && job_head[2]),
+    .job_take     (job_pop && job_head[1]),
     .job_context  (context_head)
   );
 
-  assign job_ctx = {job_head[0], context_head};
+  assign job_ctx = {1'b0, context_head};
 
   // SYN-ACK requests
   conn_table_synack u_synack (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
-    .take         (job_pop && job_head[1] && control_enable && control_respond),
+    .take         (job_pop && job_head[0] && control_enable && control_respond),
     .take_context (job_ctx),
     .syn_valid    (syn_valid),
     .syn_ctx      (syn_ctx)

@@ -12,7 +12,6 @@ module conn_table_wait (
 
   input  wire          lk_res_valid,
   input  wire          lk_res_hit,
-  input  wire          lk_res_way,
   output reg           allow_valid,
   output reg  [2:0]    allow_ticket,
   output reg           allow_hit,
@@ -40,7 +39,7 @@ module conn_table_wait (
   input  wire          job_full,
   output wire          decide,
   output wire [7:0]    verdict_word,
-  output wire [48:0]   job_word,
+  output wire [47:0]   job_word,
 
   output reg           ev_frame_admitted,
   output reg           ev_frame_dropped
@@ -68,7 +67,6 @@ module conn_table_wait (
   reg [3:0] open_tickets;
   reg [7:0] result_valid;
   reg [7:0] result_hit;
-  reg [7:0] result_way;
 
   assign ticket_ok = !open_tickets[3];
 
@@ -128,7 +126,6 @@ module conn_table_wait (
   wire       stored = result_valid[head_ticket];
   wire       arriving = lk_res_valid && arrival_ticket == head_ticket;
   wire       allowed = stored ? result_hit[head_ticket] : lk_res_hit;
-  wire       allow_way = head_challenge && (stored ? result_way[head_ticket] : lk_res_way);
 
   assign decide = (count != 4'd0) && (!head_challenge || stored || arriving) && !verdict_full && !job_full;
 
@@ -137,7 +134,7 @@ module conn_table_wait (
   wire syn = head_connection && head[W_SYN] && !admit;
 
   assign verdict_word = {admit, head[W_RECORD +: 7]};
-  assign job_word = {scan, head[W_HANDLE +: 10], head[W_TAG +: 24], head[W_OFFSET +: 11], head_connection, syn, allow_way};
+  assign job_word = {scan, head[W_HANDLE +: 10], head[W_TAG +: 24], head[W_OFFSET +: 11], head_connection, syn};
 
   wire consume = decide && head_challenge;
 
@@ -187,7 +184,6 @@ module conn_table_wait (
       always @(posedge clk) begin
         if (lk_res_valid && arrival_ticket == NUMBER) begin
           result_hit[k] <= lk_res_hit;
-          result_way[k] <= lk_res_way;
         end
       end
     end

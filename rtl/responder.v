@@ -39,7 +39,6 @@ module responder (
 
   output wire                ins_valid,
   output wire [127:0]        ins_source,
-  output wire                ins_way,
   input  wire                ins_ready,
 
   input  wire                rr_valid,
@@ -113,7 +112,6 @@ module responder (
   // record word: the context up to dport, then the fields of the reply
   localparam RECORD_SEQ = 451;
   localparam RECORD_ACK = 483;
-  localparam RECORD_WAY = 515;
   localparam RECORD_TYPE = 516;
   localparam RECORD_COOKIE = 518;
 
@@ -245,7 +243,7 @@ module responder (
   end
 
   wire [1:0] dec_type = dec_partial_q ? TYPE_ACK : (dec_token_valid_q ? TYPE_CHECK : TYPE_FRESH);
-  wire [518:0] dec_record = {control_cookie, dec_type, dec_ctx_q[CTX_ALLOW_WAY], dec_ack_number_q, dec_ctx_q[CTX_ACK +: 32], dec_ctx_q[450:0]};
+  wire [518:0] dec_record = {control_cookie, dec_type, 1'b0, dec_ack_number_q, dec_ctx_q[CTX_ACK +: 32], dec_ctx_q[450:0]};
   wire [518:0] syn_record = {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
   wire [518:0] new_record = dec_valid_q ? dec_record : syn_record;
 
@@ -621,7 +619,6 @@ module responder (
 
   assign ins_valid = head_finished & head_allowed & ~inserted[head];
   assign ins_source = head_record[CTX_SRC_IP +: 128];
-  assign ins_way = head_record[RECORD_WAY];
 
   wire insert_done = ins_valid & ins_ready;
 

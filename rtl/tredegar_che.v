@@ -230,10 +230,8 @@ module tredegar_che #(
   wire [127:0] lk_source;
   wire         lk_res_valid;
   wire         lk_res_hit;
-  wire         lk_res_way;
   wire         ins_valid;
   wire [127:0] ins_source;
-  wire         ins_way;
   wire         ins_ready;
   wire         al_init_done;
   wire [5:0]   age_epoch;
@@ -448,7 +446,6 @@ module tredegar_che #(
     .lk_source         (lk_source),
     .lk_res_valid      (lk_res_valid),
     .lk_res_hit        (lk_res_hit),
-    .lk_res_way        (lk_res_way),
     .sh_a_valid        (sh_a_valid),
     .sh_a_slot         (sh_a_slot),
     .sh_a_epoch_word   (sh_a_epoch_word),
@@ -565,10 +562,8 @@ module tredegar_che #(
     .lk_source     (lk_source),
     .lk_res_valid  (lk_res_valid),
     .lk_res_hit    (lk_res_hit),
-    .lk_res_way    (lk_res_way),
     .ins_valid     (ins_valid),
     .ins_source    (ins_source),
-    .ins_way       (ins_way),
     .ins_ready     (ins_ready),
     .al_init_done  (al_init_done),
     .age_epoch     (age_epoch)
@@ -611,7 +606,6 @@ module tredegar_che #(
     .sh_res_hash         (sh_res_hash),
     .ins_valid           (ins_valid),
     .ins_source          (ins_source),
-    .ins_way             (ins_way),
     .ins_ready           (ins_ready),
     .rr_valid            (rr_valid),
     .rr_frame_src_mac    (rr_frame_src_mac),
