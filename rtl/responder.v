@@ -112,8 +112,8 @@ module responder (
   // record word: the context up to dport, then the fields of the reply
   localparam RECORD_SEQ = 451;
   localparam RECORD_ACK = 483;
-  localparam RECORD_TYPE = 516;
-  localparam RECORD_COOKIE = 518;
+  localparam RECORD_TYPE = 515;
+  localparam RECORD_COOKIE = 517;
 
   localparam [1:0] TYPE_SYN = 2'd0;
   localparam [1:0] TYPE_FRESH = 2'd1;
@@ -196,11 +196,11 @@ module responder (
   reg [INDEX_WIDTH-1:0] tail;
   reg [INDEX_WIDTH:0] count;
 
-  wire [519*RECORDS-1:0] record_headers;
+  wire [518*RECORDS-1:0] record_headers;
   wire [64*RECORDS-1:0] record_tokens;
   wire [50*RECORDS-1:0] record_sums;
 
-  wire [518:0] head_record = record_headers[519*head +: 519];
+  wire [517:0] head_record = record_headers[518*head +: 518];
   wire [63:0] head_token = record_tokens[64*head +: 64];
   wire [49:0] head_sums = record_sums[50*head +: 50];
 
@@ -243,9 +243,9 @@ module responder (
   end
 
   wire [1:0] dec_type = dec_partial_q ? TYPE_ACK : (dec_token_valid_q ? TYPE_CHECK : TYPE_FRESH);
-  wire [518:0] dec_record = {control_cookie, dec_type, 1'b0, dec_ack_number_q, dec_ctx_q[CTX_ACK +: 32], dec_ctx_q[450:0]};
-  wire [518:0] syn_record = {1'b0, TYPE_SYN, 1'b0, syn_hold[482:451], 32'd0, syn_hold[450:0]};
-  wire [518:0] new_record = dec_valid_q ? dec_record : syn_record;
+  wire [517:0] dec_record = {control_cookie, dec_type, dec_ack_number_q, dec_ctx_q[CTX_ACK +: 32], dec_ctx_q[450:0]};
+  wire [517:0] syn_record = {1'b0, TYPE_SYN, syn_hold[482:451], 32'd0, syn_hold[450:0]};
+  wire [517:0] new_record = dec_valid_q ? dec_record : syn_record;
 
   // Checksum bases of the new record over three cycles. The first sums are
   // made on both sources and picked afterwards, which keeps the wide
@@ -255,7 +255,7 @@ module responder (
   // the ipv6 flag off the adders. The mapped prefixes add 0xffff twice, zero
   // in one's complement, and no sum is zero, so the checksums do not change.
   function [73:0] first_sums;
-    input [518:0] record;
+    input [517:0] record;
     input [15:0] flags_word;
     reg [127:0] source;
     reg [127:0] destination;
@@ -352,7 +352,7 @@ module responder (
   wire request_from_head = second_at_head & ~create_request;
   wire select = create_request | second_at_head;
   wire [INDEX_WIDTH-1:0] request_index = create_request ? tail : head;
-  wire [518:0] request_record = create_request ? new_record : head_record;
+  wire [517:0] request_record = create_request ? new_record : head_record;
   wire [1:0] request_type = request_record[RECORD_TYPE +: 2];
   wire [1:0] request_token = dec_token_q[63:62];
   wire check_first = create_request & (request_type == TYPE_CHECK);
@@ -442,7 +442,7 @@ module responder (
     result_hash <= sh_res_hash[61:0];
   end
 
-  wire [518:0] result_record = record_headers[519*result_index +: 519];
+  wire [517:0] result_record = record_headers[518*result_index +: 518];
   wire [63:0] result_token = record_tokens[64*result_index +: 64];
   wire [49:0] result_sums = record_sums[50*result_index +: 50];
   wire [1:0] result_type = result_record[RECORD_TYPE +: 2];
@@ -603,7 +603,7 @@ module responder (
         .finish        (finish_stage_3 & (finish_index_3 == index)),
         .finish_token  (finish_token_3),
         .finish_sums   (finish_sums),
-        .header        (record_headers[519*index +: 519]),
+        .header        (record_headers[518*index +: 518]),
         .token         (record_tokens[64*index +: 64]),
         .sums          (record_sums[50*index +: 50])
       );

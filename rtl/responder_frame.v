@@ -10,7 +10,7 @@ module responder_frame (
 
   input  wire         head_sendable,
   input  wire         head_drop,
-  input  wire [518:0] head_record,
+  input  wire [517:0] head_record,
   input  wire [63:0]  head_token,
   input  wire [49:0]  head_sums,
   output wire         release_head,

@@ -1,5 +1,5 @@
 module responder_header (
-  input  wire [518:0] record,
+  input  wire [517:0] record,
   input  wire [63:0]  token,
   input  wire [1:0]   kind,
   input  wire [15:0]  ip_checksum,

@@ -3,7 +3,7 @@ module responder_record (
   input  wire         scan_en,
 
   input  wire         create,
-  input  wire [518:0] create_header,
+  input  wire [517:0] create_header,
   input  wire [63:0]  create_token,
 
   input  wire         base_write,
@@ -13,7 +13,7 @@ module responder_record (
   input  wire [63:0]  finish_token,
   input  wire [49:0]  finish_sums,
 
-  output reg  [518:0] header,
+  output reg  [517:0] header,
   output reg  [63:0]  token,
   output reg  [49:0]  sums
 );
