@@ -52,14 +52,18 @@ module front_end (
 
   `include "che_fields.vh"
 
-  wire [7:0] b [0:31];
+  // bytes past the end of the frame read as 0
+  wire [255:0] present;
+  wire [7:0]   b [0:31];
 
   genvar n;
   generate
     for (n = 0; n < 32; n = n + 1) begin : bytes
-      assign b[n] = ingress_data[8*n +: 8];
+      assign present[8*n +: 8] = ingress_data[8*n +: 8] & {8{ingress_keep[n]}};
+      assign b[n] = present[8*n +: 8];
     end
   endgenerate
+
 
   // frame state
   reg        discarding;
@@ -232,10 +236,15 @@ module front_end (
   wire [15:0] word12 = {b[12], b[13]};
   wire [15:0] word16 = {b[16], b[17]};
   wire [15:0] word20 = {b[20], b[21]};
+  // The ingress marks come from the raw bytes. A frame that ends inside the
+  // TPID at byte 16 or 20 reads its null bytes as 0, so there only 0x81
+  // followed by the end of the frame reads as a TPID (0x8100).
+  wire        cut16 = ingress_keep[16] && ingress_data[135:128] == 8'h81;
+  wire        cut20 = ingress_keep[20] && ingress_data[167:160] == 8'h81;
   wire        untagged = ingress_tags[0];
-  wire        tag0 = ingress_tags[1];
-  wire        tag1 = ingress_tags[2];
-  wire        tag2 = ingress_tags[3];
+  wire        tag0 = ingress_keep[17] ? ingress_tags[1] : (!untagged && !cut16);
+  wire        tag1 = ingress_keep[17] ? ingress_tags[2] : (!untagged && cut16);
+  wire        tag2 = ingress_keep[21] ? ingress_tags[3] : (tag1 && cut20);
   wire [15:0] ethertype = ({16{tag1}} & word20) | ({16{tag0}} & word16) | ({16{untagged}} & word12);
   wire [1:0]  vlans = {tag1, tag0};
 
@@ -322,7 +331,7 @@ module front_end (
     tcp_end_beat <= tcp_end[6:5];
     tcp_end_byte <= tcp_end[4:0];
     frame_ip_last <= ip_last;
-    saved_bytes <= ingress_data[255:176];
+    saved_bytes <= present[255:176];
   end
 
   // addresses, from beats 0 and 1
@@ -403,7 +412,7 @@ module front_end (
   );
 
   always @(posedge beat1_clk)
-    beat1_bytes <= ingress_data[255:16];
+    beat1_bytes <= present[255:16];
 
   // TCP header, from beats 1 and 2
   wire [7:0] window [2:63];
