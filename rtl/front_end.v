@@ -64,7 +64,6 @@ module front_end (
     end
   endgenerate
 
-
   // frame state
   reg        discarding;
   reg [1:0]  index;
@@ -278,15 +277,10 @@ module front_end (
   // the TCP header starts at byte 34 + 4 * position (0 to 12)
   wire [3:0] position = {2'b00, vlans} + (ipv4 ? ihl - 4'd5 : 4'd5);
 
-  // IP payload and its last byte in the frame
+  // IP payload
   wire [5:0]  header_bytes = {ihl, 2'b00};
   wire [15:0] ip_length = ipv4 ? total_length - {10'd0, header_bytes} : payload_length;
   wire        ip_short = ipv4 && total_length < {10'd0, header_bytes};
-  wire [5:0]  v4_last_offset = 6'd13 + {2'b00, vlans, 2'b00};
-  wire [5:0]  v6_last_offset = 6'd53 + {2'b00, vlans, 2'b00};
-  wire [16:0] v4_last = {1'b0, total_length} + {11'd0, v4_last_offset};
-  wire [16:0] v6_last = {1'b0, payload_length} + {11'd0, v6_last_offset};
-  wire [16:0] ip_last = ipv4 ? v4_last : v6_last;
   wire [6:0]  tcp_end = 7'd47 + {1'b0, position, 2'b00};
 
   // beat 0 registers
@@ -303,7 +297,6 @@ module front_end (
   reg         frame_ip_short;
   reg [1:0]   tcp_end_beat;
   reg [4:0]   tcp_end_byte;
-  reg [16:0]  frame_ip_last;
   reg [79:0]  saved_bytes;
 
   wire zero_clk;
@@ -330,7 +323,6 @@ module front_end (
     frame_ip_short <= ip_short;
     tcp_end_beat <= tcp_end[6:5];
     tcp_end_byte <= tcp_end[4:0];
-    frame_ip_last <= ip_last;
     saved_bytes <= present[255:176];
   end
 
@@ -471,22 +463,6 @@ module front_end (
   wire [15:0] tcp_length = length_negative ? 16'd0
                            : {borrow ? length_high_less : frame_ip_length[15:6], length_low[3:0], frame_ip_length[1:0]};
 
-  // clamp to a frame that ends by beat 2
-  wire ip_past = frame_ip_last[16:5] > {10'd0, index};
-  wire ip_in = frame_ip_last[16:5] == {10'd0, index};
-  wire ip_beyond = ingress_last && (ip_past || (ip_in && !ingress_keep[frame_ip_last[4:0]]));
-
-  // bytes in the last beat, whose keep is set from bit 0 upwards
-  reg [5:0] keep_count;
-  integer j;
-
-  always @(*) begin
-    keep_count = {ingress_keep[31], 5'd0};
-    for (j = 1; j < 32; j = j + 1)
-      keep_count[4:0] = keep_count[4:0] | ({5{ingress_keep[j-1] && !ingress_keep[j]}} & j[4:0]);
-  end
-
-  wire [6:0] frame_end = {index, 5'd0} + {1'b0, keep_count};
   wire [7:0] payload_offset = 8'd34 + {2'b00, frame_position, 2'b00} + {2'b00, data_offset, 2'b00};
 
   // descriptor registers
@@ -496,8 +472,6 @@ module front_end (
   reg [31:0]  fd_ack;
   reg [15:0]  fd_length;
   reg [7:0]   fd_payload;
-  reg         fd_clamp;
-  reg [6:0]   fd_frame_end;
 
   wire describe_clk;
 
@@ -518,14 +492,7 @@ module front_end (
     fd_ack <= ack;
     fd_length <= tcp_length;
     fd_payload <= payload_offset;
-    fd_clamp <= ip_beyond;
-    fd_frame_end <= frame_end;
   end
-
-  // Payload cut short by the frame end is clamped on the way out, which keeps
-  // the subtraction off the descriptor cycle.
-  wire [8:0]  available = {2'b00, fd_frame_end} - {1'b0, fd_payload};
-  wire [15:0] fd_len = !fd_clamp ? fd_length : (available[8] ? 16'd0 : {8'd0, available[7:0]});
 
   assign fd_offset = {3'd0, fd_payload};
 
@@ -540,7 +507,7 @@ module front_end (
   assign fd_ctx[CTX_DPORT +: 16] = fd_dport;
   assign fd_ctx[CTX_SEQ +: 32] = fd_seq;
   assign fd_ctx[CTX_ACK +: 32] = fd_ack;
-  assign fd_ctx[CTX_LEN +: 16] = fd_len;
+  assign fd_ctx[CTX_LEN +: 16] = fd_length;
   assign fd_ctx[CTX_ALLOW_WAY] = 1'b0;
 
 endmodule

@@ -224,7 +224,7 @@ module scanner (
   wire [71:0]   record_tag;
   wire [1595:0] record_ctx;
   wire [95:0]   record_seq;
-  wire [23:0]   record_len;
+  wire [23:0]   record_end_low;
   wire [95:0]   record_end_next;
   wire [2:0]    record_slot_valid;
   wire [14:0]   record_slot;
@@ -260,6 +260,7 @@ module scanner (
   reg       current_store;
   reg [4:0] current_slot;
   reg [2:0] current_rows;
+  reg [31:0] current_end;
 
   wire [2:0] record_free = ~record_busy | record_finishing;
   wire [1:0] free_record = record_free[0] ? 2'd0 : record_free[1] ? 2'd1 : 2'd2;
@@ -272,8 +273,12 @@ module scanner (
 
   assign job_pop = pop;
 
+  // An IP length past every frame ends the segment at beat 63, so that the
+  // frame's own end cuts it.
   wire [15:0] job_len = job_ctx[CTX_LEN +: 16];
-  wire [10:0] job_end = job_offset + job_len[10:0] - 11'd1;
+  wire [11:0] job_reach = {1'b0, job_offset} + {1'b0, job_len[10:0]} - 12'd1;
+  wire        job_far = (|job_len[15:11]) | job_reach[11];
+  wire [10:0] job_end = job_far ? 11'h7FF : job_reach[10:0];
   wire [2:0]  job_rows = job_len[7:5] + {2'd0, job_len[4:0] != 5'd0};
   wire        slot_free_found;
   wire [4:0]  slot_free;
@@ -307,6 +312,7 @@ module scanner (
       current_store <= reserve;
       current_slot <= slot_free;
       current_rows <= job_rows;
+      current_end <= job_ctx[CTX_SEQ +: 32] + {16'd0, job_len};
     end
   end
 
@@ -317,13 +323,65 @@ module scanner (
   wire beat_item_last = beat_index == current_last;
   wire [5:0] next_index = move_index + 6'd1;
 
+  // last byte of the frame in the beat, from keep bits set from bit 0 upwards
+  reg [4:0] frame_stop;
+  integer j;
+
+  always @(*) begin
+    frame_stop = {5{sb_keep[31]}};
+    for (j = 0; j < 31; j = j + 1)
+      frame_stop = frame_stop | ({5{sb_keep[j] & !sb_keep[j+1]}} & j[4:0]);
+  end
+
+  // A frame that ends before the segment's IP length cuts the segment at its
+  // last byte. One that ends before the payload leaves an empty item, which
+  // only frees the record.
+  wire before_payload = (beat_index < current_first) | (beat_item_first & (frame_stop < current_start));
+  wire empty_item = sb_valid & frame_open & current_scan & sb_last & (beat_index <= current_last) & before_payload;
+  wire cut = sb_last & !before_payload & (!beat_item_last | (frame_stop < current_stop));
+  wire cut_item = beat_item & cut;
+  wire frame_item = beat_item | empty_item;
+
+  // A record takes its segment end a cycle after its job, and a cut end a
+  // cycle after the keep decode. The cut end adds to the low bits of seq
+  // and takes the upper bits or their increment, made after the job. The
+  // successor search of either ends before the tail reaches the select.
+  reg        settle;
+  reg [20:0] current_seq_up;
+  reg        cut_pending;
+  reg [1:0]  cut_record;
+  reg [10:0] cut_length;
+
+  wire [31:0] current_seq = pick32(record_seq, current_record);
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      settle <= 1'b0;
+      cut_pending <= 1'b0;
+    end else begin
+      settle <= allocate;
+      cut_pending <= cut_item;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (settle)
+      current_seq_up <= current_seq[31:11] + 21'd1;
+    if (cut_item) begin
+      cut_record <= current_record;
+      cut_length <= {beat_index, frame_stop} - {current_first, current_start} + 11'd1;
+    end
+  end
+
+  wire [11:0] cut_low = {1'b0, current_seq[10:0]} + {1'b0, cut_length};
+  wire [31:0] cut_end_next = {cut_low[11] ? current_seq_up : current_seq[31:11], cut_low[10:0]};
+
   // beats turned to the payload start
   wire [255:0] turn1 = current_start[0] ? {sb_data[7:0], sb_data[255:8]} : sb_data;
   wire [255:0] turn2 = current_start[1] ? {turn1[15:0], turn1[255:16]} : turn1;
   wire [255:0] turn3 = current_start[2] ? {turn2[31:0], turn2[255:32]} : turn2;
   wire [255:0] turn4 = current_start[3] ? {turn3[63:0], turn3[255:64]} : turn3;
   wire [255:0] turned = current_start[4] ? {turn4[127:0], turn4[255:128]} : turn4;
-  wire next_in_window = (next_index >= current_first) & (next_index <= current_last);
 
   // segment store
 
@@ -369,7 +427,7 @@ module scanner (
     .beat_data    (turned),
     .beat_index   (beat_index[2:0] - current_first[2:0]),
     .beat_start   (current_start),
-    .beat_last    (beat_item_last),
+    .beat_last    (beat_item_last | sb_last),
     .beat_rows    (current_rows),
     .beat_slot    (current_slot),
     .read_request (replay_read),
@@ -403,7 +461,7 @@ module scanner (
 
   wire freeze = third_valid & third_head & !third_replay & !record_resolved[third_record];
   wire advance = !freeze;
-  wire item_in = beat_item | replay_arriving;
+  wire item_in = frame_item | replay_arriving;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -419,11 +477,13 @@ module scanner (
 
   always @(posedge clk) begin
     if (advance) begin
-      first_replay <= !beat_item;
-      first_head <= beat_item ? beat_item_first : replay_arriving_first;
-      first_tail <= beat_item ? beat_item_last : replay_arriving_last;
+      first_replay <= !frame_item;
+      first_head <= frame_item ? (beat_item_first | empty_item) : replay_arriving_first;
+      first_tail <= frame_item ? (beat_item_last | sb_last) : replay_arriving_last;
       first_record <= current_record;
-      first_stop <= !beat_item ? replay_arriving_stop : beat_item_first ? current_head_stop : beat_item_last ? current_stop : 5'd31;
+      first_stop <= !frame_item ? replay_arriving_stop
+                    : beat_item_first ? (cut ? frame_stop - current_start : current_head_stop)
+                    : cut ? frame_stop : beat_item_last ? current_stop : 5'd31;
       second_replay <= first_replay;
       second_head <= first_head;
       second_tail <= first_tail;
@@ -544,7 +604,9 @@ module scanner (
   assign scan_hold = hold;
 
   // replay reads in free cycles
-  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & next_in_window) : (frame_open & current_scan & in_window));
+  // any beat up to the segment's last may carry an item, an empty one too
+  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & (next_index <= current_last))
+                                                : (frame_open & current_scan & (beat_index <= current_last)));
   assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next & (hold_next | !payload_possible);
 
   // scan read port
@@ -615,7 +677,7 @@ module scanner (
   generate
     for (r = 0; r < 3; r = r + 1) begin : record_fields
       assign record_seq[r*32 +: 32] = record_ctx[r*532 + CTX_SEQ +: 32];
-      assign record_len[r*8 +: 8] = record_ctx[r*532 + CTX_LEN +: 8];
+      assign record_end_low[r*8 +: 8] = record_end_next[r*32 +: 8];
     end
 
     for (r = 0; r < 3; r = r + 1) begin : record
@@ -627,6 +689,11 @@ module scanner (
         .job_handle        (job_handle),
         .job_tag           (job_tag),
         .job_ctx           (job_ctx),
+        .settle            (settle & (current_record == r)),
+        .settle_end_next   (current_end),
+        .cut               (cut_pending & (cut_record == r)),
+        .cut_end_next      (cut_end_next),
+        .empty             (empty_item & (current_record == r)),
         .reserve           (reserve),
         .reserve_slot      (slot_free),
         .busy              (record_busy[r]),
@@ -1162,10 +1229,13 @@ module scanner (
   always @(posedge clk)
     room <= closing_held < 6'd8;
 
+  // a stored segment holds what its frame held, up to its cut end
+  wire [31:0] closing_seq = pick32(record_seq, closing_record);
+
   always @(posedge clk) begin
     finishing_handle <= pick10(record_handle, closing_record);
-    finishing_seq <= pick32(record_seq, closing_record);
-    finishing_len <= pick8(record_len, closing_record);
+    finishing_seq <= closing_seq;
+    finishing_len <= pick8(record_end_low, closing_record) - closing_seq[7:0];
     finishing_slot <= pick5(record_slot, closing_record);
   end
 
@@ -1221,9 +1291,11 @@ module scanner (
   reg [9:0]  bank_handle_q;
   reg [31:0] bank_seq_q;
 
+  // a cut record searches again, ahead of the other searches
   wire [1:0] bank_record = bank_pending[0] ? 2'd0 : bank_pending[1] ? 2'd1 : 2'd2;
-  wire bank_for_record = |bank_pending;
-  wire bank_for_replay = !bank_for_record & replay_bank_pending;
+  wire bank_any_record = |bank_pending;
+  wire bank_for_record = !cut_pending & bank_any_record;
+  wire bank_for_replay = !cut_pending & !bank_any_record & replay_bank_pending;
 
   assign bank_handle = bank_handle_q;
   assign bank_seq = bank_seq_q;
@@ -1232,14 +1304,15 @@ module scanner (
     if (!core_rst_n)
       bank_valid <= 1'b0;
     else
-      bank_valid <= bank_for_record | bank_for_replay;
+      bank_valid <= cut_pending | bank_for_record | bank_for_replay;
   end
 
   always @(posedge clk) begin
-    bank_replay <= !bank_for_record;
-    bank_target <= bank_record;
-    bank_handle_q <= bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
-    bank_seq_q <= bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
+    bank_replay <= !cut_pending & !bank_any_record;
+    bank_target <= cut_pending ? cut_record : bank_record;
+    bank_handle_q <= cut_pending ? pick10(record_handle, cut_record)
+                     : bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
+    bank_seq_q <= cut_pending ? cut_end_next : bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
   end
 
   wire bank_replay_load = bank_valid & bank_replay;
@@ -1250,9 +1323,9 @@ module scanner (
       always @(posedge clk) begin
         if (!core_rst_n)
           bank_pending[r] <= 1'b0;
-        else if (allocate & (free_record == r))
+        else if (settle & (current_record == r))
           bank_pending[r] <= 1'b1;
-        else if (bank_for_record & (bank_record == r))
+        else if ((bank_for_record & (bank_record == r)) | (cut_pending & (cut_record == r)))
           bank_pending[r] <= 1'b0;
       end
     end

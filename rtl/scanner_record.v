@@ -7,6 +7,11 @@ module scanner_record (
   input  wire [9:0]   job_handle,
   input  wire [23:0]  job_tag,
   input  wire [531:0] job_ctx,
+  input  wire         settle,
+  input  wire [31:0]  settle_end_next,
+  input  wire         cut,
+  input  wire [31:0]  cut_end_next,
+  input  wire         empty,
   input  wire         reserve,
   input  wire [4:0]   reserve_slot,
 
@@ -68,12 +73,7 @@ module scanner_record (
   output reg  [31:0]  successor
 );
 
-  `include "che_fields.vh"
-
   reg window;
-
-  wire [31:0] seq = job_ctx[CTX_SEQ +: 32];
-  wire [15:0] len = job_ctx[CTX_LEN +: 16];
 
   wire capture = window & wb_valid & (wb_handle == handle);
   wire replaced = repl_valid & (repl_handle == handle) & busy;
@@ -92,9 +92,21 @@ module scanner_record (
     handle <= job_handle;
     tag <= job_tag;
     ctx <= job_ctx;
-    end_next <= seq + {16'd0, len};
     slot <= reserve_slot;
   end
+
+  // segment end, a cycle after the job, cut later at the frame's end
+  wire end_clk;
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (settle | cut),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always @(posedge end_clk)
+    end_next <= cut ? cut_end_next : settle_end_next;
 
   // record life
   always @(posedge clk) begin
@@ -135,8 +147,9 @@ module scanner_record (
         need_read <= 1'b0;
       if (answer_ok)
         resolved <= 1'b1;
-      // an answer read before the replacement is stale, so the segment is dropped
-      if (replaced & resolved)
+      // an answer read before the replacement is stale, so the segment is
+      // dropped, and a segment cut before its payload has nothing to take
+      if ((replaced & resolved) | empty)
         killed <= 1'b1;
       // a segment that may be stored is waited for by a replay of its
       // connection until it has been committed
