@@ -242,6 +242,10 @@ module scanner (
   wire [2:0]    record_closing;
   wire [2:0]    record_finishing;
   wire [2:0]    record_store_wait;
+  wire [2:0]    record_parked;
+  wire [2:0]    record_park_ready;
+  wire [2:0]    record_park;
+  wire [2:0]    record_unpark;
   wire [95:0]   record_same_handle;
   wire [95:0]   record_successor;
 
@@ -262,7 +266,7 @@ module scanner (
   reg [2:0] current_rows;
   reg [31:0] current_end;
 
-  wire [2:0] record_free = ~record_busy | record_finishing;
+  wire [2:0] record_free = ~record_busy | (record_finishing & ~record_parked);
   wire [1:0] free_record = record_free[0] ? 2'd0 : record_free[1] ? 2'd1 : 2'd2;
   wire first_move = sb_valid & sb_first;
   wire pop = job_valid & (!job_scan | (|record_free)) & (owed | first_move);
@@ -411,6 +415,8 @@ module scanner (
 
   wire [8:0]  replay_low = {1'b0, replay_seq[7:0]} + {1'b0, replay_len};
   wire        replay_start;
+  wire        direct_start;
+  reg  [2:0]  record_blocked;
 
   wire replay_busy = replay_run | (replay_drain != 2'd0);
   wire replay_read;
@@ -738,6 +744,10 @@ module scanner (
         .closing           (record_closing[r]),
         .finishing         (record_finishing[r]),
         .store_wait        (record_store_wait[r]),
+        .park              (record_park[r]),
+        .unpark            (record_unpark[r]),
+        .parked            (record_parked[r]),
+        .park_ready        (record_park_ready[r]),
         .bank_load         (bank_grant[r]),
         .bank_handle_match (bank_handle_match),
         .bank_seq_match    (bank_seq_match),
@@ -752,7 +762,7 @@ module scanner (
   endgenerate
 
   // segments still in their records, for the table's replacements
-  assign seg_busy = record_busy & ~record_finishing;
+  assign seg_busy = record_busy & ~(record_finishing & ~record_parked);
   assign seg_handles = record_handle;
 
   // segment of each stage item
@@ -855,7 +865,8 @@ module scanner (
   wire head_in_order = start_loop ? start_loop_in_order : (start_in_order | start_closed);
   // a replay killed by the replacement of its entry holds back no segment
   // of the connection that now owns the handle
-  wire replay_waiting = use_loop ? replay_start : (replay_run & !replay_wait & !replay_killed & (replay_handle == pick10(record_handle, third_record)));
+  wire replay_waiting = use_loop ? direct_start : ((replay_run & !replay_wait & !replay_killed & (replay_handle == pick10(record_handle, third_record)))
+                                                   | record_blocked[third_record]);
   wire record_go = !record_killed[third_record] & (loop_head ? (head_ok & head_in_order & !replay_waiting) : record_taken[third_record]);
   wire enable = loop_replay ? !replay_killed : record_go;
 
@@ -943,7 +954,6 @@ module scanner (
   reg [9:0]   trigger_handle;
   reg [23:0]  trigger_tag;
   reg [31:0]  trigger_end_next;
-  reg [31:0]  trigger_following;
   reg [4:0]   trigger_slot;
 
   always @(posedge clk) begin
@@ -963,17 +973,50 @@ module scanner (
       trigger_handle <= third_handle;
       trigger_tag <= third_tag;
       trigger_end_next <= third_end_next;
-      trigger_following <= following;
       trigger_slot <= following_slot;
     end
   end
 
   wire trigger_closed = trigger_replay ? replay_state[ST_CLOSED] : frame_state[ST_CLOSED];
   wire replay_handover = replay_wait & (trigger_handle == replay_handle);
-  assign replay_start = trigger & !trigger_closed & (trigger_replay | !replay_busy | replay_handover);
-  wire [31:0] drop_mask = (trigger & !replay_start) ? (trigger_following & slot_valid) : 32'd0;
+
+  // A gap filled while the replay serves another connection parks its
+  // record, which starts the replay once the unit is free, oldest record
+  // number first. Parked records go before a new trigger.
+  wire any_parked = |record_parked;
+  assign direct_start = trigger & !trigger_closed & (trigger_replay | replay_handover | (!replay_busy & !any_parked));
+  wire park = trigger & !trigger_closed & !direct_start;
+  wire [1:0] parked_pick = record_park_ready[0] ? 2'd0 : record_park_ready[1] ? 2'd1 : 2'd2;
+  wire parked_go = !replay_busy & (|record_park_ready);
+  wire [31:0] parked_following = pick32(record_successor, parked_pick) & slot_valid;
+  wire parked_start = parked_go & (|parked_following) & !record_killed[parked_pick];
+
+  assign record_park = park ? (3'd1 << trigger_record) : 3'd0;
+  assign record_unpark = parked_go ? (3'd1 << parked_pick) : 3'd0;
+
+  assign replay_start = direct_start | parked_start;
   wire replay_end = trigger_chain_end & !replay_start;
-  wire replay_copy = replay_start & !trigger_replay;
+  wire replay_copy = (direct_start & !trigger_replay) | parked_start;
+  wire [1:0] copy_record = parked_start ? parked_pick : trigger_record;
+
+  // a segment on the handle of a parked replay counts as early
+  wire [2:0] parked_next = (record_parked | record_park) & ~record_unpark;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : blocked_for
+      wire [2:0] same;
+      genvar p;
+      for (p = 0; p < 3; p = p + 1) begin : pair
+        assign same[p] = record_handle[p*10 +: 10] == record_handle[r*10 +: 10];
+      end
+      always @(posedge clk) begin
+        if (!core_rst_n)
+          record_blocked[r] <= 1'b0;
+        else
+          record_blocked[r] <= |(parked_next & same);
+      end
+    end
+  endgenerate
 
   // a replay that runs out of stored segments waits while segments of its
   // connection counted as early are still to be committed, so that none is
@@ -994,6 +1037,8 @@ module scanner (
   always @(posedge clk) begin
     if (select & loop_replay)
       replay_state <= state_out;
+    else if (parked_start)
+      replay_state <= pick22(record_known_state, parked_pick);
     else if (replay_copy)
       replay_state <= frame_state;
     if (select & !loop_replay)
@@ -1098,12 +1143,12 @@ module scanner (
   );
 
   always @(posedge clk) begin
-    if (late_valid) begin
-      if (late_replay | replay_copy)
-        digits_replay <= digits_out;
-      if (!late_replay)
-        digits_frame <= digits_out;
-    end
+    if (parked_start)
+      digits_replay <= {pick60(record_known_digits, parked_pick), 4'd0};
+    else if (late_valid & (late_replay | replay_copy))
+      digits_replay <= digits_out;
+    if (late_valid & !late_replay)
+      digits_frame <= digits_out;
   end
 
   // write-back
@@ -1271,7 +1316,6 @@ module scanner (
     .commit_handle     (finishing_handle),
     .commit_seq        (finishing_seq),
     .commit_len        (finishing_len),
-    .drop_mask         (drop_mask),
     .taken_valid       (replay_taken),
     .taken_slot        (replay_slot),
     .bank_handle       (bank_handle),
@@ -1373,10 +1417,10 @@ module scanner (
 
   always @(posedge clk) begin
     if (replay_start) begin
-      replay_slot <= trigger_slot;
-      replay_seq <= trigger_end_next;
-      replay_handle <= trigger_handle;
-      replay_tag <= trigger_tag;
+      replay_slot <= parked_start ? first_set(parked_following) : trigger_slot;
+      replay_seq <= parked_start ? pick32(record_end_next, parked_pick) : trigger_end_next;
+      replay_handle <= parked_start ? pick10(record_handle, parked_pick) : trigger_handle;
+      replay_tag <= parked_start ? pick24(record_tag, parked_pick) : trigger_tag;
       replay_row <= 3'd0;
       replay_rows <= 3'd0;
     end else if (replay_resume) begin
@@ -1423,7 +1467,7 @@ module scanner (
   );
 
   always @(posedge replay_ctx_clk)
-    replay_ctx <= pick_ctx(record_ctx, trigger_record);
+    replay_ctx <= pick_ctx(record_ctx, copy_record);
 
   // event pulses
   always @(posedge clk) begin

@@ -62,6 +62,11 @@ module scanner_record (
   output reg          finishing,
   output reg          store_wait,
 
+  input  wire         park,
+  input  wire         unpark,
+  output reg          parked,
+  output wire         park_ready,
+
   input  wire         bank_load,
   input  wire [31:0]  bank_handle_match,
   input  wire [31:0]  bank_seq_match,
@@ -74,6 +79,7 @@ module scanner_record (
 );
 
   reg window;
+  reg park_capture;
 
   wire capture = window & wb_valid & (wb_handle == handle);
   wire replaced = repl_valid & (repl_handle == handle) & busy;
@@ -123,6 +129,8 @@ module scanner_record (
       closing <= 1'b0;
       finishing <= 1'b0;
       store_wait <= 1'b0;
+      parked <= 1'b0;
+      park_capture <= 1'b0;
     end else if (allocate) begin
       busy <= 1'b1;
       slot_valid <= reserve;
@@ -136,11 +144,19 @@ module scanner_record (
       closing <= 1'b0;
       finishing <= 1'b0;
       store_wait <= 1'b0;
+      parked <= 1'b0;
+      park_capture <= 1'b0;
     end else begin
-      if (finishing) begin
+      // a parked record keeps its segment's context until its replay starts
+      if ((finishing & !parked) | unpark)
         busy <= 1'b0;
+      if (finishing)
         slot_valid <= 1'b0;
-      end
+      if (park)
+        parked <= 1'b1;
+      else if (unpark)
+        parked <= 1'b0;
+      park_capture <= park;
       if (answer_pending)
         need_read <= 1'b1;
       else if (read_granted)
@@ -181,7 +197,11 @@ module scanner_record (
       known_valid <= 1'b1;
   end
 
-  wire known_load = capture | (answer_ok & !known_valid);
+  // A parked record keeps the state after its segment, from its own
+  // write-back, for the replay that starts later.
+  assign park_ready = parked & !park_capture;
+
+  wire known_load = capture | park_capture | (answer_ok & !known_valid);
   wire known_clk;
 
   clock_gate u_known_gate (
@@ -192,10 +212,10 @@ module scanner_record (
   );
 
   always @(posedge known_clk) begin
-    known_ok <= capture ? (wb_tag == tag) : answer_entry_ok;
-    known_state <= capture ? wb_state : answer_state;
-    known_digits <= capture ? wb_digits : answer_digits;
-    known_next <= capture ? wb_next : answer_next;
+    known_ok <= (capture | park_capture) ? (wb_tag == tag) : answer_entry_ok;
+    known_state <= (capture | park_capture) ? wb_state : answer_state;
+    known_digits <= (capture | park_capture) ? wb_digits : answer_digits;
+    known_next <= (capture | park_capture) ? wb_next : answer_next;
   end
 
   // stored segments of the connection

@@ -22,7 +22,6 @@ module scanner_slots (
   input  wire [31:0]  commit_seq,
   input  wire [7:0]   commit_len,
 
-  input  wire [31:0]  drop_mask,
   input  wire         taken_valid,
   input  wire [4:0]   taken_slot,
 
@@ -76,7 +75,7 @@ module scanner_slots (
     end
   endgenerate
 
-  wire [31:0] freed = replaced | expired | drop_mask | taken_onehot;
+  wire [31:0] freed = replaced | expired | taken_onehot;
   wire [31:0] valid_next = (valid & ~freed) | commit_onehot;
   wire [31:0] reserved_next = (reserved | reserve_onehot) & ~(release_onehot | commit_onehot);
   wire [31:0] aged_next = epoch_advance ? ((aged | valid) & ~commit_onehot) : (aged & ~commit_onehot);
