@@ -42,6 +42,8 @@ module conn_table (
 
   input  wire [2:0]          seg_busy,
   input  wire [29:0]         seg_handles,
+  input  wire                seg_replay,
+  input  wire [9:0]          seg_replay_handle,
 
   output wire                lk_valid,
   output wire [127:0]        lk_source,
@@ -257,6 +259,8 @@ module conn_table (
     .job_pop            (job_pop),
     .seg_busy           (seg_busy),
     .seg_handles        (seg_handles),
+    .seg_replay         (seg_replay),
+    .seg_replay_handle  (seg_replay_handle),
     .allow_valid        (allow_valid),
     .allow_ticket       (allow_ticket),
     .allow_hit          (allow_hit),

@@ -22,6 +22,8 @@ module conn_table_entries (
   input  wire          job_pop,
   input  wire [2:0]    seg_busy,
   input  wire [29:0]   seg_handles,
+  input  wire          seg_replay,
+  input  wire [9:0]    seg_replay_handle,
 
   input  wire          allow_valid,
   input  wire [2:0]    allow_ticket,
@@ -181,8 +183,9 @@ module conn_table_entries (
   // Scan reads show an allocation only once its handshake ACK has reached the
   // scanner, because every read before that comes from an earlier frame. A
   // passing check that replaces an entry waits for the same point, and for
-  // the earlier segments on its handle to leave their records, so that none
-  // of them is dropped or writes the old tag over the new entry.
+  // the earlier segments on its handle to leave their records, and for the
+  // replay of their stored segments to end, so that none of them is dropped
+  // or writes the old tag over the new entry.
   reg  [4:0] popped_number;
   wire [7:0] arriving;
 
@@ -222,7 +225,9 @@ module conn_table_entries (
     end
   endgenerate
 
-  wire load_wait = check_victims[load_check] && (!check_arrived[load_check] || (|(check_ahead[load_check*3 +: 3] & load_same)));
+  wire load_replay = seg_replay && seg_replay_handle == load_handle;
+  wire load_wait = check_victims[load_check]
+                   && (!check_arrived[load_check] || (|(check_ahead[load_check*3 +: 3] & load_same)) || load_replay);
 
   always @(posedge clk) begin
     if (!core_rst_n) begin

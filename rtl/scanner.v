@@ -38,6 +38,8 @@ module scanner (
   input  wire [9:0]          repl_handle,
   output wire [2:0]          seg_busy,
   output wire [29:0]         seg_handles,
+  output wire                seg_replay,
+  output wire [9:0]          seg_replay_handle,
 
   output wire                dec_valid,
   output wire                dec_partial,
@@ -597,23 +599,40 @@ module scanner (
 
   wire [2:0] resolved_next = record_resolved | answer_ok;
   wire freeze_next = next_valid & next_head & !next_replay & !resolved_next[next_record];
-  wire hold_next = owed_next | freeze_next;
+
+  // any beat up to the segment's last may carry an item, an empty one too
+  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & (next_index <= current_last))
+                                                : (frame_open & current_scan & (beat_index <= current_last)));
+
+  // A check that replaces an entry waits for the replay on its handle, and a
+  // segment of the new connection waits for that check. Frozen at the select,
+  // such a segment would stop the replay's items, so while a replay of
+  // another connection on its handle runs or may start, the segment stays at
+  // the tap until its entry is known. Once begun, the wait lasts until then,
+  // so that replay reads can rely on it without the compares that start it.
+  wire replay_other;
+  reg  entry_hold;
+  wire entry_keep = entry_hold & !resolved_next[current_record] & frame_open & current_scan & (beat_index <= current_last);
+  wire entry_wait_next = entry_keep | (replay_other & payload_possible & (allocate | !resolved_next[current_record]));
+
+  wire hold_next = owed_next | freeze_next | entry_wait_next;
   reg  hold;
 
   always @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       hold <= 1'b0;
-    else
+      entry_hold <= 1'b0;
+    end else begin
       hold <= hold_next;
+      entry_hold <= entry_wait_next;
+    end
   end
 
   assign scan_hold = hold;
 
   // replay reads in free cycles
-  // any beat up to the segment's last may carry an item, an empty one too
-  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & (next_index <= current_last))
-                                                : (frame_open & current_scan & (beat_index <= current_last)));
-  assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next & (hold_next | !payload_possible);
+  assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next
+                       & (owed_next | freeze_next | entry_keep | !payload_possible);
 
   // scan read port
 
@@ -761,9 +780,12 @@ module scanner (
     end
   endgenerate
 
-  // segments still in their records, for the table's replacements
+  // segments still in their records or in the replay, for the table's
+  // replacements
   assign seg_busy = record_busy & ~(record_finishing & ~record_parked);
   assign seg_handles = record_handle;
+  assign seg_replay = replay_busy;
+  assign seg_replay_handle = replay_handle;
 
   // segment of each stage item
 
@@ -998,6 +1020,33 @@ module scanner (
   wire replay_end = trigger_chain_end & !replay_start;
   wire replay_copy = (direct_start & !trigger_replay) | parked_start;
   wire [1:0] copy_record = parked_start ? parked_pick : trigger_record;
+
+  // a replay may start behind a tail whose connection holds stored segments
+  wire [2:0] record_holding;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : holding_for
+      assign record_holding[r] = |(record_same_handle[r*32 +: 32] & slot_valid);
+    end
+  endgenerate
+
+  wire [9:0]  open_handle = allocate ? job_handle : pick10(record_handle, current_record);
+  wire [23:0] open_tag = allocate ? job_tag : pick24(record_tag, current_record);
+  wire [2:0]  record_other;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : other_for
+      wire tail = (first_valid & first_tail & !first_replay & (first_record == r))
+                  | (second_valid & second_tail & !second_replay & (second_record == r))
+                  | (third_valid & third_tail & !third_replay & (third_record == r));
+      wire source = record_parked[r] | (tail & (record_holding[r] | commit_valid));
+      assign record_other[r] = source & (record_handle[r*10 +: 10] == open_handle) & (record_tag[r*24 +: 24] != open_tag);
+    end
+  endgenerate
+
+  assign replay_other = (|record_other)
+                        | (replay_busy & (replay_handle == open_handle) & (replay_tag != open_tag))
+                        | (trigger & (trigger_handle == open_handle) & (trigger_tag != open_tag));
 
   // a segment on the handle of a parked replay counts as early
   wire [2:0] parked_next = (record_parked | record_park) & ~record_unpark;

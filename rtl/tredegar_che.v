@@ -184,6 +184,8 @@ module tredegar_che #(
   wire [9:0]   repl_handle;
   wire [2:0]   seg_busy;
   wire [29:0]  seg_handles;
+  wire         seg_replay;
+  wire [9:0]   seg_replay_handle;
 
   // scanner tap
   wire         sb_valid;
@@ -444,6 +446,8 @@ module tredegar_che #(
     .repl_handle       (repl_handle),
     .seg_busy          (seg_busy),
     .seg_handles       (seg_handles),
+    .seg_replay        (seg_replay),
+    .seg_replay_handle (seg_replay_handle),
     .lk_valid          (lk_valid),
     .lk_source         (lk_source),
     .lk_res_valid      (lk_res_valid),
@@ -505,6 +509,8 @@ module tredegar_che #(
     .repl_handle       (repl_handle),
     .seg_busy          (seg_busy),
     .seg_handles       (seg_handles),
+    .seg_replay        (seg_replay),
+    .seg_replay_handle (seg_replay_handle),
     .dec_valid         (dec_valid),
     .dec_partial       (dec_partial),
     .dec_token_valid   (dec_token_valid),
