@@ -52,12 +52,15 @@ module front_end (
 
   `include "che_fields.vh"
 
-  wire [7:0] b [0:31];
+  // bytes past the end of the frame read as 0
+  wire [255:0] present;
+  wire [7:0]   b [0:31];
 
   genvar n;
   generate
     for (n = 0; n < 32; n = n + 1) begin : bytes
-      assign b[n] = ingress_data[8*n +: 8];
+      assign present[8*n +: 8] = ingress_data[8*n +: 8] & {8{ingress_keep[n]}};
+      assign b[n] = present[8*n +: 8];
     end
   endgenerate
 
@@ -232,10 +235,15 @@ module front_end (
   wire [15:0] word12 = {b[12], b[13]};
   wire [15:0] word16 = {b[16], b[17]};
   wire [15:0] word20 = {b[20], b[21]};
+  // The ingress marks come from the raw bytes. A frame that ends inside the
+  // TPID at byte 16 or 20 reads its null bytes as 0, so there only 0x81
+  // followed by the end of the frame reads as a TPID (0x8100).
+  wire        cut16 = ingress_keep[16] && ingress_data[135:128] == 8'h81;
+  wire        cut20 = ingress_keep[20] && ingress_data[167:160] == 8'h81;
   wire        untagged = ingress_tags[0];
-  wire        tag0 = ingress_tags[1];
-  wire        tag1 = ingress_tags[2];
-  wire        tag2 = ingress_tags[3];
+  wire        tag0 = ingress_keep[17] ? ingress_tags[1] : (!untagged && !cut16);
+  wire        tag1 = ingress_keep[17] ? ingress_tags[2] : (!untagged && cut16);
+  wire        tag2 = ingress_keep[21] ? ingress_tags[3] : (tag1 && cut20);
   wire [15:0] ethertype = ({16{tag1}} & word20) | ({16{tag0}} & word16) | ({16{untagged}} & word12);
   wire [1:0]  vlans = {tag1, tag0};
 
@@ -269,15 +277,10 @@ module front_end (
   // the TCP header starts at byte 34 + 4 * position (0 to 12)
   wire [3:0] position = {2'b00, vlans} + (ipv4 ? ihl - 4'd5 : 4'd5);
 
-  // IP payload and its last byte in the frame
+  // IP payload
   wire [5:0]  header_bytes = {ihl, 2'b00};
   wire [15:0] ip_length = ipv4 ? total_length - {10'd0, header_bytes} : payload_length;
   wire        ip_short = ipv4 && total_length < {10'd0, header_bytes};
-  wire [5:0]  v4_last_offset = 6'd13 + {2'b00, vlans, 2'b00};
-  wire [5:0]  v6_last_offset = 6'd53 + {2'b00, vlans, 2'b00};
-  wire [16:0] v4_last = {1'b0, total_length} + {11'd0, v4_last_offset};
-  wire [16:0] v6_last = {1'b0, payload_length} + {11'd0, v6_last_offset};
-  wire [16:0] ip_last = ipv4 ? v4_last : v6_last;
   wire [6:0]  tcp_end = 7'd47 + {1'b0, position, 2'b00};
 
   // beat 0 registers
@@ -294,7 +297,6 @@ module front_end (
   reg         frame_ip_short;
   reg [1:0]   tcp_end_beat;
   reg [4:0]   tcp_end_byte;
-  reg [16:0]  frame_ip_last;
   reg [79:0]  saved_bytes;
 
   wire zero_clk;
@@ -321,8 +323,7 @@ module front_end (
     frame_ip_short <= ip_short;
     tcp_end_beat <= tcp_end[6:5];
     tcp_end_byte <= tcp_end[4:0];
-    frame_ip_last <= ip_last;
-    saved_bytes <= ingress_data[255:176];
+    saved_bytes <= present[255:176];
   end
 
   // addresses, from beats 0 and 1
@@ -403,7 +404,7 @@ module front_end (
   );
 
   always @(posedge beat1_clk)
-    beat1_bytes <= ingress_data[255:16];
+    beat1_bytes <= present[255:16];
 
   // TCP header, from beats 1 and 2
   wire [7:0] window [2:63];
@@ -462,22 +463,6 @@ module front_end (
   wire [15:0] tcp_length = length_negative ? 16'd0
                            : {borrow ? length_high_less : frame_ip_length[15:6], length_low[3:0], frame_ip_length[1:0]};
 
-  // clamp to a frame that ends by beat 2
-  wire ip_past = frame_ip_last[16:5] > {10'd0, index};
-  wire ip_in = frame_ip_last[16:5] == {10'd0, index};
-  wire ip_beyond = ingress_last && (ip_past || (ip_in && !ingress_keep[frame_ip_last[4:0]]));
-
-  // bytes in the last beat, whose keep is set from bit 0 upwards
-  reg [5:0] keep_count;
-  integer j;
-
-  always @(*) begin
-    keep_count = {ingress_keep[31], 5'd0};
-    for (j = 1; j < 32; j = j + 1)
-      keep_count[4:0] = keep_count[4:0] | ({5{ingress_keep[j-1] && !ingress_keep[j]}} & j[4:0]);
-  end
-
-  wire [6:0] frame_end = {index, 5'd0} + {1'b0, keep_count};
   wire [7:0] payload_offset = 8'd34 + {2'b00, frame_position, 2'b00} + {2'b00, data_offset, 2'b00};
 
   // descriptor registers
@@ -487,8 +472,6 @@ module front_end (
   reg [31:0]  fd_ack;
   reg [15:0]  fd_length;
   reg [7:0]   fd_payload;
-  reg         fd_clamp;
-  reg [6:0]   fd_frame_end;
 
   wire describe_clk;
 
@@ -509,14 +492,7 @@ module front_end (
     fd_ack <= ack;
     fd_length <= tcp_length;
     fd_payload <= payload_offset;
-    fd_clamp <= ip_beyond;
-    fd_frame_end <= frame_end;
   end
-
-  // Payload cut short by the frame end is clamped on the way out, which keeps
-  // the subtraction off the descriptor cycle.
-  wire [8:0]  available = {2'b00, fd_frame_end} - {1'b0, fd_payload};
-  wire [15:0] fd_len = !fd_clamp ? fd_length : (available[8] ? 16'd0 : {8'd0, available[7:0]});
 
   assign fd_offset = {3'd0, fd_payload};
 
@@ -531,7 +507,7 @@ module front_end (
   assign fd_ctx[CTX_DPORT +: 16] = fd_dport;
   assign fd_ctx[CTX_SEQ +: 32] = fd_seq;
   assign fd_ctx[CTX_ACK +: 32] = fd_ack;
-  assign fd_ctx[CTX_LEN +: 16] = fd_len;
+  assign fd_ctx[CTX_LEN +: 16] = fd_length;
   assign fd_ctx[CTX_ALLOW_WAY] = 1'b0;
 
 endmodule

@@ -38,6 +38,8 @@ module scanner (
   input  wire [9:0]          repl_handle,
   output wire [2:0]          seg_busy,
   output wire [29:0]         seg_handles,
+  output wire                seg_replay,
+  output wire [9:0]          seg_replay_handle,
 
   output wire                dec_valid,
   output wire                dec_partial,
@@ -224,7 +226,7 @@ module scanner (
   wire [71:0]   record_tag;
   wire [1595:0] record_ctx;
   wire [95:0]   record_seq;
-  wire [23:0]   record_len;
+  wire [23:0]   record_end_low;
   wire [95:0]   record_end_next;
   wire [2:0]    record_slot_valid;
   wire [14:0]   record_slot;
@@ -242,6 +244,10 @@ module scanner (
   wire [2:0]    record_closing;
   wire [2:0]    record_finishing;
   wire [2:0]    record_store_wait;
+  wire [2:0]    record_parked;
+  wire [2:0]    record_park_ready;
+  wire [2:0]    record_park;
+  wire [2:0]    record_unpark;
   wire [95:0]   record_same_handle;
   wire [95:0]   record_successor;
 
@@ -260,8 +266,9 @@ module scanner (
   reg       current_store;
   reg [4:0] current_slot;
   reg [2:0] current_rows;
+  reg [31:0] current_end;
 
-  wire [2:0] record_free = ~record_busy | record_finishing;
+  wire [2:0] record_free = ~record_busy | (record_finishing & ~record_parked);
   wire [1:0] free_record = record_free[0] ? 2'd0 : record_free[1] ? 2'd1 : 2'd2;
   wire first_move = sb_valid & sb_first;
   wire pop = job_valid & (!job_scan | (|record_free)) & (owed | first_move);
@@ -272,8 +279,12 @@ module scanner (
 
   assign job_pop = pop;
 
+  // An IP length past every frame ends the segment at beat 63, so that the
+  // frame's own end cuts it.
   wire [15:0] job_len = job_ctx[CTX_LEN +: 16];
-  wire [10:0] job_end = job_offset + job_len[10:0] - 11'd1;
+  wire [11:0] job_reach = {1'b0, job_offset} + {1'b0, job_len[10:0]} - 12'd1;
+  wire        job_far = (|job_len[15:11]) | job_reach[11];
+  wire [10:0] job_end = job_far ? 11'h7FF : job_reach[10:0];
   wire [2:0]  job_rows = job_len[7:5] + {2'd0, job_len[4:0] != 5'd0};
   wire        slot_free_found;
   wire [4:0]  slot_free;
@@ -307,6 +318,7 @@ module scanner (
       current_store <= reserve;
       current_slot <= slot_free;
       current_rows <= job_rows;
+      current_end <= job_ctx[CTX_SEQ +: 32] + {16'd0, job_len};
     end
   end
 
@@ -317,13 +329,65 @@ module scanner (
   wire beat_item_last = beat_index == current_last;
   wire [5:0] next_index = move_index + 6'd1;
 
+  // last byte of the frame in the beat, from keep bits set from bit 0 upwards
+  reg [4:0] frame_stop;
+  integer j;
+
+  always @(*) begin
+    frame_stop = {5{sb_keep[31]}};
+    for (j = 0; j < 31; j = j + 1)
+      frame_stop = frame_stop | ({5{sb_keep[j] & !sb_keep[j+1]}} & j[4:0]);
+  end
+
+  // A frame that ends before the segment's IP length cuts the segment at its
+  // last byte. One that ends before the payload leaves an empty item, which
+  // only frees the record.
+  wire before_payload = (beat_index < current_first) | (beat_item_first & (frame_stop < current_start));
+  wire empty_item = sb_valid & frame_open & current_scan & sb_last & (beat_index <= current_last) & before_payload;
+  wire cut = sb_last & !before_payload & (!beat_item_last | (frame_stop < current_stop));
+  wire cut_item = beat_item & cut;
+  wire frame_item = beat_item | empty_item;
+
+  // A record takes its segment end a cycle after its job, and a cut end a
+  // cycle after the keep decode. The cut end adds to the low bits of seq
+  // and takes the upper bits or their increment, made after the job. The
+  // successor search of either ends before the tail reaches the select.
+  reg        settle;
+  reg [20:0] current_seq_up;
+  reg        cut_pending;
+  reg [1:0]  cut_record;
+  reg [10:0] cut_length;
+
+  wire [31:0] current_seq = pick32(record_seq, current_record);
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      settle <= 1'b0;
+      cut_pending <= 1'b0;
+    end else begin
+      settle <= allocate;
+      cut_pending <= cut_item;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (settle)
+      current_seq_up <= current_seq[31:11] + 21'd1;
+    if (cut_item) begin
+      cut_record <= current_record;
+      cut_length <= {beat_index, frame_stop} - {current_first, current_start} + 11'd1;
+    end
+  end
+
+  wire [11:0] cut_low = {1'b0, current_seq[10:0]} + {1'b0, cut_length};
+  wire [31:0] cut_end_next = {cut_low[11] ? current_seq_up : current_seq[31:11], cut_low[10:0]};
+
   // beats turned to the payload start
   wire [255:0] turn1 = current_start[0] ? {sb_data[7:0], sb_data[255:8]} : sb_data;
   wire [255:0] turn2 = current_start[1] ? {turn1[15:0], turn1[255:16]} : turn1;
   wire [255:0] turn3 = current_start[2] ? {turn2[31:0], turn2[255:32]} : turn2;
   wire [255:0] turn4 = current_start[3] ? {turn3[63:0], turn3[255:64]} : turn3;
   wire [255:0] turned = current_start[4] ? {turn4[127:0], turn4[255:128]} : turn4;
-  wire next_in_window = (next_index >= current_first) & (next_index <= current_last);
 
   // segment store
 
@@ -353,6 +417,8 @@ module scanner (
 
   wire [8:0]  replay_low = {1'b0, replay_seq[7:0]} + {1'b0, replay_len};
   wire        replay_start;
+  wire        direct_start;
+  reg  [2:0]  record_blocked;
 
   wire replay_busy = replay_run | (replay_drain != 2'd0);
   wire replay_read;
@@ -369,7 +435,7 @@ module scanner (
     .beat_data    (turned),
     .beat_index   (beat_index[2:0] - current_first[2:0]),
     .beat_start   (current_start),
-    .beat_last    (beat_item_last),
+    .beat_last    (beat_item_last | sb_last),
     .beat_rows    (current_rows),
     .beat_slot    (current_slot),
     .read_request (replay_read),
@@ -403,7 +469,7 @@ module scanner (
 
   wire freeze = third_valid & third_head & !third_replay & !record_resolved[third_record];
   wire advance = !freeze;
-  wire item_in = beat_item | replay_arriving;
+  wire item_in = frame_item | replay_arriving;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -419,11 +485,13 @@ module scanner (
 
   always @(posedge clk) begin
     if (advance) begin
-      first_replay <= !beat_item;
-      first_head <= beat_item ? beat_item_first : replay_arriving_first;
-      first_tail <= beat_item ? beat_item_last : replay_arriving_last;
+      first_replay <= !frame_item;
+      first_head <= frame_item ? (beat_item_first | empty_item) : replay_arriving_first;
+      first_tail <= frame_item ? (beat_item_last | sb_last) : replay_arriving_last;
       first_record <= current_record;
-      first_stop <= !beat_item ? replay_arriving_stop : beat_item_first ? current_head_stop : beat_item_last ? current_stop : 5'd31;
+      first_stop <= !frame_item ? replay_arriving_stop
+                    : beat_item_first ? (cut ? frame_stop - current_start : current_head_stop)
+                    : cut ? frame_stop : beat_item_last ? current_stop : 5'd31;
       second_replay <= first_replay;
       second_head <= first_head;
       second_tail <= first_tail;
@@ -531,21 +599,40 @@ module scanner (
 
   wire [2:0] resolved_next = record_resolved | answer_ok;
   wire freeze_next = next_valid & next_head & !next_replay & !resolved_next[next_record];
-  wire hold_next = owed_next | freeze_next;
+
+  // any beat up to the segment's last may carry an item, an empty one too
+  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & (next_index <= current_last))
+                                                : (frame_open & current_scan & (beat_index <= current_last)));
+
+  // A check that replaces an entry waits for the replay on its handle, and a
+  // segment of the new connection waits for that check. Frozen at the select,
+  // such a segment would stop the replay's items, so while a replay of
+  // another connection on its handle runs or may start, the segment stays at
+  // the tap until its entry is known. Once begun, the wait lasts until then,
+  // so that replay reads can rely on it without the compares that start it.
+  wire replay_other;
+  reg  entry_hold;
+  wire entry_keep = entry_hold & !resolved_next[current_record] & frame_open & current_scan & (beat_index <= current_last);
+  wire entry_wait_next = entry_keep | (replay_other & payload_possible & (allocate | !resolved_next[current_record]));
+
+  wire hold_next = owed_next | freeze_next | entry_wait_next;
   reg  hold;
 
   always @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       hold <= 1'b0;
-    else
+      entry_hold <= 1'b0;
+    end else begin
       hold <= hold_next;
+      entry_hold <= entry_wait_next;
+    end
   end
 
   assign scan_hold = hold;
 
   // replay reads in free cycles
-  wire payload_possible = allocate | (sb_valid ? (!sb_last & !sb_first & current_scan & next_in_window) : (frame_open & current_scan & in_window));
-  assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next & (hold_next | !payload_possible);
+  assign replay_read = replay_run & !replay_setup & !replay_sized & !replay_killed & (replay_row < replay_rows) & !freeze_next
+                       & (owed_next | freeze_next | entry_keep | !payload_possible);
 
   // scan read port
 
@@ -615,7 +702,7 @@ module scanner (
   generate
     for (r = 0; r < 3; r = r + 1) begin : record_fields
       assign record_seq[r*32 +: 32] = record_ctx[r*532 + CTX_SEQ +: 32];
-      assign record_len[r*8 +: 8] = record_ctx[r*532 + CTX_LEN +: 8];
+      assign record_end_low[r*8 +: 8] = record_end_next[r*32 +: 8];
     end
 
     for (r = 0; r < 3; r = r + 1) begin : record
@@ -627,6 +714,11 @@ module scanner (
         .job_handle        (job_handle),
         .job_tag           (job_tag),
         .job_ctx           (job_ctx),
+        .settle            (settle & (current_record == r)),
+        .settle_end_next   (current_end),
+        .cut               (cut_pending & (cut_record == r)),
+        .cut_end_next      (cut_end_next),
+        .empty             (empty_item & (current_record == r)),
         .reserve           (reserve),
         .reserve_slot      (slot_free),
         .busy              (record_busy[r]),
@@ -671,6 +763,10 @@ module scanner (
         .closing           (record_closing[r]),
         .finishing         (record_finishing[r]),
         .store_wait        (record_store_wait[r]),
+        .park              (record_park[r]),
+        .unpark            (record_unpark[r]),
+        .parked            (record_parked[r]),
+        .park_ready        (record_park_ready[r]),
         .bank_load         (bank_grant[r]),
         .bank_handle_match (bank_handle_match),
         .bank_seq_match    (bank_seq_match),
@@ -684,9 +780,12 @@ module scanner (
     end
   endgenerate
 
-  // segments still in their records, for the table's replacements
-  assign seg_busy = record_busy & ~record_finishing;
+  // segments still in their records or in the replay, for the table's
+  // replacements
+  assign seg_busy = record_busy & ~(record_finishing & ~record_parked);
   assign seg_handles = record_handle;
+  assign seg_replay = replay_busy;
+  assign seg_replay_handle = replay_handle;
 
   // segment of each stage item
 
@@ -788,7 +887,8 @@ module scanner (
   wire head_in_order = start_loop ? start_loop_in_order : (start_in_order | start_closed);
   // a replay killed by the replacement of its entry holds back no segment
   // of the connection that now owns the handle
-  wire replay_waiting = use_loop ? replay_start : (replay_run & !replay_wait & !replay_killed & (replay_handle == pick10(record_handle, third_record)));
+  wire replay_waiting = use_loop ? direct_start : ((replay_run & !replay_wait & !replay_killed & (replay_handle == pick10(record_handle, third_record)))
+                                                   | record_blocked[third_record]);
   wire record_go = !record_killed[third_record] & (loop_head ? (head_ok & head_in_order & !replay_waiting) : record_taken[third_record]);
   wire enable = loop_replay ? !replay_killed : record_go;
 
@@ -876,7 +976,6 @@ module scanner (
   reg [9:0]   trigger_handle;
   reg [23:0]  trigger_tag;
   reg [31:0]  trigger_end_next;
-  reg [31:0]  trigger_following;
   reg [4:0]   trigger_slot;
 
   always @(posedge clk) begin
@@ -896,17 +995,77 @@ module scanner (
       trigger_handle <= third_handle;
       trigger_tag <= third_tag;
       trigger_end_next <= third_end_next;
-      trigger_following <= following;
       trigger_slot <= following_slot;
     end
   end
 
   wire trigger_closed = trigger_replay ? replay_state[ST_CLOSED] : frame_state[ST_CLOSED];
   wire replay_handover = replay_wait & (trigger_handle == replay_handle);
-  assign replay_start = trigger & !trigger_closed & (trigger_replay | !replay_busy | replay_handover);
-  wire [31:0] drop_mask = (trigger & !replay_start) ? (trigger_following & slot_valid) : 32'd0;
+
+  // A gap filled while the replay serves another connection parks its
+  // record, which starts the replay once the unit is free, oldest record
+  // number first. Parked records go before a new trigger.
+  wire any_parked = |record_parked;
+  assign direct_start = trigger & !trigger_closed & (trigger_replay | replay_handover | (!replay_busy & !any_parked));
+  wire park = trigger & !trigger_closed & !direct_start;
+  wire [1:0] parked_pick = record_park_ready[0] ? 2'd0 : record_park_ready[1] ? 2'd1 : 2'd2;
+  wire parked_go = !replay_busy & (|record_park_ready);
+  wire [31:0] parked_following = pick32(record_successor, parked_pick) & slot_valid;
+  wire parked_start = parked_go & (|parked_following) & !record_killed[parked_pick];
+
+  assign record_park = park ? (3'd1 << trigger_record) : 3'd0;
+  assign record_unpark = parked_go ? (3'd1 << parked_pick) : 3'd0;
+
+  assign replay_start = direct_start | parked_start;
   wire replay_end = trigger_chain_end & !replay_start;
-  wire replay_copy = replay_start & !trigger_replay;
+  wire replay_copy = (direct_start & !trigger_replay) | parked_start;
+  wire [1:0] copy_record = parked_start ? parked_pick : trigger_record;
+
+  // a replay may start behind a tail whose connection holds stored segments
+  wire [2:0] record_holding;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : holding_for
+      assign record_holding[r] = |(record_same_handle[r*32 +: 32] & slot_valid);
+    end
+  endgenerate
+
+  wire [9:0]  open_handle = allocate ? job_handle : pick10(record_handle, current_record);
+  wire [23:0] open_tag = allocate ? job_tag : pick24(record_tag, current_record);
+  wire [2:0]  record_other;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : other_for
+      wire tail = (first_valid & first_tail & !first_replay & (first_record == r))
+                  | (second_valid & second_tail & !second_replay & (second_record == r))
+                  | (third_valid & third_tail & !third_replay & (third_record == r));
+      wire source = record_parked[r] | (tail & (record_holding[r] | commit_valid));
+      assign record_other[r] = source & (record_handle[r*10 +: 10] == open_handle) & (record_tag[r*24 +: 24] != open_tag);
+    end
+  endgenerate
+
+  assign replay_other = (|record_other)
+                        | (replay_busy & (replay_handle == open_handle) & (replay_tag != open_tag))
+                        | (trigger & (trigger_handle == open_handle) & (trigger_tag != open_tag));
+
+  // a segment on the handle of a parked replay counts as early
+  wire [2:0] parked_next = (record_parked | record_park) & ~record_unpark;
+
+  generate
+    for (r = 0; r < 3; r = r + 1) begin : blocked_for
+      wire [2:0] same;
+      genvar p;
+      for (p = 0; p < 3; p = p + 1) begin : pair
+        assign same[p] = record_handle[p*10 +: 10] == record_handle[r*10 +: 10];
+      end
+      always @(posedge clk) begin
+        if (!core_rst_n)
+          record_blocked[r] <= 1'b0;
+        else
+          record_blocked[r] <= |(parked_next & same);
+      end
+    end
+  endgenerate
 
   // a replay that runs out of stored segments waits while segments of its
   // connection counted as early are still to be committed, so that none is
@@ -927,6 +1086,8 @@ module scanner (
   always @(posedge clk) begin
     if (select & loop_replay)
       replay_state <= state_out;
+    else if (parked_start)
+      replay_state <= pick22(record_known_state, parked_pick);
     else if (replay_copy)
       replay_state <= frame_state;
     if (select & !loop_replay)
@@ -1031,12 +1192,12 @@ module scanner (
   );
 
   always @(posedge clk) begin
-    if (late_valid) begin
-      if (late_replay | replay_copy)
-        digits_replay <= digits_out;
-      if (!late_replay)
-        digits_frame <= digits_out;
-    end
+    if (parked_start)
+      digits_replay <= {pick60(record_known_digits, parked_pick), 4'd0};
+    else if (late_valid & (late_replay | replay_copy))
+      digits_replay <= digits_out;
+    if (late_valid & !late_replay)
+      digits_frame <= digits_out;
   end
 
   // write-back
@@ -1162,10 +1323,13 @@ module scanner (
   always @(posedge clk)
     room <= closing_held < 6'd8;
 
+  // a stored segment holds what its frame held, up to its cut end
+  wire [31:0] closing_seq = pick32(record_seq, closing_record);
+
   always @(posedge clk) begin
     finishing_handle <= pick10(record_handle, closing_record);
-    finishing_seq <= pick32(record_seq, closing_record);
-    finishing_len <= pick8(record_len, closing_record);
+    finishing_seq <= closing_seq;
+    finishing_len <= pick8(record_end_low, closing_record) - closing_seq[7:0];
     finishing_slot <= pick5(record_slot, closing_record);
   end
 
@@ -1201,7 +1365,6 @@ module scanner (
     .commit_handle     (finishing_handle),
     .commit_seq        (finishing_seq),
     .commit_len        (finishing_len),
-    .drop_mask         (drop_mask),
     .taken_valid       (replay_taken),
     .taken_slot        (replay_slot),
     .bank_handle       (bank_handle),
@@ -1221,9 +1384,11 @@ module scanner (
   reg [9:0]  bank_handle_q;
   reg [31:0] bank_seq_q;
 
+  // a cut record searches again, ahead of the other searches
   wire [1:0] bank_record = bank_pending[0] ? 2'd0 : bank_pending[1] ? 2'd1 : 2'd2;
-  wire bank_for_record = |bank_pending;
-  wire bank_for_replay = !bank_for_record & replay_bank_pending;
+  wire bank_any_record = |bank_pending;
+  wire bank_for_record = !cut_pending & bank_any_record;
+  wire bank_for_replay = !cut_pending & !bank_any_record & replay_bank_pending;
 
   assign bank_handle = bank_handle_q;
   assign bank_seq = bank_seq_q;
@@ -1232,14 +1397,15 @@ module scanner (
     if (!core_rst_n)
       bank_valid <= 1'b0;
     else
-      bank_valid <= bank_for_record | bank_for_replay;
+      bank_valid <= cut_pending | bank_for_record | bank_for_replay;
   end
 
   always @(posedge clk) begin
-    bank_replay <= !bank_for_record;
-    bank_target <= bank_record;
-    bank_handle_q <= bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
-    bank_seq_q <= bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
+    bank_replay <= !cut_pending & !bank_any_record;
+    bank_target <= cut_pending ? cut_record : bank_record;
+    bank_handle_q <= cut_pending ? pick10(record_handle, cut_record)
+                     : bank_for_record ? pick10(record_handle, bank_record) : replay_handle;
+    bank_seq_q <= cut_pending ? cut_end_next : bank_for_record ? pick32(record_end_next, bank_record) : replay_end_next;
   end
 
   wire bank_replay_load = bank_valid & bank_replay;
@@ -1250,9 +1416,9 @@ module scanner (
       always @(posedge clk) begin
         if (!core_rst_n)
           bank_pending[r] <= 1'b0;
-        else if (allocate & (free_record == r))
+        else if (settle & (current_record == r))
           bank_pending[r] <= 1'b1;
-        else if (bank_for_record & (bank_record == r))
+        else if ((bank_for_record & (bank_record == r)) | (cut_pending & (cut_record == r)))
           bank_pending[r] <= 1'b0;
       end
     end
@@ -1300,10 +1466,10 @@ module scanner (
 
   always @(posedge clk) begin
     if (replay_start) begin
-      replay_slot <= trigger_slot;
-      replay_seq <= trigger_end_next;
-      replay_handle <= trigger_handle;
-      replay_tag <= trigger_tag;
+      replay_slot <= parked_start ? first_set(parked_following) : trigger_slot;
+      replay_seq <= parked_start ? pick32(record_end_next, parked_pick) : trigger_end_next;
+      replay_handle <= parked_start ? pick10(record_handle, parked_pick) : trigger_handle;
+      replay_tag <= parked_start ? pick24(record_tag, parked_pick) : trigger_tag;
       replay_row <= 3'd0;
       replay_rows <= 3'd0;
     end else if (replay_resume) begin
@@ -1350,7 +1516,7 @@ module scanner (
   );
 
   always @(posedge replay_ctx_clk)
-    replay_ctx <= pick_ctx(record_ctx, trigger_record);
+    replay_ctx <= pick_ctx(record_ctx, copy_record);
 
   // event pulses
   always @(posedge clk) begin

@@ -7,6 +7,11 @@ module scanner_record (
   input  wire [9:0]   job_handle,
   input  wire [23:0]  job_tag,
   input  wire [531:0] job_ctx,
+  input  wire         settle,
+  input  wire [31:0]  settle_end_next,
+  input  wire         cut,
+  input  wire [31:0]  cut_end_next,
+  input  wire         empty,
   input  wire         reserve,
   input  wire [4:0]   reserve_slot,
 
@@ -57,6 +62,11 @@ module scanner_record (
   output reg          finishing,
   output reg          store_wait,
 
+  input  wire         park,
+  input  wire         unpark,
+  output reg          parked,
+  output wire         park_ready,
+
   input  wire         bank_load,
   input  wire [31:0]  bank_handle_match,
   input  wire [31:0]  bank_seq_match,
@@ -68,12 +78,8 @@ module scanner_record (
   output reg  [31:0]  successor
 );
 
-  `include "che_fields.vh"
-
   reg window;
-
-  wire [31:0] seq = job_ctx[CTX_SEQ +: 32];
-  wire [15:0] len = job_ctx[CTX_LEN +: 16];
+  reg park_capture;
 
   wire capture = window & wb_valid & (wb_handle == handle);
   wire replaced = repl_valid & (repl_handle == handle) & busy;
@@ -92,9 +98,21 @@ module scanner_record (
     handle <= job_handle;
     tag <= job_tag;
     ctx <= job_ctx;
-    end_next <= seq + {16'd0, len};
     slot <= reserve_slot;
   end
+
+  // segment end, a cycle after the job, cut later at the frame's end
+  wire end_clk;
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (settle | cut),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always @(posedge end_clk)
+    end_next <= cut ? cut_end_next : settle_end_next;
 
   // record life
   always @(posedge clk) begin
@@ -111,6 +129,8 @@ module scanner_record (
       closing <= 1'b0;
       finishing <= 1'b0;
       store_wait <= 1'b0;
+      parked <= 1'b0;
+      park_capture <= 1'b0;
     end else if (allocate) begin
       busy <= 1'b1;
       slot_valid <= reserve;
@@ -124,19 +144,28 @@ module scanner_record (
       closing <= 1'b0;
       finishing <= 1'b0;
       store_wait <= 1'b0;
+      parked <= 1'b0;
+      park_capture <= 1'b0;
     end else begin
-      if (finishing) begin
+      // a parked record keeps its segment's context until its replay starts
+      if ((finishing & !parked) | unpark)
         busy <= 1'b0;
+      if (finishing)
         slot_valid <= 1'b0;
-      end
+      if (park)
+        parked <= 1'b1;
+      else if (unpark)
+        parked <= 1'b0;
+      park_capture <= park;
       if (answer_pending)
         need_read <= 1'b1;
       else if (read_granted)
         need_read <= 1'b0;
       if (answer_ok)
         resolved <= 1'b1;
-      // an answer read before the replacement is stale, so the segment is dropped
-      if (replaced & resolved)
+      // an answer read before the replacement is stale, so the segment is
+      // dropped, and a segment cut before its payload has nothing to take
+      if ((replaced & resolved) | empty)
         killed <= 1'b1;
       // a segment that may be stored is waited for by a replay of its
       // connection until it has been committed
@@ -168,7 +197,11 @@ module scanner_record (
       known_valid <= 1'b1;
   end
 
-  wire known_load = capture | (answer_ok & !known_valid);
+  // A parked record keeps the state after its segment, from its own
+  // write-back, for the replay that starts later.
+  assign park_ready = parked & !park_capture;
+
+  wire known_load = capture | park_capture | (answer_ok & !known_valid);
   wire known_clk;
 
   clock_gate u_known_gate (
@@ -179,10 +212,10 @@ module scanner_record (
   );
 
   always @(posedge known_clk) begin
-    known_ok <= capture ? (wb_tag == tag) : answer_entry_ok;
-    known_state <= capture ? wb_state : answer_state;
-    known_digits <= capture ? wb_digits : answer_digits;
-    known_next <= capture ? wb_next : answer_next;
+    known_ok <= (capture | park_capture) ? (wb_tag == tag) : answer_entry_ok;
+    known_state <= (capture | park_capture) ? wb_state : answer_state;
+    known_digits <= (capture | park_capture) ? wb_digits : answer_digits;
+    known_next <= (capture | park_capture) ? wb_next : answer_next;
   end
 
   // stored segments of the connection
