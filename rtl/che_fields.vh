@@ -1,5 +1,5 @@
 // context of a segment
-localparam CTX_W          = 532;
+localparam CTX_W          = 531;
 localparam CTX_SRC_MAC    = 0;
 localparam CTX_DST_MAC    = 48;
 localparam CTX_VLANS      = 96;
@@ -12,7 +12,6 @@ localparam CTX_DPORT      = 435;
 localparam CTX_SEQ        = 451;
 localparam CTX_ACK        = 483;
 localparam CTX_LEN        = 515;
-localparam CTX_ALLOW_WAY  = 531;
 
 // connection entry
 localparam ENTRY_W        = 128;

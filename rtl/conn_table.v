@@ -12,7 +12,7 @@ module conn_table (
   input  wire [7:0]          fd_flags,
   input  wire [10:0]         fd_offset,
   input  wire [7:0]          fd_user,
-  input  wire [531:0]        fd_ctx,
+  input  wire [530:0]        fd_ctx,
 
   output wire                vd_valid,
   output wire                vd_admit,
@@ -24,7 +24,7 @@ module conn_table (
   output wire [9:0]          job_handle,
   output wire [23:0]         job_tag,
   output wire [10:0]         job_offset,
-  output wire [531:0]        job_ctx,
+  output wire [530:0]        job_ctx,
   input  wire                job_pop,
 
   input  wire                rd_req_valid,
@@ -64,7 +64,7 @@ module conn_table (
   input  wire [63:0]         sh_res_hash,
 
   output wire                syn_valid,
-  output wire [531:0]        syn_ctx,
+  output wire [530:0]        syn_ctx,
 
   output wire                ct_init_done,
   output wire                ev_frame_admitted,
@@ -431,14 +431,14 @@ module conn_table (
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .push         (fd_valid && fd_connection),
-    .push_context (fd_ctx[530:0]),
+    .push_context (fd_ctx),
     .issue_take   (sram_read),
     .issue_fields (issue_fields),
     .job_take     (job_pop && job_head[1]),
     .job_context  (context_head)
   );
 
-  assign job_ctx = {1'b0, context_head};
+  assign job_ctx = context_head;
 
   // SYN-ACK requests
   conn_table_synack u_synack (

@@ -4,10 +4,10 @@ module conn_table_synack (
   input  wire          scan_en,
 
   input  wire          take,
-  input  wire [531:0]  take_context,
+  input  wire [530:0]  take_context,
 
   output wire          syn_valid,
-  output reg  [531:0]  syn_ctx
+  output reg  [530:0]  syn_ctx
 );
 
   // Send the request six cycles after the scanner takes the SYN, to keep
@@ -23,7 +23,7 @@ module conn_table_synack (
   reg  [DELAY-1:0] due;
   reg  [2:0]       write_select;
   reg  [2:0]       read_select;
-  wire [1595:0]    words;
+  wire [1592:0]    words;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -44,7 +44,7 @@ module conn_table_synack (
   generate
     for (k = 0; k < 3; k = k + 1) begin : slot
       wire         load_clk;
-      reg  [531:0] word;
+      reg  [530:0] word;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -56,14 +56,14 @@ module conn_table_synack (
       always @(posedge load_clk)
         word <= take_context;
 
-      assign words[k*532 +: 532] = word;
+      assign words[k*531 +: 531] = word;
     end
   endgenerate
 
   always @* begin
-    syn_ctx = 532'd0;
+    syn_ctx = 531'd0;
     for (i = 0; i < 3; i = i + 1)
-      syn_ctx = syn_ctx | (words[i*532 +: 532] & {532{read_select[i]}});
+      syn_ctx = syn_ctx | (words[i*531 +: 531] & {531{read_select[i]}});
   end
 
 endmodule

@@ -30,7 +30,7 @@ module front_end (
   output reg  [7:0]   fd_flags,
   output wire [10:0]  fd_offset,
   output reg  [7:0]   fd_user,
-  output wire [531:0] fd_ctx,
+  output wire [530:0] fd_ctx,
 
   output reg          cmd_valid,
   output reg          cmd_read,
@@ -508,6 +508,5 @@ module front_end (
   assign fd_ctx[CTX_SEQ +: 32] = fd_seq;
   assign fd_ctx[CTX_ACK +: 32] = fd_ack;
   assign fd_ctx[CTX_LEN +: 16] = fd_length;
-  assign fd_ctx[CTX_ALLOW_WAY] = 1'b0;
 
 endmodule

@@ -15,14 +15,14 @@ module responder (
   input  wire [47:0]         template_sum,
 
   input  wire                syn_valid,
-  input  wire [531:0]        syn_ctx,
+  input  wire [530:0]        syn_ctx,
 
   input  wire                dec_valid,
   input  wire                dec_partial,
   input  wire                dec_token_valid,
   input  wire [63:0]         dec_token,
   input  wire [31:0]         dec_ack_number,
-  input  wire [531:0]        dec_ctx,
+  input  wire [530:0]        dec_ctx,
 
   output wire                sh_b_valid,
   output wire                sh_b_slot,
@@ -79,7 +79,7 @@ module responder (
   reg dec_token_valid_q;
   reg [63:0] dec_token_q;
   reg [31:0] dec_ack_number_q;
-  reg [531:0] dec_ctx_q;
+  reg [530:0] dec_ctx_q;
   wire dec_clk;
 
   always @(posedge clk) begin

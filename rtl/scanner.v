@@ -21,7 +21,7 @@ module scanner (
   input  wire [9:0]          job_handle,
   input  wire [23:0]         job_tag,
   input  wire [10:0]         job_offset,
-  input  wire [531:0]        job_ctx,
+  input  wire [530:0]        job_ctx,
   output wire                job_pop,
 
   output wire                rd_req_valid,
@@ -46,7 +46,7 @@ module scanner (
   output wire                dec_token_valid,
   output wire [63:0]         dec_token,
   output wire [31:0]         dec_ack_number,
-  output wire [531:0]        dec_ctx,
+  output wire [530:0]        dec_ctx,
 
   output wire                ev_early_stored,
   output wire                ev_early_dropped,
@@ -154,11 +154,11 @@ module scanner (
   endfunction
 
   // record field select
-  function [531:0] pick_ctx;
-    input [1595:0] all;
+  function [530:0] pick_ctx;
+    input [1592:0] all;
     input [1:0]    index;
     begin
-      pick_ctx = (index == 2'd0) ? all[531:0] : (index == 2'd1) ? all[1063:532] : all[1595:1064];
+      pick_ctx = (index == 2'd0) ? all[530:0] : (index == 2'd1) ? all[1061:531] : all[1592:1062];
     end
   endfunction
 
@@ -224,7 +224,7 @@ module scanner (
   wire [2:0]    record_busy;
   wire [29:0]   record_handle;
   wire [71:0]   record_tag;
-  wire [1595:0] record_ctx;
+  wire [1592:0] record_ctx;
   wire [95:0]   record_seq;
   wire [23:0]   record_end_low;
   wire [95:0]   record_end_next;
@@ -413,7 +413,7 @@ module scanner (
   reg [4:0]   replay_arriving_stop;
   reg         replay_bank_pending;
   reg [31:0]  replay_successor;
-  reg [531:0] replay_ctx;
+  reg [530:0] replay_ctx;
 
   wire [8:0]  replay_low = {1'b0, replay_seq[7:0]} + {1'b0, replay_len};
   wire        replay_start;
@@ -701,7 +701,7 @@ module scanner (
 
   generate
     for (r = 0; r < 3; r = r + 1) begin : record_fields
-      assign record_seq[r*32 +: 32] = record_ctx[r*532 + CTX_SEQ +: 32];
+      assign record_seq[r*32 +: 32] = record_ctx[r*531 + CTX_SEQ +: 32];
       assign record_end_low[r*8 +: 8] = record_end_next[r*32 +: 8];
     end
 
@@ -724,7 +724,7 @@ module scanner (
         .busy              (record_busy[r]),
         .handle            (record_handle[r*10 +: 10]),
         .tag               (record_tag[r*24 +: 24]),
-        .ctx               (record_ctx[r*532 +: 532]),
+        .ctx               (record_ctx[r*531 +: 531]),
         .end_next          (record_end_next[r*32 +: 32]),
         .slot_valid        (record_slot_valid[r]),
         .slot              (record_slot[r*5 +: 5]),

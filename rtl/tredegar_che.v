@@ -154,7 +154,7 @@ module tredegar_che #(
   wire [7:0]   fd_flags;
   wire [10:0]  fd_offset;
   wire [7:0]   fd_user;
-  wire [531:0] fd_ctx;
+  wire [530:0] fd_ctx;
 
   // verdict
   wire         vd_valid;
@@ -168,7 +168,7 @@ module tredegar_che #(
   wire [9:0]   job_handle;
   wire [23:0]  job_tag;
   wire [10:0]  job_offset;
-  wire [531:0] job_ctx;
+  wire [530:0] job_ctx;
   wire         job_pop;
 
   // scan read port and write-back
@@ -197,13 +197,13 @@ module tredegar_che #(
 
   // responses
   wire         syn_valid;
-  wire [531:0] syn_ctx;
+  wire [530:0] syn_ctx;
   wire         dec_valid;
   wire         dec_partial;
   wire         dec_token_valid;
   wire [63:0]  dec_token;
   wire [31:0]  dec_ack_number;
-  wire [531:0] dec_ctx;
+  wire [530:0] dec_ctx;
 
   // siphash
   wire         sh_a_valid;
