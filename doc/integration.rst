@@ -9,8 +9,11 @@ chip brings two clocks, two resets, the test controls and the supplies to its
 pins. The outline and pins are those of the frozen outline (run 15). The
 timing, power and scan figures are those of run 17's finished layout: the
 sign-off command's whole run on it at commit 2316550 (SIGNOFF PASS), and
-the project's own checks. The function of every port is given in
-the Tredegar-CHE interface document.
+the project's own checks. Run 17 holds the RTL from before the changes of
+commits 18e6106 to 51b5909 (Tredegar-CHE specification, RTL freeze), whose
+layout (run 19) has not yet been finished, so these figures are not yet of
+the RTL to be delivered. The function of every port is given in the
+Tredegar-CHE interface document.
 
 Views
 -----
@@ -287,16 +290,17 @@ clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
 hold           The fast corner keeps 2.0 ps, the typical 10.0 ps and the
                slow 19.3 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
-final          The final revision's layout is finished (run 18): setup
-               +3.3 ps at the slow corner and hold +1.2 ps at the fast one
-               in the flow's own timing, clock tree skew 62.9 ps.
-               The sign-off command's whole run on it failed its rtl
-               check on a register that synthesis replaced by a constant
-               and the configuration had not listed; with it listed the
-               rtl check alone passes. A whole run is still to come.
+final          The final revision's layout of run 18, on the RTL before the
+               change, was finished: setup +3.3 ps at the slow corner and
+               hold +1.2 ps at the fast one in the flow's own timing, clock
+               tree skew 62.9 ps. Its sign-off run failed its rtl check on a
+               register that synthesis replaced by a constant and the
+               configuration had not listed. Run 19 lays out both revisions
+               of the current RTL.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
-               some SYN-ACKs, counted as dropped responses (DR-30).
+               16% of its SYN-ACKs at ``SIPHASH_STAGES`` 4, counted as dropped
+               responses (specification, Sizes and margins).
 =============  ===============================================================
 
 Setup at the slow corner keeps 7.2 ps, the IR drop is within its limit (see

@@ -98,13 +98,27 @@ Each ingress frame is classified from its headers.
   frame that ends before byte 13 of its TCP header, is unresolved.
 * Unresolved frames count as protected, whatever their ports.
 
+Classification reads every byte past the end of the frame (``ing_tkeep`` 0) as
+0, whatever ``ing_tdata`` holds there. A frame that ends inside a VLAN tag or
+before its EtherType is therefore class 0, with every TPID that lies whole in
+the frame counted as a tag. An IPv4 frame that ends before its protocol byte
+is class 1, and an IPv6 frame that ends before its next-header byte reads
+next header 0 and is unresolved.
+
 A frame that is not protected is admitted. A protected frame is admitted when
 ``CONTROL.enable`` is 0. Otherwise it is admitted when its source address is on
-the allow-list and the frame does not belong to a live challenge (a connection
-entry with the same addresses and ports, see below). Every other protected
-frame is dropped, and a parsed TCP frame among them is handled by the challenge
-below. An unresolved frame from a source that is not allowed is dropped without
-any answer.
+the allow-list and the frame does not belong to an open challenge: an open
+connection entry with the same addresses and ports, or an allocation for them
+whose check is still running (see Connection entries). An unresolved frame
+never belongs to a challenge. Every other protected frame is dropped, and a
+parsed TCP frame among them is handled by the challenge below. An unresolved
+frame from a source that is not allowed is dropped without any answer.
+
+A source is allowed for its frames as for the query port: a frame whose first
+beat is taken from the first cycle after the 302 that allowed the source
+(inject kind 3) has its first beat on inject is taken as allowed. A frame with
+the addresses and ports of that 302's request also needs the entry closed, as
+given under Connection entries.
 
 Source addresses are 128 bits. An IPv4 address ``a.b.c.d`` is taken as the
 IPv4-mapped address ``::ffff:a.b.c.d`` (80 zero bits, 16 one bits, then the 32
@@ -190,10 +204,22 @@ has 256 sets of 4 ways. The set and the 24-bit tag come from the 32-bit value
 ``x = a0 ^ a1 ^ a2 ^ a3 ^ {source port, destination port}``, where ``a0`` to
 ``a3`` are the source address's 32-bit words, ``a0`` the most significant. The
 set is ``x[7:0] ^ x[31:24]`` and the tag is ``x[31:8]``. Two connections with
-the same set and tag share one entry. An entry is live while it is valid. A new
-entry takes an invalid way of its set, else the way whose age stamp (bits 3 to
-0 of the epoch when the entry was last written, at its allocation or at the
-end of a segment that it took) is oldest, the lowest way on a tie.
+the same set and tag share one entry. An entry is live while it is valid, and
+open while it is live and not closed (see Payload of a live entry).
+
+A new entry takes a way of its set in this order:
+
+1. the lowest invalid way
+2. else the oldest way whose entry is closed
+3. else the oldest way
+
+A way's age is bits 3 to 0 of the epoch less its age stamp, modulo 16, where
+the stamp is bits 3 to 0 of the epoch when the entry was last written (at its
+allocation or at the end of a segment that it took). The lowest way wins a
+tie. A way taken by an allocation whose check has not ended is never chosen.
+The choice, and the admission of an allowed source's frame, see an entry as
+closed when the frame's first beat is taken at least 21 cycles after the last
+beat of the segment that closed it, with ingress and egress running freely.
 
 Segments
 ~~~~~~~~
@@ -220,7 +246,9 @@ still in progress waits for the check. It is handled as a segment of a live
 entry if the check passes and ignored if it fails. The engine is sized so that
 a request sent right behind its handshake ACK waits only when SipHash work is
 queued or when the ACK replaces an entry whose earlier segments are still being
-searched, and ingress is held while it waits.
+searched or whose stored segments are being taken, and ingress is held while
+it waits. An entry whose stored segments are being taken is replaced only
+after the last of them has been taken and answered.
 
 Payload of a live entry
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +259,9 @@ whole payload length, also when the request ends inside the segment. A segment t
 128 bytes of payload, is stored as an early segment, if a store slot is free
 and the connection holds fewer than 8 slots. When the gap before a stored
 segment is filled, the stored segment is taken as if it had arrived then, in
-sequence order. Other segments are ignored. From the segment that fills the
+sequence order. A gap filled while the stored segments of another connection
+are being taken has its own stored segments taken after those. Other segments
+are ignored. From the segment that fills the
 gap until its stored segments have been taken, every new segment of that
 connection counts as early. A stored segment is freed when it is taken, when its connection's entry
 is replaced, or at the second epoch advance after it was stored. If that
@@ -244,8 +274,10 @@ the cycle. A copy stored again is never taken and is freed at the second
 epoch advance. The store holds 32 segments.
 
 The payload of a segment is the bytes that the IP length gives after the TCP
-header. Ethernet padding behind the datagram is not payload and is never
-searched. The payload bytes that an entry takes, in sequence order, form the
+header, cut at the end of the frame. Ethernet padding behind the datagram is
+not payload and is never searched. Whether a segment ahead is stored is
+judged on the length that its IP header gives, and a stored segment holds the
+cut payload. The payload bytes that an entry takes, in sequence order, form the
 request. The request is searched at every byte position for the URL marker and the cookie
 marker (``URL_MARKER`` and ``COOKIE_MARKER``, 1 to 8 bytes each, case
 sensitive, a length of 0 disables a marker) and for the end of the headers,
@@ -270,12 +302,16 @@ The request ends in one of two ways, whichever comes first:
 * At the sixteenth token digit, the HTTP token is checked. If it is valid, the
   source is put on the allow-list and the client gets a 302 without token
   (template 2). If not, the client gets a 302 with a fresh HTTP token
-  (template 0, or 1 when ``CONTROL.cookie`` is set).
+  (template 0, or 1 when ``CONTROL.cookie`` is set). A valid token whose 302
+  is dropped in the response queue puts nothing on the allow-list, and 0x0086
+  counts only sources whose 302 was queued. The client is inserted when it
+  sends the request again.
 * At the end of the headers without a complete token, the client gets a 302
   with a fresh HTTP token.
 
-After either, the entry is closed. A closed entry stays live, so its later
-segments are dropped, until the entry is replaced.
+After either, the entry is closed. A closed entry stays live until it is
+replaced. Once the source is allowed, the frames of its connection are
+admitted. While it is not, they are dropped and handled as below.
 
 A request in several segments needs an acknowledgement of each, since a client
 sends no more than its window allows and resends unacknowledged data. So every
@@ -288,13 +324,14 @@ number (``0 < expected - seq < 65,536``, a retransmission) is answered with an
 ACK of the expected number, and none of its bytes are taken. Early segments
 that are stored are not answered.
 
-A closed entry answers a request that is sent again. When a segment with
+A closed entry of a source that is not allowed answers a request that is sent
+again. When a segment with
 payload whose ``seq`` lies behind the expected sequence number (``0 < expected -
 seq < 65,536``) reaches a closed entry, the entry returns to the scanning state
 with the expected sequence number set to that ``seq``, with no token digits and
 no marker or end-of-headers progress, and the segment is taken. The request is
-therefore scanned and answered again, with a fresh token or, after a valid
-token, with template 2 and a new insert. A 302 that was dropped in the response
+therefore scanned and answered again, with a fresh token, or with template 2
+and an insert when the token is valid. A 302 that was dropped in the response
 queue or lost in the network is so sent again when the client retransmits.
 Other segments of a closed entry are dropped without an answer.
 
@@ -626,9 +663,16 @@ way 1, and is stored with the 32-bit fingerprint ``x``. Sources with the same
 A stored source is allowed while its age, the aging epoch less its stamp modulo
 64, is below ``ALLOW_MAX_AGE``. A valid HTTP token inserts the source with the
 current aging epoch as its stamp, into the way that holds the source, else an
-empty or expired way, else the way with the older stamp, way 0 on a tie. A
-protected frame whose source is allowed renews the stamp, at most once in each
-aging epoch. A scrub walks both ways and clears every entry whose age has
+empty or expired way, else the way with the older stamp, way 0 on a tie. The
+way is chosen when the insert is written, from the entries as every earlier
+insert and renewal left them. Inserts are written one at a time, in the order
+of their 302s. An insert sees every renewal by a protected frame whose last
+beat was taken on ingress before the last beat of its own request frame, and
+may or may not see a renewal by a later frame. A protected frame whose source
+is allowed renews the stamp, at most once in each aging epoch. A frame whose
+source still waits in the insert queue renews nothing, since the insert
+writes the new stamp. A renewal that meets another one still waiting to be
+written is lost, and a later frame of the source renews the stamp. A scrub walks both ways and clears every entry whose age has
 reached ``ALLOW_MAX_AGE``. The aging epoch advances by one after the epoch has
 advanced, once a whole scrub pass has finished since its last advance, so an
 old stamp can never come back into range.

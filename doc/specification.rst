@@ -127,7 +127,7 @@ Each signal below is named as it is on the wire between the units in
 producer sees ``*_valid`` for the head and the consumer pops it with
 ``*_pop``.
 
-The response context ``ctx`` (532 bits) travels with a segment from the front
+The response context ``ctx`` (531 bits) travels with a segment from the front
 end to the responder. Its fields are defined once in ``che_fields.vh``.
 
 ==========  ==============  ============================================================
@@ -145,7 +145,6 @@ bits        field           content
 482:451     ``seq``         sequence number
 514:483     ``ack``         acknowledgement number
 530:515     ``len``         TCP payload length
-531         ``allow_way``   way chosen by the frame's allow-list lookup
 ==========  ==============  ============================================================
 
 Front end to connection table (one descriptor for each frame that enters the
@@ -161,7 +160,7 @@ signal                 width  meaning
 ``fd_flags``           8      TCP flags
 ``fd_offset``          11     frame byte of the first payload byte
 ``fd_user``            8      ``ing_tuser`` of beat 0
-``fd_ctx``             532    context, ``allow_way`` 0
+``fd_ctx``             531    context
 =====================  =====  ======================================================
 
 Connection table to beat pipe and scanner:
@@ -174,12 +173,12 @@ signal                 width  meaning
 ``vd_record``          8      ``egr_tuser[6:0]`` in bits 6:0, bit 7 unused
 ``vd_pop``             1      from the beat pipe, at the frame's first beat
 ``job_valid``          1      head of the scan job FIFO (one per descriptor)
-``job_scan``           1      frame is a segment of a live or pending entry with
-                              payload
+``job_scan``           1      frame is a dropped segment of a live or pending
+                              entry with payload
 ``job_handle``         10     set (9:2) and way (1:0)
 ``job_tag``            24     tag of the connection
 ``job_offset``         11     frame byte of the first payload byte
-``job_ctx``            532    context of the frame
+``job_ctx``            531    context of the frame
 ``job_pop``            1      from the scanner, at the frame's first beat
 =====================  =====  ======================================================
 
@@ -202,11 +201,27 @@ read until then comes from an earlier frame, so such a segment finds the old
 entry with ``rd_rsp_pending`` at 0. A passing check of a replacing allocation
 is parked until the ACK has reached the scanner and none of the records that
 were busy at that moment holds a segment on the same handle (``seg_busy``,
-``seg_handles``). A parked check is loaded again into the result stage in a
-cycle without a SipHash result. The replacement and its ``repl_valid`` pulse
-therefore follow the write-back and the response of every earlier segment,
-and they free only the stored segments of the old connection that have not
-been taken by then.
+``seg_handles``), and while the scanner's replay serves that handle
+(``seg_replay``, ``seg_replay_handle``). A parked check is loaded again into
+the result stage in a cycle without a SipHash result. The replacement and its
+``repl_valid`` pulse therefore follow the write-back and the response of every
+earlier segment and of every stored segment taken behind a gap filler, and
+they free only the stored segments of the old connection whose gap has not
+been filled.
+
+A segment of the new connection waits for that check. While a replay of
+another connection on its handle runs or may start (a parked record, a
+pending trigger, or a tail in flight whose connection holds stored segments),
+the segment is held at the tap until its entry is known, so that it does not
+stop the replay at the select.
+
+A gap filled while the replay unit serves another connection parks its
+record, which keeps the filler's context and the state after the filler.
+When the replay unit is free, the lowest parked record starts its replay,
+ahead of any new trigger, and new segments on a parked handle count as early
+meanwhile. A parked record counts as busy for the connection table. Stored
+segments are freed only when taken, when their entry is replaced, or when
+they age out.
 
 =====================  =====  ======================================================
 signal                 width  meaning
@@ -226,6 +241,8 @@ signal                 width  meaning
                               its last cycle (scanner)
 ``seg_handles``        30     their handles, record ``r`` in bits
                               ``10r+9:10r``
+``seg_replay``         1      the replay unit is taking stored segments
+``seg_replay_handle``  10     the handle that it serves
 =====================  =====  ======================================================
 
 Beat pipe and scanner:
@@ -248,14 +265,14 @@ drops and counts when its queue is full):
 signal                 width  meaning
 =====================  =====  ======================================================
 ``syn_valid``          1      pulse, SYN-ACK wanted (connection table)
-``syn_ctx``            532    context of the SYN
+``syn_ctx``            531    context of the SYN
 ``dec_valid``          1      pulse, a request ended or an ACK is wanted (scanner)
 ``dec_partial``        1      1 for an ACK, 0 for a request end
 ``dec_token_valid``    1      1 at the sixteenth digit, 0 at the end of headers
 ``dec_token``          64     the token digits
 ``dec_ack_number``     32     ``seq`` plus payload length of the segment, or the
                               expected sequence number for a segment behind it
-``dec_ctx``            532    context whose ``ack`` is the response's sequence
+``dec_ctx``            531    context whose ``ack`` is the response's sequence
                               number (the gap-filling segment's for a replay)
 =====================  =====  ======================================================
 
@@ -266,6 +283,14 @@ one in its decide stage for a segment that lies behind a scanning entry
 (``0 < expected - seq < 65,536``), with the expected number. The decide stage
 holds the same item as the late stage, and a segment that is behind is never
 taken, so the scanner asks for at most one response in a cycle.
+
+A segment ends where its IP length ends, cut at its frame's last beat. The
+scanner forms the cut end a cycle after the last beat's keep decode, and the
+search, the write-back, the ACK number, the 302's acknowledgement and the
+length of a stored segment use it. A segment whose frame ends before its
+payload leaves an empty item that only frees its record. The front end masks
+the bytes of beat 0, and the stored bytes of beats 0 and 1, with
+``ing_tkeep``, so classification reads a byte past the frame's end as 0.
 
 The first payload beat of a segment on a closed entry is searched from a
 cleared start state, as if the entry had been opened again at the segment's
@@ -323,10 +348,8 @@ signal                 width  meaning
 ``lk_source``          128    source
 ``lk_res_valid``       1      pulse, result, in request order
 ``lk_res_hit``         1      source allowed
-``lk_res_way``         1      way that holds the source, else the way to insert in
 ``ins_valid``          1      insert (responder), taken when ``ins_ready``
 ``ins_source``         128    source
-``ins_way``            1      way from the lookup
 ``ins_ready``          1      insert queue not full
 ``al_init_done``       1      sweep finished
 ``age_epoch``          6      aging epoch
@@ -418,9 +441,12 @@ while its own allocation is pending takes a slot each time. This happens only
 while that segment waits for its check.
 
 Allow-list. In any 8 cycles: at most 3 queries, 4 lookups (one for each
-minimum-size frame) and 1 insert, refresh or scrub access, in each of the two
-SRAMs. Queries take their cycle on arrival, lookups wait at most 3 cycles, and
-the scrub takes every cycle that nothing else uses.
+minimum-size frame) and 2 insert, refresh or scrub accesses, in each of the
+two SRAMs. An insert takes two: a read of its row in both ways, from which its
+way is chosen, and the write of one. It reads again when either row was
+written, or a refresh of either row was waiting, after its read. Queries take
+their cycle on arrival, lookups wait at most 3 cycles, and the scrub takes
+every cycle that nothing else uses.
 
 Segment store. A stored segment needs at most 4 row writes, a replay at most 4
 row reads. A segment that may be stored reserves its slot when its job is
@@ -469,11 +495,11 @@ room, the depth covers every frame that the beat pipe can hold.
 ========================  =====  =====  ==========  ====================================
 queue                     width  depth  worst case  set by
 ========================  =====  =====  ==========  ====================================
-response records          633    8      9           SYN flood at the line rate
+response records          632    8      9           SYN flood at the line rate
 SipHash requests, a, b    199    4      4           SYNs, then ACKs, at the line rate
 descriptor queue          183    19     19          pipe positions behind a held frame
 stored frame contexts     531    10     10          connection frames at stages 0 to 18
-SYN-ACK contexts          532    3      3           SYNs within the 6-cycle delay
+SYN-ACK contexts          531    3      3           SYNs within the 6-cycle delay
 verdicts                  8      16     21          one-beat frames packed by stalls
 scan jobs                 49     16     19          one-beat frames packed by stalls
 ========================  =====  =====  ==========  ====================================
@@ -966,3 +992,12 @@ stores the odd beat pipe stages inverted and cuts the stored contexts and the
 descriptor queue to the depths derived under Sizes and margins (Cell counts
 gives the result). The final revision's drop is applied to a copy of this
 RTL.
+
+Testbench cases that fail on the RTL of 9fe6dd7 are the reason for the changes
+up to commit 51b5909, in both revisions: segments whose IP length runs past a
+long frame, which held their records for good (``early``), new entries in a
+set of closed ones (``replace``), an allowed source on the 4-tuple of its
+closed entry (``challenge``), a replacement during a replay and a gap filled
+during another connection's replay (``replace``, ``early``), two inserts at
+one allow-list entry (``allowlist``), and frames cut before their protocol
+byte, classified from their null bytes (``classify``).

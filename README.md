@@ -12,33 +12,27 @@ revision that adds a header-token mode.
 
 ## Status
 
-The design is not signed off as a whole.
+The design is not signed off. The RTL of both revisions changed at commits
+18e6106 to 51b5909, for seven function faults that new testbench cases
+show (specification, RTL freeze), so the layouts of runs 17 and 18, and
+the figures below, are of the RTL before that change.
 
-* **Base revision: SIGNOFF PASS.** The sign-off command passed run 17's
-  finished layout at commit 2316550: 28 checks, with antenna, frozen,
-  rebuilt, levels, faults and record not applicable (2 h 6 min at 8 jobs).
-  `runs/signoff.csv` is recorded from that run. One target that the
-  project's own checks measure is not met: the clock tree's skew, 58.3 ps
-  against 50, after three attempts (`signoff/pending`).
-* **Final revision: not signed off.** Its RTL passes the bench, coverage and
-  mutants. Its layout (run 18) is finished: setup +3.3 ps at the slow
-  corner and hold +1.2 ps at the fast one in the flow's own timing, no
-  router violation, and the own checks pass but the clock tree's skew
-  (62.9 ps). The sign-off command's whole run on it (run 18, 10 jobs) failed
-  its rtl check: synthesis had replaced `u_scanner.open_behind[0]`, which
-  always loads 1, with a constant, and the configuration's `[[retimed]]`
-  list lacked it. The list now has it, and the rtl check alone then passed
-  (1,695 s). Of the other checks, the 22 that had ended when these notes
-  were written passed, among them slack, electrical, IR drop, frozen, drc
-  and lvs; routing, clocks and the SDC checks had not ended. A whole run
-  at the current commit is still to come.
+* **RTL at the current commit.** Both revisions pass the bench (12 runs),
+  coverage, mutants and the four-state simulation (`make test`,
+  `make test-final`, `make xprop`, `make xprop-final`); CI runs all of
+  them.
+* **Base revision: laid out again as run 19, not signed off.** Run 17, on
+  the RTL before the change, passed the sign-off command at commit
+  2316550 (28 checks, 2 h 6 min at 8 jobs, recorded in `runs/signoff.csv`),
+  with the clock tree's skew, 58.3 ps against 50, open in
+  `signoff/pending`.
+* **Final revision: laid out again as run 19, not signed off.** Run 18, on
+  the RTL before the change, had a finished layout whose sign-off run
+  failed only its rtl check, since mended in the configuration.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 17's and run 18's stage times that is about 16 hours of
   work, mostly stages that cannot share the machine's 48 GB.
-
-The base figures below come from commit 2316550, the final revision's from
-the commits named in their rows.
 
 ## Targets and results
 
@@ -49,9 +43,10 @@ says otherwise):
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +7.2 ps at SS, +119.1 at TT, +176.4 at FF | run 17 |
 | hold | met at every corner | +2.0 ps at FF, +10.0 at TT, +19.3 at SS | run 17 |
-| verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 8f28dff |
-| ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 8f28dff |
-| query answer | 6 cycles | 6 cycles | bench workload, commit 8f28dff |
+| verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 274d6f2 |
+| ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 274d6f2 |
+| query answer | 6 cycles | 6 cycles | bench workload, commit 274d6f2 |
+| bench, coverage, mutants | pass | 12 runs pass; 98.6% of lines, 97.3% of branches; mutants 27 of 30 and 18 of 20 | `make test` at commit 274d6f2 |
 | size | 200,000 cells planned (the requirement's estimate: about 50,000) | 173,431 after synthesis; 193,057 placed with tree, repair, scan and slew cells | run 17 |
 | utilization | 50% of core less macros | 49.95% (own check) | run 17 |
 | aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 17 |
@@ -73,7 +68,7 @@ Final revision:
 | clock tree | skew 50 ps, insertion 400 ps | **skew 62.9 ps**, insertion 355.3 ps (own check) | run 18 |
 | SLVT share | 35% of cells at most | 3.9% of 204,823 cells (own check) | run 18 |
 | scan | as the base | shift simulation passes on all 16 chains (lengths 1 to 3,113) | run 18 |
-| bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.4% of branches; mutants 27 of 30 and 19 of 20 | commit e304dc8 and its tests |
+| bench, coverage, mutants | pass | 12 runs pass (2.0, 1.0 and 6 cycles); 98.7% of lines, 97.5% of branches; mutants 27 of 30 and 18 of 20 | `make test-final` at commit 274d6f2 |
 | pins, outline, macros | those of the base | the floorplan check passes (pins, outline, macro orientation); outline 351.216 x 220.320 um (own check); the frozen check passes (pins, their order, outline) | run 18 |
 
 ## Open items
@@ -82,8 +77,8 @@ Final revision:
   and 62.9 ps on run 18. The routed wires add about 15 ps to the tree
   stage's 43.3 ps, and threshold swaps of early clock gates reached 55.3 ps
   before setup failed (design review, DR-39).
-* The final revision's whole sign-off run at the current commit, with its
-  rtl check's `[[retimed]]` entry, and its views.
+* The layouts of the current RTL (run 19) and their sign-off runs, on both
+  revisions, and the final revision's views.
 * The release runs on both revisions.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
@@ -97,14 +92,22 @@ flood at the line rate loses 16% of its SYN-ACKs at `SIPHASH_STAGES` 4,
 because the 6 response records that SYN-ACKs may take are each held about 24
 cycles, so one SYN-ACK leaves every 4 cycles against a SYN every 3.36
 (specification, Sizes and margins; DR-30); no bench run fills the descriptor queue
-to its derived depth of 19 (DR-31); a malformed frame whose IP length runs
-past a long frame's end can stall the scanner; the allow-list loses a lookup
-when queries exceed 3 in 8 cycles; frames of one beat are taken at one every
+to its derived depth of 19 (DR-31); the allow-list loses a lookup when
+queries exceed 3 in 8 cycles, and a renewal that meets another one still
+waiting to be written (interface, Allow-list); a frame on the addresses and
+ports of a request whose token allowed its source is admitted only once the
+entry has closed, about 21 cycles after the request's last segment, which
+can come after the 302 when that segment runs on past the token; a one-beat
+IPv4 TCP frame cut before byte 13 of its TCP header (24 to 32 bytes) is
+looked up on the allow-list with a source of 0, not its IPv4-mapped
+address; frames of one beat are taken at one every
 two cycles. Three mutants of the base's draw of 30 survive (a counter's bit
 24 and an epoch shift of 18 or 19, which a short run cannot reach, and a
-scrub rewind that the interface gives no bound to see), and one of the
+scrub rewind that the interface gives no bound to see), and two of the
 control draw of 20 (the segment store's `beat_last` held at 1 in its flush
-condition, which writes a row that the next beat writes whole). Scan
+condition, which writes a row that the next beat writes whole, and the
+scanner's `replay_killed` held at 0, which the replacement's wait for a
+running replay keeps from rising in every run). Scan
 reordering roughly doubles the scan wire (run 12). On run 18 the
 threshold-swap stage's hold guard stopped the chain on a hold miss that the
 eco stage's reroute had left, the eco fixes' check on a setup loss of 0.9
