@@ -106,8 +106,16 @@ two cycles. Three mutants of the base's draw of 30 survive (a counter's bit
 scrub rewind that the interface gives no bound to see), and two of the
 control draw of 20 (the segment store's `beat_last` held at 1 in its flush
 condition, which writes a row that the next beat writes whole, and the
-scanner's `replay_killed` held at 0, which the replacement's wait for a
-running replay keeps from rising in every run). Scan
+scanner's `replay_killed` held at 0). `replay_killed` never rises: a check
+that replaces an entry is parked while a record that was busy when its ACK
+reached the scanner holds the handle, or while the replay unit serves it,
+and a record of the new connection cannot start a replay before the check's
+result has cleared its pending read, so the kill logic is redundant. 1,488
+scratch runs, with the gap filler and the replacing ACK swept cycle by cycle
+and with parked replays, never set it. The reference model does not know
+the window of a running check, so no case puts two allocations in one full
+set within about 16 cycles. In such a sweep the RTL took way 1 for the
+second, as the interface's rule gives, where the model had way 0. Scan
 reordering roughly doubles the scan wire (run 12). On run 18 the
 threshold-swap stage's hold guard stopped the chain on a hold miss that the
 eco stage's reroute had left, the eco fixes' check on a setup loss of 0.9
