@@ -110,9 +110,10 @@ scanner's `replay_killed` held at 0). `replay_killed` never rises: a check
 that replaces an entry is parked while a record that was busy when its ACK
 reached the scanner holds the handle, or while the replay unit serves it,
 and a record of the new connection cannot start a replay before the check's
-result has cleared its pending read, so the kill logic is redundant. 1,488
-scratch runs, with the gap filler and the replacing ACK swept cycle by cycle
-and with parked replays, never set it. The reference model does not know
+result has cleared its pending read, so the kill logic is redundant. A probe
+outside the bench at commit 274d6f2, 1,488 scratch runs with the gap filler
+and the replacing ACK swept cycle by cycle and with parked replays, never set
+it. The reference model does not know
 the window of a running check, so no case puts two allocations in one full
 set within about 16 cycles. In such a sweep the RTL took way 1 for the
 second, as the interface's rule gives, where the model had way 0. Scan
