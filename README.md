@@ -21,12 +21,14 @@ the figures below, are of the RTL before that change.
   coverage, mutants and the four-state simulation (`make test`,
   `make test-final`, `make xprop`, `make xprop-final`); CI runs all of
   them.
-* **Base revision: laid out again as run 19, not signed off.** Run 17, on
+* **Base revision: run 19 routed, not finished or signed off.** Its global
+  route left 1.1 ps of setup at the slow corner and met hold, and the
+  router ended with no violation (runs/run-19-repaired-rtl.rst). Run 17, on
   the RTL before the change, passed the sign-off command at commit
   2316550 (28 checks, 2 h 6 min at 8 jobs, recorded in `runs/signoff.csv`),
   with the clock tree's skew, 58.3 ps against 50, open in
   `signoff/pending`.
-* **Final revision: laid out again as run 19, not signed off.** Run 18, on
+* **Final revision: run 19 at global route, not signed off.** Run 18, on
   the RTL before the change, had a finished layout whose sign-off run
   failed only its rtl check, since mended in the configuration.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
