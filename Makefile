@@ -131,7 +131,7 @@ OWN_CHECKS = utilization vt_share clock_tree outline
 TIMED = /usr/bin/time -f '%e s, %M kB peak' -o
 FINAL_VIEWS = $(addprefix $(BUILD)/6_final,.gds .v _slow.spef _fast.spef)
 
-.PHONY: cts global-route route eco eco-fix vt-swap slew-reroute final gds own-checks signoff
+.PHONY: cts global-route route eco eco-fix vt-swap slew-reroute clock-slew final gds own-checks signoff
 
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
@@ -140,6 +140,7 @@ eco: $(BUILD)/5_3_eco.odb
 eco-fix: $(BUILD)/5_3_fix.odb
 vt-swap: $(BUILD)/5_4_vt.odb
 slew-reroute: $(BUILD)/5_5_slew.odb
+clock-slew: $(BUILD)/5_6_clock.odb
 final: $(FINAL_VIEWS) $(BUILD)/reports/6_final_timing_slow.txt $(BUILD)/reports/6_final_timing_fast.txt
 gds: $(BUILD)/6_final.gds
 
@@ -162,7 +163,7 @@ $(BUILD)/stamps/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl flow/electrical.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/stamps/eco_fix: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_drc.rpt flow/eco_fix.tcl flow/router_violations.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_drc.rpt flow/eco_fix.tcl flow/hold_procs.tcl flow/router_violations.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 # VT_INPUT names the database that the threshold swaps start from: the eco
 # stage's, or 5_3_fix.odb after the hold buffers and router fixes of make
@@ -175,11 +176,15 @@ $(BUILD)/stamps/vt_swap: $(BUILD)/$(VT_INPUT) FORCE
 $(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
 	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/vt_procs.tcl flow/route_retry.sh $(NO_ACCESS_FILE) flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
+$(BUILD)/stamps/clock_slew: $(BUILD)/5_5_slew.odb FORCE
+	$(call stamp,$(BUILD)/5_5_slew.odb flow/clock_slew.tcl flow/clock_slew_pins.tcl flow/view_corners.tcl flow/vt_procs.tcl flow/hold_procs.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+
 # FINISH_INPUT names the database that finishing starts from: the repaired
-# one after its threshold swaps and slew buffers, 5_4_vt.odb without the
-# buffers, 5_3_eco.odb without the swaps either, or 5_2_route.odb for a pass
-# that leaves the eco stage out
-FINISH_INPUT ?= 5_5_slew.odb
+# one after its threshold swaps, slew buffers and clock buffers sized for
+# the typical corner's clock slew, 5_5_slew.odb without the last, 5_4_vt.odb
+# without the slew buffers, 5_3_eco.odb without the swaps either, or
+# 5_2_route.odb for a pass that leaves the eco stage out
+FINISH_INPUT ?= 5_6_clock.odb
 
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_INPUT) FORCE
 	$(call stamp,$(BUILD)/$(FINISH_INPUT) flow/finish.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(FINISH_INPUT))
@@ -235,6 +240,11 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 NO_ACCESS_FILE ?=
 $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
 	NO_ACCESS_FILE=$(NO_ACCESS_FILE) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
+
+# the register clock pins over the sign-off's clock-slew limit at the
+# typical corner, by a drive step up on the clock buffer that drives them
+$(BUILD)/5_6_clock.odb: $(BUILD)/stamps/clock_slew
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_6_clock.time $(OPENROAD) flow/clock_slew.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_6_clock.log || { tail -20 $(BUILD)/logs/5_6_clock.log; exit 1; }
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(FINISH_INPUT) $(TIMED) $(BUILD)/logs/6_final.time $(OPENROAD) flow/finish.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/6_final.log || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }

@@ -51,11 +51,15 @@ Commands
      - scan stitching on the placed database, and the shift simulation
        through every chain of the final netlist (13 minutes on run 17)
    * - ``make cts``, ``make global-route``, ``make route``, ``make eco``,
-       ``make vt-swap``, ``make slew-reroute``, ``make final``
+       ``make vt-swap``, ``make slew-reroute``, ``make clock-slew``,
+       ``make final``
      - the clock tree with its clock gate split and scan reorder, global
        route with its repair, the router, the repair of the routed database
        with a full reroute, threshold swaps for the last setup misses, a
-       buffer on the route of each net left near the slew limit, and the
+       buffer on the route of each net left near the slew limit, a drive
+       step up on each clock buffer whose register clock pins come within
+       5% of the sign-off's 60 ps clock-slew limit at the typical corner
+       (with slower flavours on the hold paths that this costs), and the
        final database with its GDS, netlist and SPEF
    * - ``make eco-fix``
      - the final revision's stage between the eco stage and the threshold
@@ -136,14 +140,16 @@ Settings
 ``BUILD`` selects the build folder. The stages repeat exactly only at a fixed
 thread count: ``THREADS`` (default 8) serves the stages up to global route
 and the sign-off command, ``ROUTE_THREADS`` (default 12) the router, the eco
-stage, the threshold swaps, the slew buffers and finishing.
+stage, the threshold swaps, the slew buffers, the clock buffers' sizing and
+finishing.
 
 ``VT_INPUT=5_3_fix.odb`` starts the threshold swaps from ``make eco-fix``;
 the final revision's make calls set it, and the base revision's threshold
 swaps start from the eco stage's database. ``FINISH_INPUT=5_2_route.odb``
 finishes from the routed database and leaves
 the eco stage out, ``FINISH_INPUT=5_3_eco.odb`` leaves out the threshold
-swaps, and ``FINISH_INPUT=5_4_vt.odb`` the slew buffers. ``DROUTE_END_ITER``
+swaps, ``FINISH_INPUT=5_4_vt.odb`` the slew buffers, and
+``FINISH_INPUT=5_5_slew.odb`` the clock buffers' sizing. ``DROUTE_END_ITER``
 (default 20) caps the router's iterations, ``GRT_ALLOW_CONGESTION=1`` lets
 global routing go on past overflow (the final revision's setting), and
 ``GRT_HOLD_REPAIR=0`` leaves hold repair at global route out.
