@@ -2,17 +2,17 @@ name,figure,value
 tredegar_che,bench_ingress_beats_per_cycle,1
 tredegar_che,bench_query_latency_cycles,6
 tredegar_che,bench_verdict_interval_cycles,2
-tredegar_che,cell_area_um2,32182.7
+tredegar_che,cell_area_um2,32488.2
 tredegar_che,core_area_um2,76150.1
 tredegar_che,die_area_um2,77379.9
-tredegar_che,excepted_endpoints,54557
+tredegar_che,excepted_endpoints,54438
 tredegar_che,exceptions,17
-tredegar_che,hold_slack_ns,0.002012
+tredegar_che,hold_slack_ns,0.000785
 tredegar_che,max_delays_ns,6
 tredegar_che,outline_aspect,1.59412
 tredegar_che,period_ns,1
-tredegar_che,power_mw,87.1636
-tredegar_che,setup_slack_ns,0.007157
-tredegar_che,synth_cells,173431
-tredegar_che,timed_endpoints,247741
-tredegar_che,wire_length_um,2.03886e+06
+tredegar_che,power_mw,87.008
+tredegar_che,setup_slack_ns,0.005883
+tredegar_che,synth_cells,176399
+tredegar_che,timed_endpoints,247342
+tredegar_che,wire_length_um,2.03565e+06

@@ -8,58 +8,64 @@ once the source has brought a valid token back. It is one flat ASAP7 block at
 1.0 GHz with 9 SRAM macros, closed as a base revision and again as a final
 revision that adds a header-token mode.
 
-![finished layout of run 17: cells and fill in blue, the 9 SRAMs in red](runs/run-17-final.png)
+![finished base layout of run 19: cells and fill in blue, the 9 SRAMs in red](runs/run-19-final.png)
 
 ## Status
 
 The design is not signed off. The RTL of both revisions changed at commits
 18e6106 to 51b5909, for seven function faults that new testbench cases
-show (specification, RTL freeze), so the layouts of runs 17 and 18, and
-the figures below, are of the RTL before that change.
+show (specification, RTL freeze), and run 19 lays both revisions out again
+from that RTL (runs/run-19-repaired-rtl.rst).
 
 * **RTL at the current commit.** Both revisions pass the bench (12 runs),
   coverage, mutants and the four-state simulation (`make test`,
   `make test-final`, `make xprop`, `make xprop-final`); CI runs all of
   them.
-* **Base revision: run 19 routed, not finished or signed off.** Its global
-  route left 1.1 ps of setup at the slow corner and met hold, and the
-  router ended with no violation (runs/run-19-repaired-rtl.rst). Run 17, on
-  the RTL before the change, passed the sign-off command at commit
-  2316550 (28 checks, 2 h 6 min at 8 jobs, recorded in `runs/signoff.csv`),
-  with the clock tree's skew, 58.3 ps against 50, open in
-  `signoff/pending`.
-* **Final revision: run 19 at global route, not signed off.** Run 18, on
-  the RTL before the change, had a finished layout whose sign-off run
-  failed only its rtl check, since mended in the configuration.
+* **Base revision: run 19 finished, sign-off FAIL on one check.** The
+  sign-off command's whole run on the finished layout passed 26 checks and
+  failed `clocks`: 25 register clock pins read 65.1 ps of slew at the
+  typical corner against 60, behind two BUFx2 that the tree stage's leaf
+  trim put in. The flow now has a stage that sizes such buffers up on the
+  routed database (`make clock-slew`); it has not yet run on run 19, and
+  the sign-off command has not judged its result. Run 17, on the RTL before
+  the change, passed the sign-off command at commit 2316550. The clock
+  tree's skew, 55.0 ps against 50 on run 19, is open in `signoff/pending`.
+* **Final revision: run 19 at the router, not signed off.** Its global
+  route ended with no overflow and -50.6 ps of setup at the slow corner.
+  Run 18, on the RTL before the change, had a finished layout whose
+  sign-off run failed only its rtl check, since mended in the
+  configuration.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
-  revision. At run 17's and run 18's stage times that is about 16 hours of
-  work, mostly stages that cannot share the machine's 48 GB.
+  revision. At run 19's base and run 18's final stage times that is about
+  14 hours of work, mostly stages that cannot share the machine's 48 GB.
 
 ## Targets and results
 
-Base revision, run 17 (sign-off command at commit 2316550 unless the row
-says otherwise):
+Base revision, run 19 (sign-off command's run on the finished layout at
+commit 274d6f2 unless the row says otherwise; its verdict is FAIL, on the
+clock slew row):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +7.2 ps at SS, +119.1 at TT, +176.4 at FF | run 17 |
-| hold | met at every corner | +2.0 ps at FF, +10.0 at TT, +19.3 at SS | run 17 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +5.9 ps at SS, +139.8 at TT, +189.8 at FF | run 19 |
+| hold | met at every corner | +0.8 ps at FF, +7.6 at TT, +10.3 at SS | run 19 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 274d6f2 |
 | ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 274d6f2 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 274d6f2 |
 | bench, coverage, mutants | pass | 12 runs pass; 98.6% of lines, 97.3% of branches; mutants 27 of 30 and 18 of 20 | `make test` at commit 274d6f2 |
-| size | 200,000 cells planned (the requirement's estimate: about 50,000) | 173,431 after synthesis; 193,057 placed with tree, repair, scan and slew cells | run 17 |
-| utilization | 50% of core less macros | 49.95% (own check) | run 17 |
-| aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 17 |
-| routing | M2 to M7, no violation | routing, drc and lvs checks pass | run 17 |
-| slew | 320 ps | worst 299.2 ps at SS | run 17 |
-| clock tree | skew 50 ps, insertion 400 ps | **skew 58.3 ps**, insertion 339.2 ps (own check); port registers within 26.2 ps of their mean and clock slew 50.4 ps (sign-off clocks check) | run 17 |
-| SLVT share | 35% of cells at most | 3.7% (own check) | run 17 |
-| static IR drop | 3% per rail | 2.26% VDD, 2.39% VSS (16.7 mV) at 87.2 mW, supplies ideal at the M7 pins | run 17 |
-| scan | 15 chains in `clk`, one in `tb_clk` | 46,148 flip-flops in 15 chains and one of 1; shift simulation passes on all 16 chains | run 17 |
+| size | 200,000 cells planned (the requirement's estimate: about 50,000) | 176,399 after synthesis; 196,378 placed with tree, repair, scan and slew cells | run 19 |
+| utilization | 50% of core less macros | 50.40% (own check) | run 19 |
+| aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 19 |
+| routing | M2 to M7, no violation | routing, drc and lvs checks pass | run 19 |
+| slew | 320 ps | worst 306.7 ps at SS | run 19 |
+| clock tree | skew 50 ps, insertion 400 ps | **skew 55.0 ps**, insertion 334.1 ps (own check); port registers within 24.4 ps of their mean (sign-off clocks check) | run 19 |
+| clock slew | 60 ps at TT | **65.1 ps**, 25 of 46,133 register clock pins over (sign-off clocks check) | run 19 |
+| SLVT share | 35% of cells at most | 3.8% (own check) | run 19 |
+| static IR drop | 3% per rail | 1.78% VDD, 1.65% VSS (12.4 mV) at 87.0 mW, supplies ideal at the M7 pins | run 19 |
+| scan | 15 chains in `clk`, one in `tb_clk` | 46,120 flip-flops in 15 chains and one of 1; shift simulation passes on all 16 chains | run 19 |
 
-Final revision:
+Final revision, run 18 (the RTL before the repairs):
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -75,10 +81,13 @@ Final revision:
 
 ## Open items
 
-* Clock tree skew, 58.3 ps against 50 on run 17 (from 126.9 ps on run 15),
-  and 62.9 ps on run 18. The routed wires add about 15 ps to the tree
-  stage's 43.3 ps, and threshold swaps of early clock gates reached 55.3 ps
-  before setup failed (design review, DR-39).
+* Clock tree skew, 55.0 ps against 50 on run 19 (58.3 ps on run 17, from
+  126.9 ps on run 15), and 62.9 ps on run 18. On run 17 the routed wires
+  added about 15 ps to the tree stage's 43.3 ps, and threshold swaps of
+  early clock gates reached 55.3 ps before setup failed (design review,
+  DR-39).
+* Clock slew at the typical corner, 65.1 ps against 60 on run 19's base
+  layout: the clock buffers' sizing stage is written and has not run.
 * The layouts of the current RTL (run 19) and their sign-off runs, on both
   revisions, and the final revision's views.
 * The release runs on both revisions.
@@ -86,8 +95,9 @@ Final revision:
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* Hold at the fast corner has 2.0 ps in hand on the base revision, and
-  1.2 ps in the flow's own timing on the final revision.
+* Hold at the fast corner has 0.8 ps in hand on run 19's base layout
+  (2.0 ps on run 17), and had 1.2 ps in the flow's own timing on run 18's
+  final revision.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
 flood at the line rate loses 16% of its SYN-ACKs at `SIPHASH_STAGES` 4,
