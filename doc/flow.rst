@@ -130,8 +130,9 @@ The slew stage's new steps act only on a DRT-1231 stop or a setup miss,
 and run 17's slew stage had neither; the base's slew stage and finishing
 have not been run again at this commit.
 
-The machine has 48 GB, so the router, the eco stage, the eco fixes and the
-slew-buffer stage each run alone, and none of them beside the sign-off
+The machine has 48 GB, so the router, the eco stage, the eco fixes, the
+slew-buffer stage and the clock buffers' sizing (23 min and 40.9 GB on run
+19's base revision) each run alone, and none of them beside the sign-off
 command.
 
 Settings

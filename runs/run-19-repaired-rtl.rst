@@ -213,6 +213,42 @@ pins as the sign-off command::
 
    [INFO FLW-0173] 25 of 46142 registers' clock pins over 60 ps at the typical corner
 
+The stage ran on the base layout at commit f80e702 at 12 threads, alone
+for its last 20 minutes (1,351 s, 40.9 GB; its first minutes overlapped
+the final revision's router's last iterations). It sized three buffers,
+for 27 pins over 57 ps, and routed their nets again with no violation
+left after two iterations (35, then 0)::
+
+   clkbuf_leaf_57_clk_regs: BUFx8_ASAP7_75t_SL -> BUFx10_ASAP7_75t_SL, 2 pins up to 58.1 ps
+   clktrim_14: BUFx2_ASAP7_75t_SL -> BUFx3_ASAP7_75t_SL, 24 pins up to 65.1 ps
+   clktrim_19: BUFx2_ASAP7_75t_SL -> BUFx3_ASAP7_75t_SL, 1 pins up to 64.4 ps
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow            5.9          0.0         10.3          0.0
+   routed         fast          162.0          0.0          0.8          0.0
+   resized        slow            6.0          0.0         10.3          0.0
+   resized        fast          162.1          0.0         -1.2         -1.2
+   swapped        slow            6.0          0.0         10.3          0.0
+   swapped        fast          162.1          0.0          1.1          0.0
+
+The sizing left one hold miss, -1.2 ps at the fast corner, and the two
+endpoints below 1 ps got their launching registers in RVT
+(``u_timebase.tick_count[23]`` and ``u_beat_pipe.pipe[12].value[66]``, the
+base's worst hold endpoint before the stage). On the stage's own extraction
+no register clock pin is over 60 ps at the typical corner::
+
+   [INFO FLW-0173] 0 of 46142 registers' clock pins over 60.0 ps at the typical corner
+
+Finishing then ran again from the stage's database (524 s, 9.0 GB). The
+flow's own timing of the finished layout, one corner a session, and the
+own checks::
+
+   6_final    slow            6.0          0.0         10.3          0.0
+   6_final    fast          162.1          0.0          1.1          0.0
+   PASS utilization 50.40%, PASS slvt_share 3.8% of 196378 cells
+   FAIL clock_tree skew 55.0 ps (limit 50), insertion delay 334.0 ps (limit 400), slow corner
+   PASS outline layout die 351.216 x 220.320 um
+
 Final revision: global route and router
 ---------------------------------------
 
@@ -242,11 +278,27 @@ wires to +9.9 ps. The misses are a few endpoints (TNS -302.3 ps), with no
 overflow, so the router was started on the global route, at 12 threads
 once the sign-off command had ended.
 
+The router ran at 12 threads (5,176 s, 32.0 GB) to its 20-iteration limit
+and left 2 violations, both at the top edge of connection-table way 3's
+SRAM on M3, where run 18's router and eco stage each left one::
+
+   violations by iteration: 44,552  6,749  3,172  415  69  41  34  24  24  13  3  2 (iterations 11 to 19)
+
+   violation type: Metal Spacing
+     srcs: net:net40072 inst:u_conn_table.way\[3\].u_way.u_macro
+     bbox = (271.9800, 85.1040) - (271.9980, 85.1170) on Layer M3
+   violation type: Metal Spacing
+     srcs: net:net38874 inst:u_conn_table.way\[3\].u_way.u_macro
+     bbox = (276.3360, 85.1040) - (276.3540, 85.1170) on Layer M3
+
+The eco stage routes every net again, and the final revision's eco fixes
+block such a place while its nets are routed again (DR-41).
+
 Not run
 -------
 
-At the end of this record the clock buffers' sizing stage had not run on
-the base layout, nor finishing and the sign-off command after it; the
-final revision's router was running, and its eco stage, eco fixes,
+At the end of this record the sign-off command had not judged the base
+layout after the clock buffers' sizing; of the final revision, the eco
+stage, eco fixes,
 threshold swaps, slew buffers, clock buffers' sizing, finishing, own
 checks, shift simulation and sign-off command had not run on run 19.

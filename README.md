@@ -26,12 +26,17 @@ from that RTL (runs/run-19-repaired-rtl.rst).
   failed `clocks`: 25 register clock pins read 65.1 ps of slew at the
   typical corner against 60, behind two BUFx2 that the tree stage's leaf
   trim put in. The flow now has a stage that sizes such buffers up on the
-  routed database (`make clock-slew`); it has not yet run on run 19, and
-  the sign-off command has not judged its result. Run 17, on the RTL before
+  routed database (`make clock-slew`). On run 19 it sized three, left no
+  register clock pin over 60 ps at the typical corner on its own
+  extraction, and held setup at +6.0 ps at SS and hold at +1.1 ps at FF
+  in the flow's timing; the sign-off command has not yet judged the
+  result. Run 17, on the RTL before
   the change, passed the sign-off command at commit 2316550. The clock
   tree's skew, 55.0 ps against 50 on run 19, is open in `signoff/pending`.
-* **Final revision: run 19 at the router, not signed off.** Its global
-  route ended with no overflow and -50.6 ps of setup at the slow corner.
+* **Final revision: run 19 routed, not signed off.** Its global route
+  ended with no overflow and -50.6 ps of setup at the slow corner, and the
+  router left 2 spacing violations at one SRAM's edge, where the eco stage
+  and eco fixes follow.
   Run 18, on the RTL before the change, had a finished layout whose
   sign-off run failed only its rtl check, since mended in the
   configuration.
@@ -86,8 +91,10 @@ Final revision, run 18 (the RTL before the repairs):
   added about 15 ps to the tree stage's 43.3 ps, and threshold swaps of
   early clock gates reached 55.3 ps before setup failed (design review,
   DR-39).
-* Clock slew at the typical corner, 65.1 ps against 60 on run 19's base
-  layout: the clock buffers' sizing stage is written and has not run.
+* Clock slew at the typical corner, 65.1 ps against 60 in the sign-off
+  command's run on run 19's base layout: the clock buffers' sizing stage
+  mended it in the flow's own timing, and the sign-off command is still to
+  judge the result.
 * The layouts of the current RTL (run 19) and their sign-off runs, on both
   revisions, and the final revision's views.
 * The release runs on both revisions.
