@@ -113,6 +113,7 @@ module conn_table (
   wire [3:0]    way_pending;
   wire [15:0]   way_diff;
   wire [3:0]    way_closed;
+  wire [127:0]  way_next;
   wire [11:0]   way_check;
   wire [7:0]    check_busy;
   wire [7:0]    check_gen;
@@ -133,6 +134,7 @@ module conn_table (
   wire [6:0]    s2_record;
   wire          s2_live;
   wire          s2_open;
+  wire          s2_resend;
   wire          s2_pend;
   wire [2:0]    s2_pend_check;
   wire          s2_pend_gen;
@@ -196,6 +198,7 @@ module conn_table (
     .way_pending        (way_pending),
     .way_diff           (way_diff),
     .way_closed         (way_closed),
+    .way_next           (way_next),
     .way_check          (way_check),
     .check_busy         (check_busy),
     .check_gen          (check_gen),
@@ -216,6 +219,7 @@ module conn_table (
     .s2_record          (s2_record),
     .s2_live            (s2_live),
     .s2_open            (s2_open),
+    .s2_resend          (s2_resend),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),
@@ -286,6 +290,7 @@ module conn_table (
     .way_pending        (way_pending),
     .way_diff           (way_diff),
     .way_closed         (way_closed),
+    .way_next           (way_next),
     .way_check          (way_check),
     .rd_req_valid       (rd_req_valid),
     .rd_req_handle      (rd_req_handle),
@@ -330,6 +335,7 @@ module conn_table (
     .s2_record          (s2_record),
     .s2_live            (s2_live),
     .s2_open            (s2_open),
+    .s2_resend          (s2_resend),
     .s2_pend            (s2_pend),
     .s2_pend_check      (s2_pend_check),
     .s2_pend_gen        (s2_pend_gen),

@@ -50,6 +50,7 @@ module conn_table_entries (
   output wire [3:0]    way_pending,
   output wire [15:0]   way_diff,
   output wire [3:0]    way_closed,
+  output wire [127:0]  way_next,
   output wire [11:0]   way_check,
 
   input  wire          rd_req_valid,
@@ -427,6 +428,7 @@ module conn_table_entries (
       reg        item_match;
       reg  [3:0] item_diff;
       reg        item_closed;
+      reg [31:0] item_next;
       wire       wb_here = wb_search && wb_stage_handle[1:0] == WAY;
 
       always @* begin
@@ -439,6 +441,7 @@ module conn_table_entries (
         item_match = 1'b0;
         item_diff = 4'd0;
         item_closed = 1'b0;
+        item_next = 32'd0;
         for (i = 0; i < 8; i = i + 1) begin
           select[i] = search_hit[i] && item_handles[i*10 +: 2] == WAY;
           any_pending = any_pending | (select[i] && pending[i]);
@@ -450,6 +453,7 @@ module conn_table_entries (
           item_match = item_match | (select[i] && !pending[i] && search_equal[i]);
           item_diff = item_diff | (item_diffs[i*4 +: 4] & {4{select[i] && !pending[i]}});
           item_closed = item_closed | (select[i] && !pending[i] && item_entries[i*128 + ENTRY_STATE +: 3] == STATE_CLOSED);
+          item_next = item_next | (item_entries[i*128 + ENTRY_NEXT_SEQ +: 32] & {32{select[i] && !pending[i]}});
         end
       end
 
@@ -459,6 +463,7 @@ module conn_table_entries (
       assign way_match[k] = any_pending ? pend_match : (wb_here ? (wb_stage_entry[ENTRY_TAG +: 24] == search_tag) : item_match);
       assign way_diff[k*4 +: 4] = (any_pending || wb_here) ? 4'd0 : item_diff;
       assign way_closed[k] = wb_here ? (wb_stage_entry[ENTRY_STATE +: 3] == STATE_CLOSED) : item_closed;
+      assign way_next[k*32 +: 32] = wb_here ? wb_stage_entry[ENTRY_NEXT_SEQ +: 32] : item_next;
       assign way_check[k*3 +: 3] = pend_check;
     end
   endgenerate

@@ -29,6 +29,7 @@ module conn_table_wait (
   input  wire [6:0]    s2_record,
   input  wire          s2_live,
   input  wire          s2_open,
+  input  wire          s2_resend,
   input  wire          s2_pend,
   input  wire [2:0]    s2_pend_check,
   input  wire          s2_pend_gen,
@@ -60,7 +61,8 @@ module conn_table_wait (
   localparam W_TAG = 30;
   localparam W_OFFSET = 54;
   localparam W_OPEN = 65;
-  localparam W_WIDTH = 66;
+  localparam W_RESEND = 66;
+  localparam W_WIDTH = 67;
 
   genvar  k;
 
@@ -78,7 +80,7 @@ module conn_table_wait (
   reg  [3:0]         count;
   reg  [7:0]         pend;
   wire [W_WIDTH*8-1:0] words;
-  wire [W_WIDTH-1:0] push_word = {s2_open, s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
+  wire [W_WIDTH-1:0] push_word = {s2_resend, s2_open, s2_offset, s2_tag, s2_handle, s2_pend_gen, s2_pend_check, s2_live, s2_record, s2_payload, s2_ack_action, s2_syn_action, s2_ticket, s2_connection, s2_challenge};
   wire [W_WIDTH-1:0] head = words[read_index*W_WIDTH +: W_WIDTH];
 
   assign room_ok = (count + {3'd0, s1_valid} + {3'd0, s2_valid}) < 4'd8;
@@ -133,10 +135,10 @@ module conn_table_wait (
 
   assign decide = (count != 4'd0) && (!head_challenge || stored || arriving) && !verdict_full && !job_full;
 
-  // An allowed source is held back only by an open entry or a pending
-  // allocation. Other sources still send their segments to a closed entry,
-  // where a request sent again reopens it.
-  wire admit = !head_challenge || (allowed && !(head_connection && head_open));
+  // An allowed source is held back only by an open entry, a pending
+  // allocation, or a segment with payload behind its closed entry, which is
+  // a request sent again and reopens the entry as for any other source.
+  wire admit = !head_challenge || (allowed && !(head_connection && (head_open || head[W_RESEND])));
   wire scan = head_connection && head[W_ACK] && head[W_PAYLOAD] && head_entry && !admit;
   wire syn = head_connection && head[W_SYN] && !admit;
 
