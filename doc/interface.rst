@@ -100,17 +100,20 @@ Each ingress frame is classified from its headers.
 
 Classification reads every byte past the end of the frame (``ing_tkeep`` 0) as
 0, whatever ``ing_tdata`` holds there. A frame that ends inside a VLAN tag or
-before its EtherType is therefore class 0, with every TPID that lies whole in
-the frame counted as a tag. An IPv4 frame that ends before its protocol byte
+before its EtherType is read the same way, so a last byte of 0x81 where a TPID
+can start counts as a tag, and one of 0x08 where the EtherType starts reads as
+IPv4. An IPv4 frame that ends before its protocol byte
 is class 1, and an IPv6 frame that ends before its next-header byte reads
 next header 0 and is unresolved.
 
 A frame that is not protected is admitted. A protected frame is admitted when
 ``CONTROL.enable`` is 0. Otherwise it is admitted when its source address is on
-the allow-list and the frame does not belong to an open challenge: an open
-connection entry with the same addresses and ports, or an allocation for them
-whose check is still running (see Connection entries). An unresolved frame
-never belongs to a challenge. Every other protected frame is dropped, and a
+the allow-list and the frame does not belong to a challenge: an open
+connection entry with the same addresses and ports, an allocation for them
+whose check is still running (see Connection entries), or a closed entry for
+them to which the frame is a request sent again (see Payload of a live entry).
+An unresolved frame never belongs to a challenge, and an unresolved frame of a
+single beat is taken as from a source that is not allowed. Every other protected frame is dropped, and a
 parsed TCP frame among them is handled by the challenge below. An unresolved
 frame from a source that is not allowed is dropped without any answer.
 
@@ -310,8 +313,9 @@ The request ends in one of two ways, whichever comes first:
   with a fresh HTTP token.
 
 After either, the entry is closed. A closed entry stays live until it is
-replaced. Once the source is allowed, the frames of its connection are
-admitted. While it is not, they are dropped and handled as below.
+replaced. A request sent again to it is dropped and handled as below, whether
+the source is allowed or not. Once the source is allowed, the other frames of
+its connection are admitted. While it is not, they are dropped.
 
 A request in several segments needs an acknowledgement of each, since a client
 sends no more than its window allows and resends unacknowledged data. So every
@@ -324,16 +328,17 @@ number (``0 < expected - seq < 65,536``, a retransmission) is answered with an
 ACK of the expected number, and none of its bytes are taken. Early segments
 that are stored are not answered.
 
-A closed entry of a source that is not allowed answers a request that is sent
-again. When a segment with
-payload whose ``seq`` lies behind the expected sequence number (``0 < expected -
-seq < 65,536``) reaches a closed entry, the entry returns to the scanning state
+A closed entry answers a request that is sent again, which is a segment with
+ACK set, SYN and RST clear, payload, and a ``seq`` that lies behind the
+expected sequence number (``0 < expected - seq < 65,536``). When such a
+segment reaches a closed entry, the entry returns to the scanning state
 with the expected sequence number set to that ``seq``, with no token digits and
 no marker or end-of-headers progress, and the segment is taken. The request is
 therefore scanned and answered again, with a fresh token, or with template 2
 and an insert when the token is valid. A 302 that was dropped in the response
 queue or lost in the network is so sent again when the client retransmits.
-Other segments of a closed entry are dropped without an answer.
+Other segments of a closed entry are admitted when the source is allowed, and
+are otherwise dropped without an answer.
 
 While stored segments of a connection are being taken, its new segments count
 as early, as above. One of them that lies behind the expected sequence number
@@ -486,7 +491,9 @@ An ACK has flags 0x10, sequence number the ``ack`` field of the segment, and
 acknowledgement number the connection's next expected sequence number after the
 segment was handled. It has no payload and the lengths of a SYN-ACK. A stored
 segment that is taken takes its ``ack`` field from the segment that filled its
-gap.
+gap. A segment that arrives in sequence during the replay, and every stored
+segment taken after it, take the ``ack`` field of the segment that began the
+replay.
 
 A 302 has flags 0x19 (FIN, PSH and ACK), sequence number the ``ack`` field of
 the segment that ended the request, and acknowledgement number that segment's
