@@ -182,6 +182,14 @@ signal                 width  meaning
 ``job_pop``            1      from the scanner, at the frame's first beat
 =====================  =====  ======================================================
 
+The wait stage decides a protected frame's verdict from the allow-list result
+and the lookup's view of its entry. A frame of an allowed source is dropped
+while its entry is open or pending, and when it is a segment with payload
+sent again to its closed entry. For that, the lookup compares the frame's
+``seq`` with each way's expected number in the cycle that the set's SRAM words
+arrive, and takes the number from the in-flight item or the write-back that
+overrides a word, as it takes the closed flag.
+
 Scanner and connection table. ``rd_*`` is the scan read port: a request at
 cycle ``t`` is answered at ``t + 2`` with the newest value of the handle's
 entry below any pending allocation, an ordinary in-flight item if there is
@@ -618,7 +626,7 @@ unit                 cells
 ``timebase``         496
 ===================  ==========
 
-At the RTL freeze (commit 8f28dff) ``SIPHASH_STAGES`` is 4, the odd beat pipe
+At commit 8f28dff ``SIPHASH_STAGES`` is 4, the odd beat pipe
 stages hold the complement of their data, and the queues have the depths of
 Sizes and margins. The units are flattened before mapping, so that ABC takes
 in most of the inverters behind the QN-only flip-flops, and the flat netlist
@@ -794,7 +802,7 @@ compares and about 2,500 more cells, which is why the expected-byte form is
 used. A name limit of 12 bytes would save about 2,500 cells.
 
 The flat netlist of the final revision has 184,484 cells, 11,044 more than the
-173,440 of the base at the RTL freeze. The addition is close to the estimate
+173,440 of the base at commit 8f28dff. The addition is close to the estimate
 and about 2.8 times the 4,000 cells that the requirements give for the mode.
 The final revision's limit is 216,000 cells.
 
@@ -837,7 +845,7 @@ Floorplan
 ---------
 
 The outline is 1.6 times as wide as high and sized so that the standard-cell
-area of the scan-ready netlist at the RTL freeze is 50% of the core less the
+area of the scan-ready netlist at commit 8f28dff is 50% of the core less the
 macros: 29,508.8 um2 of cells and 17,060.2 um2 of macros give a core of
 349.056 x 218.160 um and a die of 351.216 x 220.320 um (77,380 um2, 1.594 to
 1 with the 1.08 um margin). The outline is frozen with the RTL, and the final
@@ -960,44 +968,10 @@ lies 37.8 ps after it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit aaa73d6, which gave each port group its own reset
-synchronizer (DR-26) and derived the responder's ``below_shift`` from
-``shift_words``; the same commit stopped synthesis from recoding state
-machines. From here on a change to ``rtl/`` needs a reason from a report, a
-review or a failing test, and its commit names that reason. The first full
-pass (run 11) was built from the RTL before aaa73d6, which differs from it
-only in those changes.
-
-The freeze did not settle the size. The netlist stayed four times the
-requirement's 50,000 cells, and the size check failed against the first
-planned count.
-
-The testbench run ``replace`` is the reason for a change to the connection
-table and the scanner after the freeze (commit 4128f78). In that run a handshake ACK right
-behind the gap filler of a connection replaces the entry of that connection.
-The filler's scan read returned the new connection's pending allocation and,
-after the check, the new tag, so the filler was not taken and its ACK never
-came, while with 20 idle cycles between the two frames (run ``early``) it was.
-Replacements now take effect in frame order, as described under Unit
-interfaces (``seg_busy``, ``seg_handles``, the frame number of each
-allocation and the parked check). With the later replacement a replay that it
-kills could still hold back the new connection's segments on the same handle,
-so a killed replay no longer counts them as early.
-
-The RTL is frozen again at commit 8f28dff, with the outline. The reasons for
-that change are the size check, which the netlist failed against the planned
-count, and the router's time on runs 13 and 14 (1 h 17 min to 1 h 30 min an
-iteration at about 200,000 cells). The commit sets ``SIPHASH_STAGES`` to 4,
-stores the odd beat pipe stages inverted and cuts the stored contexts and the
-descriptor queue to the depths derived under Sizes and margins (Cell counts
-gives the result). The final revision's drop is applied to a copy of this
-RTL.
-
-Testbench cases that fail on the RTL of 9fe6dd7 are the reason for the changes
-up to commit 51b5909, in both revisions: segments whose IP length runs past a
-long frame, which held their records for good (``early``), new entries in a
-set of closed ones (``replace``), an allowed source on the 4-tuple of its
-closed entry (``challenge``), a replacement during a replay and a gap filled
-during another connection's replay (``replace``, ``early``), two inserts at
-one allow-list entry (``allowlist``), and frames cut before their protocol
-byte, classified from their null bytes (``classify``).
+The RTL of both revisions is frozen at commit 56e16a7. The outline and the
+sizes of Sizes and margins were fixed at commit 8f28dff, which set
+``SIPHASH_STAGES`` to 4, stored the odd beat pipe stages inverted and cut the
+stored contexts and the descriptor queue to their derived depths. A change to
+``rtl/``, or to the RTL part of the final revision's patch, needs a reason
+from a report, a review or a failing testbench case, and its commit names
+that reason. The final revision's drop is applied to a copy of this RTL.

@@ -116,26 +116,19 @@ queries exceed 3 in 8 cycles, and a renewal that meets another one still
 waiting to be written (interface, Allow-list); a frame on the addresses and
 ports of a request whose token allowed its source is admitted only once the
 entry has closed, about 21 cycles after the request's last segment, which
-can come after the 302 when that segment runs on past the token; a one-beat
-IPv4 TCP frame cut before byte 13 of its TCP header (24 to 32 bytes) is
-looked up on the allow-list with a source of 0, not its IPv4-mapped
-address; frames of one beat are taken at one every
+can come after the 302 when that segment runs on past the token; an
+unresolved frame of one beat is taken as from a source that is not allowed
+(interface, Frame classification); frames of one beat are taken at one every
 two cycles. Three mutants of the base's draw of 30 survive (a counter's bit
 24 and an epoch shift of 18 or 19, which a short run cannot reach, and a
 scrub rewind that the interface gives no bound to see), and two of the
 control draw of 20 (the segment store's `beat_last` held at 1 in its flush
 condition, which writes a row that the next beat writes whole, and the
-scanner's `replay_killed` held at 0). `replay_killed` never rises: a check
-that replaces an entry is parked while a record that was busy when its ACK
-reached the scanner holds the handle, or while the replay unit serves it,
-and a record of the new connection cannot start a replay before the check's
-result has cleared its pending read, so the kill logic is redundant. A probe
-outside the bench at commit 274d6f2, 1,488 scratch runs with the gap filler
-and the replacing ACK swept cycle by cycle and with parked replays, never set
-it. The reference model does not know
-the window of a running check, so no case puts two allocations in one full
-set within about 16 cycles. In such a sweep the RTL took way 1 for the
-second, as the interface's rule gives, where the model had way 0. Scan
+scanner's `replay_killed` held at 0). The second survives because a check
+that replaces an entry is parked while the replay unit or a record busy at
+its ACK holds the handle, so `replay_killed` never rises. The reference model
+does not know the window of a running check, so no case puts two allocations
+in one full set within about 16 cycles. Scan
 reordering roughly doubles the scan wire (run 12). On run 18 the
 threshold-swap stage's hold guard stopped the chain on a hold miss that the
 eco stage's reroute had left, the eco fixes' check on a setup loss of 0.9
