@@ -224,7 +224,7 @@ module conn_table_lookup (
   wire [3:0]  merged_pending;
   wire [15:0] merged_diff;
   wire [3:0]  merged_closed;
-  wire [3:0]  merged_behind;
+  wire [127:0] merged_next;
   wire [11:0] merged_check;
   wire [3:0]  merged_gen;
 
@@ -236,16 +236,13 @@ module conn_table_lookup (
       wire [3:0]   stored_diff = epoch[3:0] - stored[ENTRY_AGE +: 4];
       wire         stored_closed = stored[ENTRY_STATE +: 3] == STATE_CLOSED;
       wire         forward = alloc_valid && alloc_handle == {search_set, WAY};
-      wire [31:0]  next = way_present[k] ? way_next[k*32 +: 32] : stored[ENTRY_NEXT_SEQ +: 32];
-      wire [31:0]  distance = next - s1_fields[63:32];
 
       assign merged_valid[k] = forward || (way_present[k] ? way_valid[k] : stored[ENTRY_VALID]);
       assign merged_match[k] = forward ? (request_tag == search_tag) : (way_present[k] ? way_match[k] : stored_match);
       assign merged_pending[k] = forward || (way_present[k] && way_pending[k]);
       assign merged_diff[k*4 +: 4] = forward ? 4'd0 : (way_present[k] ? way_diff[k*4 +: 4] : stored_diff);
       assign merged_closed[k] = !forward && (way_present[k] ? way_closed[k] : stored_closed);
-      // seq 1 to 65,535 bytes behind the entry's next expected number
-      assign merged_behind[k] = distance[31:16] == 16'd0 && distance[15:0] != 16'd0;
+      assign merged_next[k*32 +: 32] = way_present[k] ? way_next[k*32 +: 32] : stored[ENTRY_NEXT_SEQ +: 32];
       assign merged_check[k*3 +: 3] = forward ? alloc_check : way_check[k*3 +: 3];
       assign merged_gen[k] = forward ? alloc_gen : check_gen[way_check[k*3 +: 3]];
     end
@@ -275,7 +272,7 @@ module conn_table_lookup (
   reg  [3:0]         snap_pending;
   reg  [15:0]        snap_diff;
   reg  [3:0]         snap_closed;
-  reg  [3:0]         snap_behind;
+  reg  [127:0]       snap_next;
   reg  [2:0]         snap_pend_check;
   reg                snap_pend_gen;
   reg                snap_ahead_set;
@@ -301,7 +298,7 @@ module conn_table_lookup (
       snap_pending <= merged_pending;
       snap_diff <= merged_diff;
       snap_closed <= merged_closed;
-      snap_behind <= merged_behind;
+      snap_next <= merged_next;
       snap_pend_check <= merged_pend_check;
       snap_pend_gen <= merged_pend_gen;
       snap_ahead_set <= (s2_word[Q_SET +: 8] == search_set);
@@ -353,8 +350,20 @@ module conn_table_lookup (
 
   assign s2_live = s2_connection && has_live;
   assign s2_open = s2_connection && |(live_way & ~snap_closed);
-  // a segment with payload sent again to the closed entry of its connection
-  assign s2_resend = s2_connection && s2_ack_action && s2_payload && |(live_way & snap_closed & snap_behind);
+  // a segment with payload sent again to the closed entry of its connection,
+  // its seq 1 to 65,535 bytes behind the entry's next expected number
+  reg [31:0] live_next;
+
+  always @* begin
+    live_next = 32'd0;
+    for (i = 0; i < 4; i = i + 1)
+      live_next = live_next | (snap_next[i*32 +: 32] & {32{live_way[i]}});
+  end
+
+  wire [31:0] resend_distance = live_next - s2_seq;
+  wire        resend_behind = resend_distance[31:16] == 16'd0 && resend_distance[15:0] != 16'd0;
+
+  assign s2_resend = s2_connection && s2_ack_action && s2_payload && |(live_way & snap_closed) && resend_behind;
   assign s2_pend = s2_connection && has_pend && !pend_killed;
   assign s2_pend_check = pend_check;
   assign s2_pend_gen = pend_gen;
