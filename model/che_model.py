@@ -560,6 +560,8 @@ class Engine:
                 raise Ambiguous("allowed source's segment while its stored segments wait to be taken")
             self.replay(entry)
         outside_challenge = entry is None or entry.closed
+        if (allowed or changing) and outside_challenge and self.is_resend(entry, p):
+            outside_challenge = False
         if allowed and entry in self.closing:
             raise Ambiguous("frame of an allowed source while its entry is being closed")
         if changing and outside_challenge:
@@ -710,6 +712,17 @@ class Engine:
 
     def is_behind(self, entry, p):
         return 0 < (entry.next_seq - p.seq) & M32 < BEHIND_LIMIT
+
+    def is_resend(self, entry, p):
+        if entry is None or not entry.closed:
+            return False
+        if p.flags & (SYN | RST) or not p.flags & ACK or not self.is_behind(entry, p):
+            return False
+        # the engine judges payload on the IP length, the challenge on the
+        # bytes left after the cut
+        if p.payload is None or (p.ip_length > 0 and not p.payload):
+            raise Ambiguous("segment behind a closed entry whose payload is cut away")
+        return bool(p.payload)
 
     def reopen(self, entry, seq):
         # a closed entry that still owns stored segments would replay them
@@ -1231,6 +1244,34 @@ def self_test():
     again = send(5001, head + rest)
     _check(again["kind"] == KIND_REDIRECT and _be32(again["data"], 42) == 5001 + len(head + rest),
            "request sent again")
+
+    # a valid token, the request sent again by the allowed source, new data
+    def allowed_send(seq, payload):
+        engine.frame(tcp_frame(server_mac, client_mac, client_ip, server_ip, 40002, 80, seq, isn3 + 1,
+                               ACK | PSH, payload))
+        return engine.inject[-1]
+
+    text = b"HTTP/1.1 302 Found\r\nLocation: /\r\n\r\n"
+    rows = text + bytes(64 - len(text))
+    engine.templates[2] = rows[:32]
+    engine.templates[3] = rows[32:]
+    engine.template_regs[2] = [2, len(text), 0, fold(ones_sum(text))]
+    engine.frame(tcp_frame(server_mac, client_mac, client_ip, server_ip, 40002, 80, 7000, 0, SYN, pad_to=60))
+    isn3 = _be32(engine.inject[-1]["data"], 38)
+    engine.frame(tcp_frame(server_mac, client_mac, client_ip, server_ip, 40002, 80, 7001, isn3 + 1, ACK,
+                           pad_to=60))
+    request = b"GET /?tok=" + digits.encode() + b" HTTP/1.1\r\nHost: a\r\n\r\n"
+    _check(allowed_send(7001, request)["kind"] == KIND_ALLOWED, "valid token")
+    engine.drain()
+    admitted = len(engine.egress)
+    again = allowed_send(7001, request)
+    _check(again["kind"] == KIND_ALLOWED and _be32(again["data"], 42) == 7001 + len(request),
+           "valid request sent again")
+    _check(len(engine.egress) == admitted, "request sent again is not admitted")
+    engine.drain()
+    allowed_send(7001 + len(request), b"new data")
+    _check(len(engine.egress) == admitted + 1 and engine.egress[-1]["tuser"] & 7 == 3,
+           "new data of an allowed source")
     return True
 
 

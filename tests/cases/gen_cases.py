@@ -1091,6 +1091,65 @@ def case_challenge():
         for connection in late:
             case.send(connection.data(part, options=options))
         case.drain()
+
+    case.label("DR-22 allowed sources send their request again after a lost 302 of kind 3")
+    # the last two requests hold seq 0 inside and at their start, so the
+    # distance behind the entry wraps
+    isns = (4000, 0x7FFFFFF0, 0x2468ACE0, 0x00FFFFFF, 0xFFFFFFE0, 0xFFFFFFFF)
+    clients = []
+    for index, isn in enumerate(isns):
+        client = Connection(case, Host(140 + index, ipv6=index % 2 == 1), 50160 + index,
+                            (80, 443)[index // 2 % 2], isn=isn)
+        handshake(case, client)
+        case.drain()
+        if index % 3 == 1:
+            request = get_request(b"/cart", cookie=b"ctok=" + client.token())
+        else:
+            request = get_request(b"/cart?tok=" + client.token())
+        start = client.seq
+        case.send(client.data(request))
+        case.drain()
+        clients.append((client, start, request))
+    for client, start, request in clients:
+        case.query(client.host.source, expect=EXPECT_HIT)
+    case.wait(3000)
+    for client, start, request in clients:
+        case.send(client.data(request, seq=start))
+        case.drain()
+    for client, start, request in clients:
+        case.query(client.host.source, expect=EXPECT_HIT)
+
+    case.label("DR-22 other segments of those closed entries are admitted")
+    for client, start, request in clients:
+        case.send(client.data(b"new data"))
+        case.send(client.frame(start, client.server_isn + 1, m.ACK))
+    case.drain()
+    odd_flags = (m.ACK | m.PSH | m.RST, m.ACK | m.SYN, m.PSH)
+    for (client, start, request), flags in zip(clients, odd_flags):
+        case.send(client.data(request, seq=start, flags=flags))
+    case.drain()
+    for client, start, request in clients[3:]:
+        case.send(client.data(request, seq=(start + len(request) - 65536) & m.M32))
+    case.drain()
+
+    case.label("DR-22 a request sent again with FIN and from 65,535 bytes behind")
+    edge, start, request = clients[0]
+    case.send(edge.data(request, seq=start, flags=m.ACK | m.PSH | m.FIN))
+    case.drain()
+    case.send(edge.data(request, seq=(start + len(request) - 65535) & m.M32))
+    case.drain()
+
+    case.label("new connections of those sources on the same ports are admitted")
+    for index, (client, start, request) in enumerate(clients):
+        shift = 0x20000 if index % 2 == 0 else -0x20000
+        reuse = Connection(case, client.host, client.source_port, client.destination_port,
+                           isn=(client.seq + shift) & m.M32)
+        case.send(reuse.syn())
+        # the server answers the admitted SYN with a number of its own
+        reuse.server_isn = 0x5000
+        case.send(reuse.handshake())
+        case.send(reuse.data(get_request(b"/next")))
+        case.drain()
     read_counters(case)
     case.write_file()
 
