@@ -10,9 +10,9 @@ pins. The outline and pins are those of the frozen outline (run 15). The
 timing, power and scan figures are those of run 17's finished layout: the
 sign-off command's whole run on it at commit 2316550 (SIGNOFF PASS), and
 the project's own checks. Run 17 holds the RTL from before the changes of
-commits 18e6106 to 51b5909 (Tredegar-CHE specification, RTL freeze), whose
-layout (run 19) has not yet been finished, so these figures are not yet of
-the RTL to be delivered. The function of every port is given in the
+commits 18e6106 to 51b5909, 56e16a7 and ca2c7a2, whose layout (run 20) has
+not yet been finished, so these figures are not yet of the RTL to be
+delivered (Tredegar-CHE specification, RTL freeze). The function of every port is given in the
 Tredegar-CHE interface document.
 
 Views
@@ -295,7 +295,7 @@ final          The final revision's layout of run 18, on the RTL before the
                hold +1.2 ps at the fast one in the flow's own timing, clock
                tree skew 62.9 ps. Its sign-off run failed its rtl check on a
                register that synthesis replaced by a constant and the
-               configuration had not listed. Run 19 lays out both revisions
+               configuration had not listed. Run 20 lays out both revisions
                of the current RTL.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses

@@ -330,7 +330,9 @@ that are stored are not answered.
 
 A closed entry answers a request that is sent again, which is a segment with
 ACK set, SYN and RST clear, payload, and a ``seq`` that lies behind the
-expected sequence number (``0 < expected - seq < 65,536``). When such a
+expected sequence number (``0 < expected - seq < 65,536``). The payload is
+judged here on the IP length, so such a segment whose frame ends before its
+payload is dropped without an answer and leaves the entry closed. When such a
 segment reaches a closed entry, the entry returns to the scanning state
 with the expected sequence number set to that ``seq``, with no token digits and
 no marker or end-of-headers progress, and the segment is taken. The request is
