@@ -103,6 +103,26 @@ module conn_table_lookup (
   integer j;
   genvar  k;
 
+  // a below b, as a tree of bit pairs
+  function below;
+    input [15:0] a;
+    input [15:0] b;
+    reg   [15:0] less;
+    reg   [15:0] same;
+    integer      step;
+    integer      n;
+    begin
+      less = ~a & b;
+      same = ~(a ^ b);
+      for (step = 1; step < 16; step = step * 2)
+        for (n = 0; n < 16; n = n + 2 * step) begin
+          less[n] = less[n + step] | (same[n + step] & less[n]);
+          same[n] = same[n + step] & same[n];
+        end
+      below = less[0];
+    end
+  endfunction
+
   // arrival
   wire [127:0] source = fd_ctx[CTX_SRC_IP +: 128];
   wire [15:0]  sport = fd_ctx[CTX_SPORT +: 16];
@@ -273,6 +293,7 @@ module conn_table_lookup (
   reg  [15:0]        snap_diff;
   reg  [3:0]         snap_closed;
   reg  [127:0]       snap_next;
+  reg  [15:0]        s2_seq_high_next;
   reg  [2:0]         snap_pend_check;
   reg                snap_pend_gen;
   reg                snap_ahead_set;
@@ -290,6 +311,7 @@ module conn_table_lookup (
     s2_sport <= s1_fields[15:0];
     s2_dport <= s1_fields[31:16];
     s2_seq <= s1_fields[63:32];
+    s2_seq_high_next <= s1_fields[63:48] + 16'd1;
     s2_check_number <= s1_fields[95:64] - 32'd1;
     s2_ticket <= s1_ticket;
     if (s1_word[Q_CONNECTION]) begin
@@ -350,20 +372,24 @@ module conn_table_lookup (
 
   assign s2_live = s2_connection && has_live;
   assign s2_open = s2_connection && |(live_way & ~snap_closed);
-  // a segment with payload sent again to the closed entry of its connection,
-  // its seq 1 to 65,535 bytes behind the entry's next expected number
-  reg [31:0] live_next;
+  // A segment with payload sent again to the closed entry of its connection
+  // lies 1 to 65,535 bytes behind the entry's next expected number. Each way
+  // is compared on its own, with the upper halves matched for either borrow
+  // of the lower ones, to keep the carry chain of a 32-bit subtraction off
+  // the path into the wait stage.
+  wire [3:0] resend_behind;
 
-  always @* begin
-    live_next = 32'd0;
-    for (i = 0; i < 4; i = i + 1)
-      live_next = live_next | (snap_next[i*32 +: 32] & {32{live_way[i]}});
-  end
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : resend
+      wire [15:0] next_low = snap_next[k*32 +: 16];
+      wire [15:0] next_high = snap_next[k*32 + 16 +: 16];
+      wire        borrow = below(next_low, s2_seq[15:0]);
 
-  wire [31:0] resend_distance = live_next - s2_seq;
-  wire        resend_behind = resend_distance[31:16] == 16'd0 && resend_distance[15:0] != 16'd0;
+      assign resend_behind[k] = next_low != s2_seq[15:0] && (borrow ? next_high == s2_seq_high_next : next_high == s2_seq[31:16]);
+    end
+  endgenerate
 
-  assign s2_resend = s2_connection && s2_ack_action && s2_payload && |(live_way & snap_closed) && resend_behind;
+  assign s2_resend = s2_connection && s2_ack_action && s2_payload && |(live_way & snap_closed & resend_behind);
   assign s2_pend = s2_connection && has_pend && !pend_killed;
   assign s2_pend_check = pend_check;
   assign s2_pend_gen = pend_gen;
