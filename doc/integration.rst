@@ -10,7 +10,7 @@ pins. The outline and pins are those of the frozen outline (run 15). The
 timing, power and scan figures are those of run 17's finished layout: the
 sign-off command's whole run on it at commit 2316550 (SIGNOFF PASS), and
 the project's own checks. Run 17 holds the RTL from before the changes of
-commits 18e6106 to 51b5909, 56e16a7 and ca2c7a2, whose layout (run 20) has
+commits 18e6106 to 51b5909 and 56e16a7 to 9b5b88e, whose layout (run 20) has
 not yet been finished, so these figures are not yet of the RTL to be
 delivered (Tredegar-CHE specification, RTL freeze). The function of every port is given in the
 Tredegar-CHE interface document.

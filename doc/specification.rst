@@ -968,7 +968,7 @@ lies 37.8 ps after it.
 RTL freeze
 ----------
 
-The RTL of both revisions is frozen at commit ca2c7a2. The outline and the
+The RTL of both revisions is frozen at commit 9b5b88e. The outline and the
 sizes of Sizes and margins were fixed at commit 8f28dff, which set
 ``SIPHASH_STAGES`` to 4, stored the odd beat pipe stages inverted and cut the
 stored contexts and the descriptor queue to their derived depths. A change to
