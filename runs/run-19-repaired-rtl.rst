@@ -249,6 +249,41 @@ own checks::
    FAIL clock_tree skew 55.0 ps (limit 50), insertion delay 334.0 ps (limit 400), slow corner
    PASS outline layout die 351.216 x 220.320 um
 
+Sign-off command after the clock buffers' sizing
+------------------------------------------------
+
+The sign-off command's whole run on the layout finished after the clock
+buffers' sizing ran in the clone at commit e6e061a, at 8 jobs with
+``--record``, alone on the machine but for the first hours of run 20's
+placement (6,752 s)::
+
+   PASS  slack        42 of 42 items passed, 2522 s
+   PASS  clocks       16 of 16 items passed, 5227 s
+   PASS  routing      5 of 5 items passed, 6742 s
+   SIGNOFF PASS tredegar_che: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check again had no locked copy beside the clone. Against the run
+before the stage:
+
+===================================  ==============  ==============
+figure                               before sizing   after sizing
+===================================  ==============  ==============
+setup, slow corner (func)            +5.9 ps         +6.0 ps
+hold, fast corner (func)             +0.8 ps         +1.1 ps
+hold, typical and slow (func)        +7.6, +10.3     +7.6, +10.3 ps
+registers' clock slew, TT            65.1 ps         49.9 ps
+port registers from their mean, SS   24.4 ps         24.3 ps
+static IR drop, VDD                  1.78%           1.78%
+power, workload at TT                87.0 mW         87.0 mW
+===================================  ==============  ==============
+
+The worst clock slew at the typical corner is now at
+``u_config_regs.template_addr[5]`` (49.9 ps, 0 of 46,133 pins over 60 ps).
+The shift simulation of the finished netlist passes again
+(``scan shift: PASS, 16 chains, lengths 1 to 3076 (402 s)``). This layout
+holds the RTL of commit 274d6f2, from before the change of commits 56e16a7
+to 9b5b88e, which run 20 lays out.
+
 Final revision: global route and router
 ---------------------------------------
 
@@ -297,8 +332,7 @@ block such a place while its nets are routed again (DR-41).
 Not run
 -------
 
-At the end of this record the sign-off command had not judged the base
-layout after the clock buffers' sizing; of the final revision, the eco
-stage, eco fixes,
-threshold swaps, slew buffers, clock buffers' sizing, finishing, own
-checks, shift simulation and sign-off command had not run on run 19.
+Of the final revision, the eco stage, eco fixes, threshold swaps, slew
+buffers, clock buffers' sizing, finishing, own checks, shift simulation and
+sign-off command have not run on run 19. Run 20 lays out both revisions of
+the RTL that followed.

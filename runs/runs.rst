@@ -44,9 +44,11 @@ check, on a register that synthesis replaced by a constant and the
 configuration did not yet list (see its record). Run 19 lays out the
 repaired RTL of commit 274d6f2 on both revisions from an empty build folder
 at 8 threads; its figures are those of the sign-off command's run on the
-base revision's finished layout, and its DRC figure that of the last
-stage's router. Its sign-off verdict is FAIL, on the clock slew at the
-typical corner alone (see its record).
+base revision's finished layout after the clock buffers' sizing, and its
+DRC figure that of the last stage's router. The sign-off command judged the
+finished layout before that stage at commit 274d6f2's scripts: FAIL, on the
+clock slew at the typical corner alone; it judged the layout after it at
+commit e6e061a: SIGNOFF PASS, 27 checks passed (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -74,5 +76,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 16     02004e3  grt       -193.1      -1.14       3.4     4                    76,150       run-16-final-placement.rst
 17     98ec515  final     7.2         0.0         2.0     0         0          76,150       run-17-tree-trim.rst
 18     dd20a76  final     3.3         0.0         1.2     0         0          76,150       run-18-final-rebuild.rst
-19     274d6f2  final     5.9         0.0         0.8     0         0          76,150       run-19-repaired-rtl.rst
+19     274d6f2  final     6.0         0.0         1.1     0         0          76,150       run-19-repaired-rtl.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

@@ -7,12 +7,12 @@ tredegar_che,core_area_um2,76150.1
 tredegar_che,die_area_um2,77379.9
 tredegar_che,excepted_endpoints,54438
 tredegar_che,exceptions,17
-tredegar_che,hold_slack_ns,0.000785
+tredegar_che,hold_slack_ns,0.001088
 tredegar_che,max_delays_ns,6
 tredegar_che,outline_aspect,1.59412
 tredegar_che,period_ns,1
-tredegar_che,power_mw,87.008
-tredegar_che,setup_slack_ns,0.005883
+tredegar_che,power_mw,87.0075
+tredegar_che,setup_slack_ns,0.005984
 tredegar_che,synth_cells,176399
 tredegar_che,timed_endpoints,247342
 tredegar_che,wire_length_um,2.03565e+06

@@ -13,48 +13,45 @@ revision that adds a header-token mode.
 ## Status
 
 The design is not signed off. The RTL of both revisions changed at commits
-18e6106 to 51b5909, for seven function faults that new testbench cases
-show (specification, RTL freeze), and run 19 lays both revisions out again
-from that RTL (runs/run-19-repaired-rtl.rst).
+56e16a7 to 9b5b88e, so that a request sent again to the closed entry of an
+allowed source is answered with its 302 again instead of reaching the server,
+and is frozen there (specification, RTL freeze). Run 20 lays both revisions
+out from that RTL (runs/run-20-resend.rst).
 
 * **RTL at the current commit.** Both revisions pass the bench (12 runs),
   coverage, mutants and the four-state simulation (`make test`,
   `make test-final`, `make xprop`, `make xprop-final`); CI runs all of
-  them.
-* **Base revision: run 19 finished, sign-off FAIL on one check.** The
-  sign-off command's whole run on the finished layout passed 26 checks and
-  failed `clocks`: 25 register clock pins read 65.1 ps of slew at the
-  typical corner against 60, behind two BUFx2 that the tree stage's leaf
-  trim put in. The flow now has a stage that sizes such buffers up on the
-  routed database (`make clock-slew`). On run 19 it sized three, left no
-  register clock pin over 60 ps at the typical corner on its own
-  extraction, and held setup at +6.0 ps at SS and hold at +1.1 ps at FF
-  in the flow's timing; the sign-off command has not yet judged the
-  result. Run 17, on the RTL before
-  the change, passed the sign-off command at commit 2316550. The clock
-  tree's skew, 55.0 ps against 50 on run 19, is open in `signoff/pending`.
-* **Final revision: run 19 routed, not signed off.** Its global route
-  ended with no overflow and -50.6 ps of setup at the slow corner, and the
-  router left 2 spacing violations at one SRAM's edge, where the eco stage
-  and eco fixes follow.
-  Run 18, on the RTL before the change, had a finished layout whose
-  sign-off run failed only its rtl check, since mended in the
-  configuration.
+  them. At commit 92788c0 the base covers 98.6% of lines and 97.3% of
+  branches and catches 27 of 30 and 18 of 20 mutants, and the final
+  revision 98.7%, 97.6%, 27 of 30 and 18 of 20.
+* **Base revision: run 19 signed off on the RTL before the change.** The
+  sign-off command's whole run on run 19's layout after the clock buffers'
+  sizing (`make clock-slew`) gave SIGNOFF PASS, 27 checks passed, at commit
+  e6e061a. That layout holds the RTL of commit 274d6f2, so it is not the
+  layout to be delivered. The clock tree's skew, 55.0 ps against 50 in the
+  project's own check, is open in `signoff/pending`.
+* **Final revision: run 19 routed on the RTL before the change.** Its
+  global route ended with no overflow and -50.6 ps of setup at the slow
+  corner, and the router left 2 spacing violations at one SRAM's edge.
+  Run 20 replaces it.
+* **Run 20, both revisions.** Placed and through the tree stage from an
+  empty build folder; the rest of the flow and the sign-off runs are to
+  come.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
-  revision. At run 19's base and run 18's final stage times that is about
-  14 hours of work, mostly stages that cannot share the machine's 48 GB.
+  revision. At run 19's stage times that is about 14 hours of work, mostly
+  stages that cannot share the machine's 48 GB.
 
 ## Targets and results
 
-Base revision, run 19 (sign-off command's run on the finished layout at
-commit 274d6f2 unless the row says otherwise; its verdict is FAIL, on the
-clock slew row):
+Base revision, run 19, on the RTL of commit 274d6f2 (sign-off command's
+run on the finished layout at commit e6e061a unless the row says otherwise;
+its verdict is SIGNOFF PASS):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +5.9 ps at SS, +139.8 at TT, +189.8 at FF | run 19 |
-| hold | met at every corner | +0.8 ps at FF, +7.6 at TT, +10.3 at SS | run 19 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +6.0 ps at SS, +125.7 at TT, +162.1 at FF | run 19 |
+| hold | met at every corner | +1.1 ps at FF, +7.6 at TT, +10.3 at SS | run 19 |
 | verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 274d6f2 |
 | ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 274d6f2 |
 | query answer | 6 cycles | 6 cycles | bench workload, commit 274d6f2 |
@@ -64,8 +61,8 @@ clock slew row):
 | aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 19 |
 | routing | M2 to M7, no violation | routing, drc and lvs checks pass | run 19 |
 | slew | 320 ps | worst 306.7 ps at SS | run 19 |
-| clock tree | skew 50 ps, insertion 400 ps | **skew 55.0 ps**, insertion 334.1 ps (own check); port registers within 24.4 ps of their mean (sign-off clocks check) | run 19 |
-| clock slew | 60 ps at TT | **65.1 ps**, 25 of 46,133 register clock pins over (sign-off clocks check) | run 19 |
+| clock tree | skew 50 ps, insertion 400 ps | **skew 55.0 ps**, insertion 334.0 ps (own check); port registers within 24.3 ps of their mean (sign-off clocks check) | run 19 |
+| clock slew | 60 ps at TT | 49.9 ps, 0 of 46,133 register clock pins over (sign-off clocks check) | run 19 |
 | SLVT share | 35% of cells at most | 3.8% (own check) | run 19 |
 | static IR drop | 3% per rail | 1.78% VDD, 1.65% VSS (12.4 mV) at 87.0 mW, supplies ideal at the M7 pins | run 19 |
 | scan | 15 chains in `clk`, one in `tb_clk` | 46,120 flip-flops in 15 chains and one of 1; shift simulation passes on all 16 chains | run 19 |
@@ -91,18 +88,17 @@ Final revision, run 18 (the RTL before the repairs):
   added about 15 ps to the tree stage's 43.3 ps, and threshold swaps of
   early clock gates reached 55.3 ps before setup failed (design review,
   DR-39).
-* Clock slew at the typical corner, 65.1 ps against 60 in the sign-off
-  command's run on run 19's base layout: the clock buffers' sizing stage
-  mended it in the flow's own timing, and the sign-off command is still to
-  judge the result.
-* The layouts of the current RTL (run 19) and their sign-off runs, on both
+* The layouts of the current RTL (run 20) and their sign-off runs, on both
   revisions, and the final revision's views.
+* Base utilization, 50.85% on run 20's floorplan against the own check's
+  50.0% within 0.5 points: the outline is frozen, and the RTL repairs since
+  its sizing add 539 um2 of cells (`signoff/pending`).
 * The release runs on both revisions.
 * The header-token mode costs 11,044 cells against the requirement's about
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* Hold at the fast corner has 0.8 ps in hand on run 19's base layout
+* Hold at the fast corner has 1.1 ps in hand on run 19's base layout
   (2.0 ps on run 17), and had 1.2 ps in the flow's own timing on run 18's
   final revision.
 
