@@ -124,6 +124,20 @@ put [lindex $conn_table 1] [expr {$table_left + $table_width + $table_channel}] 
 put [lindex $conn_table 2] [expr {$table_left + 2 * $table_width + $table_channel}] $core_bottom MY
 put [lindex $conn_table 3] [expr {$table_left + 3 * $table_width + 2 * $table_channel}] $core_bottom R0
 
+# Each channel of the table carries the pins of two SRAMs out of its north
+# end. Run 20's first global route of the base left three gcells there one
+# vertical track over, between ways 2 and 3, with the cells at 48% of the
+# channel's top 8 um, so the global placer may fill the top 20 um of each
+# channel only to 30%.
+foreach {west east} {0 1 2 3} {
+  set left [lindex [edges [lindex $conn_table $west]] 2]
+  lassign [edges [lindex $conn_table $east]] right bottom east_right top
+  set mouth [odb::dbBlockage_create [ord::get_db_block] [expr {round($left * $dbu)}] [expr {round(($top - 20.0) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $mouth setSoft
+  $mouth setMaxDensity 30
+}
+
 # segment SRAM B across its channel from the table
 set table_end [lindex [edges [lindex $conn_table 3]] 2]
 put [lindex $segments 1] [expr {$table_end + $segment_channel}] $core_bottom R0
