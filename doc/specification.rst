@@ -873,7 +873,9 @@ plus half a strap pitch east of the column, so that no M5 strap runs along
 its pin edge. The channel holds the allow-list logic, and the global placer may fill it only to half, so that the
 hold buffers of the SRAM inputs still find room after the clock tree. The
 connection-table ways stand in two facing pairs, backs together in the middle
-of the row. The row starts east of the clock and test pins, so the ingress
+of the row. The global placer may fill the top 20 um of each pair's channel,
+through whose north end the pins of both SRAMs leave, only to 30%. The row
+starts east of the clock and test pins, so the ingress
 logic under the allow-list column keeps open ground to the middle of the
 block.
 
