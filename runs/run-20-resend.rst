@@ -4,11 +4,15 @@ Run 20: both revisions with a request sent again answered for every source
 Run 20 lays out the RTL frozen at commit 9b5b88e, in which a segment with
 payload whose ``seq`` lies 1 to 65,535 bytes behind the closed entry of an
 allowed source is dropped and answered again instead of being admitted
-(Tredegar-CHE interface, Payload of a live entry). Both revisions start
+(Tredegar-CHE interface, Payload of a live entry). Both revisions started
 from an empty build folder in a clean clone of commit 92788c0, side by side
 at the pinned 8 threads, as run 19 did: ``make global-route THREADS=8`` for
 the base and the final revision's make call of the Makefile
-(``FINAL_MAKE``) with ``global-route``.
+(``FINAL_MAKE``) with ``global-route``. The final revision went on from
+there to its router (12 threads). The base's global route stopped on
+overflow, and the base started again from an empty build folder in a clean
+clone of commit 94e0692, which limits the placement density at the top of
+the connection table's channels.
 
 Two earlier starts were stopped at placement, each on a setup miss in the
 new logic:
@@ -57,17 +61,123 @@ outline is frozen, and the floorplan check's tolerance of 2 points passes.
 The base's worst placed paths run from ``u_responder.finish_kind_1[1]`` to
 the digit words (``digit_words[15]`` to ``[17]``, -40.0 to -28.8 ps), through
 31 cells of the SipHash finish and its carry-save adders, logic that did not
-change. Run 19 placed the same RTL there within 1 ps; synthesis maps the
+change. Run 19 placed the same responder logic within 1 ps; synthesis maps the
 whole flat netlist again on any change, and these paths came out 10 cells
 longer. After the tree stage they are still the worst (-47.0 to -38.5 ps),
 near run 19's worst there (-47.3 ps, into a connection-table SRAM), and the
 rest of the misses are ports and the segment store's SRAM within 28.3 ps,
 so the run went on to global route.
 
+Base global route: overflow at the table's channel
+---------------------------------------------------
+
+The base's global route (commit 92788c0's scripts) stopped on overflow
+after its 30 extra iterations, as the flow does by default::
+
+   M3             2077993       1002956           48.27%             0 /  1 /  1
+   M5             1973806        439585           22.27%             0 /  1 /  1
+   M7             1745883        246591           14.12%             0 /  1 /  1
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+   violation type: Vertical congestion
+     comment: capacity:29 usage:30 overflow:1
+     bbox = (258.2100, 84.3600) - (258.7800, 84.9300)
+
+The three gcells lie side by side at x = 258.2 to 261.6 um, just under the
+top edge of the SRAMs (85.104 um), in the middle of the 13.5 um channel
+between connection-table ways 2 and 3. The pins of both SRAMs face that
+channel and leave it at its north end, and the lookup now also reads each
+way's expected number from the SRAM words (128 more read-data loads). The
+nets in the gcells are SRAM nets, the scanner's match and store nets on
+their way south, and cells of the channel. Cells fill 47.9% of the
+channel's top 8 um, 48.2% of its middle and 46.4% of the band above it.
+
+Commit 94e0692 limits the global placer to 30% over the top 20 um of both
+table channels (a soft blockage), so that fewer cells and their local wires
+compete with the nets that leave the channel. The base starts again from
+an empty build folder in a clean clone of that commit. The final revision
+goes on from its own placement, made before the change, with its
+congestion let through as always.
+
+Base with the channel limit
+---------------------------
+
+.. image:: run-20-place.png
+
+The placement picture shows the thinner top ends of the two table channels
+(south edge, between the first and second and the third and fourth
+SRAMs). Synthesis is that of the first start (178,235 cells), placement
+again ends at -40.1 ps on the responder's digit words, and the tree stage
+and global route take 3,066 s (6.8 GB) and 2,950 s (9.2 GB). The global
+route has no gcell over capacity, at 34.8% of the derated resources
+(36.4% in the first start)::
+
+   M3             2077993        965279           46.45%             0 /  0 /  0
+   M5             1973806        361129           18.30%             0 /  0 /  0
+   Total         10325634       3594537           34.81%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 567 hold buffers.
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   cts            slow          -88.1     -42763.2         14.9          0.0
+   cts            fast          125.5          0.0          3.2          0.0
+   grt            slow          -76.0       -371.0         17.6          0.0
+   grt            fast          156.2          0.0          3.4          0.0
+
+The tree stage's leaf trim put in 189 delay cells and sized up 38 buffers
+(80 and 14 in the first start), and left the registers' clock at 338.0 to
+377.8 ps with placement parasitics (317.9 to 357.7 ps). All ten endpoints
+that still miss at the slow corner are the responder's digit words
+(``digit_words[11]`` to ``[17]``, -76.0 to -6.1 ps), from
+``u_config_regs.templates[0].u_token.value[0]``, and three ``address_upper``
+bits (-31.7 ps). In the worst path 66 ps of the tree's skew stands against
+the data: the launching register is clocked at 346.7 ps, behind the trim
+cell ``clktrim_175`` and its clock gate, and the capturing one at 280.7 ps
+with the pessimism removal, behind a copy of ``u_finish_gate_2`` whose
+branch has no trim cell::
+
+   26.1  255.1 ^ clktrim_175/Y (BUFx2_ASAP7_75t_SL)
+   44.3  345.1 ^ u_config_regs.templates[0].u_token.u_gate.u_icg/GCLK (ICGx5_ASAP7_75t_SL)
+   35.8 1279.7 ^ u_responder.u_finish_gate_2.u_icg_part7/GCLK (ICGx5_ASAP7_75t_SL)
+         -76.0   slack (VIOLATED)
+
+The router was not started on this global route. The skew stands against a
+few endpoints, which a delay ahead of the capturing registers' clock, or
+the eco stage's repair on the routed wires, can take; run 18's eco stage
+took -99.0 ps on the final revision to +9.9 ps.
+
+Final revision: global route and router
+---------------------------------------
+
+The final revision's global route (2,816 s, 9.8 GB) ended with no gcell
+over capacity::
+
+   Total         10322003       3863604           37.43%             0 /  0 /  0
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   grt            slow          -43.1       -179.5         18.7          0.0
+   grt            fast          161.5          0.0          1.1          0.0
+
+The worst paths are run 19's, from ``u_conn_table.u_jobs.read_select[0]``
+to ``u_scanner.entry_hold`` (-43.1 ps) and ``scan_hold`` (-38.2 ps), then
+the segment store's address (-26.1 ps) and the responder's digit words
+(-19.9 ps); run 19 had -50.6 ps and -302.3 ps of TNS here. The router ran at
+12 threads beside the base's tree stage and global route (6,814 s, 32.5
+GB; iteration 0 took 80 minutes against run 19's 45 alone) to its
+20-iteration limit, and left 3 M3 spacing violations at the top edges of
+ways 2 and 3, as runs 18 and 19 did::
+
+   violations by iteration: 47,356  7,843  4,117  645  170  86  24  5  5  3 (iterations 9 to 19)
+
+   violation type: Metal Spacing
+     srcs: net:_003840_ inst:u_conn_table.way\[3\].u_way.u_macro
+     bbox = (271.0800, 85.1040) - (271.0980, 85.1170) on Layer M3
+
+The eco stage routes every net again, and the eco fixes put a blockage over
+such a place and route its nets again.
+
 Not run
 -------
 
-At the end of this record the base revision was in its global route and the
-final revision in its tree stage. The routers, eco stages, threshold swaps,
+The base's router, and on both revisions the eco stages, threshold swaps,
 slew buffers, clock buffers' sizing, finishing, own checks, simulations and
-sign-off runs are still to come on both revisions.
+sign-off runs, are still to come.

@@ -34,9 +34,15 @@ out from that RTL (runs/run-20-resend.rst).
   global route ended with no overflow and -50.6 ps of setup at the slow
   corner, and the router left 2 spacing violations at one SRAM's edge.
   Run 20 replaces it.
-* **Run 20, both revisions.** Placed and through the tree stage from an
-  empty build folder; the rest of the flow and the sign-off runs are to
-  come.
+* **Run 20, both revisions.** The final revision is routed: its global
+  route ended with no overflow at -43.1 ps of setup at the slow corner, and
+  the router left 3 spacing violations at two SRAMs' top edges, for the eco
+  stage and eco fixes. The base's first global route stopped on three
+  gcells one track over at the top of a connection-table channel. With the
+  placement density limited there it has no overflow, and misses setup by
+  up to 76.0 ps at ten of the responder's registers, where the clock tree
+  puts 66 ps of skew against the data. Its router, the later stages and
+  the sign-off runs of both revisions are to come.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's stage times that is about 14 hours of work, mostly
