@@ -140,6 +140,13 @@ branch has no trim cell::
    35.8 1279.7 ^ u_responder.u_finish_gate_2.u_icg_part7/GCLK (ICGx5_ASAP7_75t_SL)
          -76.0   slack (VIOLATED)
 
+A scratch session on this database, outside the flow, put one BUFx2 in
+SLVT ahead of the clock pins of those ten registers on each of their three
+leaf nets (``finish_clk_2_part7`` with seven, ``base_clk_1_part4`` and
+``part5``), with the new nets left unrouted. Setup at the slow corner went
+from -76.0 to -56.1 ps (TNS from -371.0 to -212.0 ps), the same registers
+stayed the worst endpoints, and hold at the fast corner stayed at +3.4 ps.
+
 The router was not started on this global route. The skew stands against a
 few endpoints, which a delay ahead of the capturing registers' clock, or
 the eco stage's repair on the routed wires, can take; run 18's eco stage
