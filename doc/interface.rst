@@ -222,7 +222,9 @@ allocation or at the end of a segment that it took). The lowest way wins a
 tie. A way taken by an allocation whose check has not ended is never chosen.
 The choice, and the admission of an allowed source's frame, see an entry as
 closed when the frame's first beat is taken at least 21 cycles after the last
-beat of the segment that closed it, with ingress and egress running freely.
+beat of the segment that closed it, and as open again when it is taken at
+least 21 cycles after the last beat of a request sent again that reopened
+it, with ingress and egress running freely.
 
 Segments
 ~~~~~~~~

@@ -976,13 +976,9 @@ one SLVT BUFx2 ahead of their clock pins, one cell for each clock net, about
 take its clock past the latest register's, so that the tree's insertion
 delay stays and its spread does not grow, when its data input would keep
 less than 15 ps of hold at the fast corner, or when the paths that it
-launches have less than 30 ps of setup. Run 20's base revision needed it:
-its ten misses at global route, down to -76.0 ps, all ended at the
-responder's digit words and ``address_upper``, on three leaf nets of the
-finish gate's copy, whose early clock came 66 ps before the late clock of
-the configuration register that launched the worst path, which sits behind
-a trim cell and the token gate. With 6 cells ahead of 10 registers the
-stage ended at -47.6 ps (run 20).
+launches have less than 30 ps of setup. The cells act on the misses that
+the repair leaves, not on its input, and a register is given at most two
+(about 40 ps).
 
 RTL freeze
 ----------
