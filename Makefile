@@ -200,12 +200,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route
 # the routing stages run with jemalloc where it is installed.
 JEMALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTER_ENV = $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
-# The eco stage of the final revision runs without it: under it, run 18's
-# first try crashed in dbWire::destroy as it took the wires off, and two
-# sessions that took the same wires off, one of them under jemalloc after
-# the same extraction, did not (see run 18's record). Run 17's eco stage ran
-# under it.
-ECO_JEMALLOC ?= $(JEMALLOC)
+# The eco stage runs without it: under it, run 18's final revision and
+# run 20's base both crashed in dbWire::destroy as the stage took the wires
+# off after the extraction (see their run records), and sessions that took
+# the same wires off without it did not. Run 17's eco stage ran under it.
+ECO_JEMALLOC ?=
 ECO_ENV = $(if $(ECO_JEMALLOC),LD_PRELOAD=$(ECO_JEMALLOC))
 
 # line-buffered, so that the router's iterations can be followed in the log
@@ -339,7 +338,7 @@ FINAL_BUILD ?= build/tredegar_che_final
 # connection-table ways 2 and 3, against a capacity that global route derates
 # to 75% of the tracks on M2 to M4 and 90% on M5 and M7, and the floorplan
 # script that could widen that channel is the base's too.
-FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 ECO_JEMALLOC= VT_INPUT=5_3_fix.odb \
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.json GRT_ALLOW_CONGESTION=1 VT_INPUT=5_3_fix.odb \
   NO_ACCESS_FILE=flow/final_no_access_pins.txt
 
 .PHONY: signoff-final

@@ -15,9 +15,9 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts
 (``$FLOW_HOME``), and the ``signoff`` command. The routing stages run with
 jemalloc (Debian's ``libjemalloc2``) where it is installed, so that the
 router hands back the memory of each batch of workers. The slew-buffer stage
-and the final revision's eco stage run without it, since a first try of each
-crashed under it in the database's wire and via code (design review, DR-40,
-and run 18's record).
+and the eco stage run without it, since tries of each crashed under it in
+the database's wire and via code (design review, DR-40, and the records of
+runs 18 and 20).
 
 Commands
 --------
