@@ -221,7 +221,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 NO_ACCESS_FILE ?=
 
 # the hold misses and router violations that the eco stage's reroute
-# leaves, by slower threshold flavours on the hold paths and a blockage
+# leaves, by slower threshold flavours on the hold paths, delay buffers
+# where those leave an endpoint short, and a blockage
 # around each violation while its nets are routed again, every other wire
 # kept; without jemalloc, as the eco stage of the final revision. Where
 # its router stops with DRT-1231, it runs again as the slew buffers do
@@ -235,7 +236,9 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 	VT_INPUT=$(VT_INPUT) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
 
 # the slew misses that the eco stage's reroute leaves, by a buffer on each
-# such net's route. It runs without jemalloc: under it, run 17's first try
+# such net's route, the long nets of setup misses in the same way, and the
+# setup misses at an SRAM's inputs by delay cells ahead of its clock
+# buffer. It runs without jemalloc: under it, run 17's first try
 # crashed in the router's reading of the design (in its handler of ports
 # above the top routing layer, of which the block has none), though a trial
 # of the same steps under jemalloc did not, and the try without it ran on.

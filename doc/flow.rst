@@ -56,7 +56,9 @@ Commands
      - the clock tree with its clock gate split and scan reorder, global
        route with its repair, the router, the repair of the routed database
        with a full reroute, threshold swaps for the last setup misses, a
-       buffer on the route of each net left near the slew limit, a drive
+       buffer on the route of each net left near the slew limit and of each
+       long net on the worst path of a setup miss, delay cells ahead of the
+       clock buffer of an SRAM whose inputs miss setup, a drive
        step up on each clock buffer whose register clock pins come within
        5% of the sign-off's 60 ps clock-slew limit at the typical corner
        (with slower flavours on the hold paths that this costs), and the
@@ -64,7 +66,8 @@ Commands
    * - ``make eco-fix``
      - the final revision's stage between the eco stage and the threshold
        swaps: the cells on the hold paths of each endpoint below 2 ps of
-       hold at the fast corner swapped to a slower threshold flavour, and
+       hold at the fast corner swapped to a slower threshold flavour, delay
+       buffers ahead of each endpoint that the swaps leave short, and
        the eco stage's router violations routed again around a blockage on
        their layer, with every other wire kept (design review, DR-41)
    * - ``make test-flow``
@@ -132,9 +135,10 @@ have not been run again at this commit.
 
 For run 20 the global-route stage gained its useful skew at the capturing
 registers of the misses left by its setup repair (``flow/useful_skew.tcl``),
-the eco fixes their retry, and the slew-buffer stage a buffer on each long
-net of the worst paths of setup misses; no signed-off layout has been built
-with them yet.
+the eco fixes their retry and their delay buffers, and the slew-buffer
+stage a buffer on each long net of the worst paths of setup misses and the
+delay cells ahead of an SRAM's clock buffer; no signed-off layout has been
+built with them yet.
 
 The machine has 48 GB, so the router, the eco stage, the eco fixes, the
 slew-buffer stage and the clock buffers' sizing (23 min and 40.9 GB on run
@@ -167,9 +171,7 @@ runs again with that pin's net routed again too, at most four tries (design
 review, DR-42). ``NO_ACCESS_FILE`` names pins whose nets both stages route
 again from the first try; the final revision's make calls give
 ``flow/final_no_access_pins.txt``.
-Each try's log is kept beside the stage's log. ``NO_ACCESS_FILE`` names a
-file of pins whose nets the stage routes again from its first try; the
-final revision's make calls name ``flow/final_no_access_pins.txt``. The
+Each try's log is kept beside the stage's log. The slew-buffer
 stage mends a setup miss that its reroute leaves by threshold swaps, of
 gates and then of capturing flip-flops (DR-43).
 

@@ -14,13 +14,14 @@ set_thread_count $threads
 # The eco stage repairs hold with a margin on the parasitics of the old
 # wires and then routes every net again. On run 18 its repair read +5.0 ps
 # at the fast corner, and the rerouted layout read -2.7 ps at segment SRAM
-# 1's write data and -0.4 to -0.7 ps at five flip-flops. A first version of
-# this stage put a delay buffer ahead of each such endpoint and routed the
-# buffers' nets again, and the router stopped in its second pass (DRT-1231,
-# a scan-enable pin 50 um from any new buffer with no access point). The
-# cells on each such hold path are now swapped to a slower threshold
-# flavour instead: an ASAP7 cell has the same outline and pins in each
-# flavour, so every wire stays valid and the hold fix needs no routing.
+# 1's write data and -0.4 to -0.7 ps at five flip-flops. The cells on each
+# such hold path are swapped to a slower threshold flavour first: an ASAP7
+# cell has the same outline and pins in each flavour, so every wire stays
+# valid. An endpoint that the swaps leave short gets delay buffers, whose
+# nets are routed again under the router retry (flow/route_retry.sh): a
+# first version of this stage that buffered every endpoint stopped in the
+# router's second pass with DRT-1231, on a scan-enable pin 50 um from any
+# new buffer.
 #
 # The router left one M3 spacing violation in each of run 18's routing and
 # eco stages, at the top edge of connection-table way 3's SRAM: a via from
@@ -35,8 +36,11 @@ set fix_drc_input $reports/eco_drc.rpt
 # endpoints below this hold slack at the fast corner, in ps
 set hold_target 2.0
 # an endpoint with less setup slack than this at the slow corner, in ps, is
-# left to fail the stage's check rather than made a setup miss
-set setup_floor 40.0
+# left to fail the stage's check rather than made a setup miss; a delay
+# buffer (RVT BUFx2) costs it about 20 ps there. At 40 ps, run 20's final
+# revision left u_scanner.replay_ctx[511] at -0.4 ps of hold with 36.9 ps
+# of setup.
+set setup_floor 30.0
 set hold_rounds 4
 # the setup at the slow corner that the fixes may lose, in ps: less than the
 # threshold-swap stage's margin of 5 ps, whose swaps took run 18's eco
@@ -145,6 +149,30 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 utl::info FLW 163 "[dict size $swapped] cells swapped to a slower threshold flavour"
 set reroute {}
 
+# An endpoint that the swaps leave below the target gets delay buffers ahead
+# of its pin, each placed at the endpoint's register, about hold_buffer_ps a
+# buffer at the fast corner. On run 20's final revision the swaps left four
+# of the ingress skid registers 1.2 to 3.8 ps short: each was fed from its
+# input port through the port's RVT BUFx2 alone, with nothing left to swap,
+# and clocked 41 ps after the clock's mean arrival at the fast corner by the
+# eco stage's port clock buffer. The buffers' nets are routed with the
+# violations' nets below.
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffer_ps 8.0
+set hold_buffer_max 3
+set hold_buffers {}
+foreach pin [dict keys $hold_pins] {
+  foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay min -scenes fast] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack < $hold_target} {
+      set count [expr {min($hold_buffer_max, int(ceil(($hold_target - $slack) / $hold_buffer_ps)))}]
+      dict set hold_buffers $pin $count
+      puts $channel [format "%s: %.1f ps of hold after the swaps, %d delay buffers" $pin $slack $count]
+    }
+  }
+}
+utl::info FLW 169 "[dict size $hold_buffers] endpoints below $hold_target ps of hold after the swaps get delay buffers"
+
 # blockages around the violations, on their layers. The design has no
 # obstruction of its own, so that every obstruction in the router's report
 # is one of these.
@@ -204,8 +232,56 @@ foreach violation $violations {
 foreach net [no_access_nets $channel] { dict set reroute [$net getName] $net }
 # written out now, so that the report stands if the router stops
 flush $channel
-if {[dict size $reroute]} {
+if {[dict size $reroute] || [dict size $hold_buffers]} {
   global_route -start_incremental
+  set added {}
+  if {[dict size $hold_buffers]} {
+    set placed {}
+    foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getPlacementStatus] }
+    set index 0
+    dict for {pin count} $hold_buffers {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+      set box [$inst getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      for {set i 0} {$i < $count} {incr i} {
+        # the resizer appends a number to the names given
+        insert_buffer -net [get_nets -of_objects [get_pins $pin]] \
+          -load_pins [get_pins $pin] -buffer_cell $hold_buffer_cell -location $location \
+          -buffer_name hold_buffer_${index}_ -net_name hold_net_${index}_
+        incr index
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $placed [$inst getName]]} { lappend added [$inst getName] }
+    }
+    set wanted [tcl::mathop::+ {*}[dict values $hold_buffers]]
+    if {[llength $added] != $wanted} {
+      close $channel
+      utl::error FLW 170 "[llength $added] cells added for $wanted delay buffers"
+    }
+    # only the new buffers move
+    dict for {name status} $placed {
+      if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus LOCKED }
+    }
+    set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+    detailed_placement
+    dict for {name status} $placed {
+      if {$status eq "PLACED"} { [$block findInst $name] setPlacementStatus PLACED }
+    }
+    foreach name $added {
+      set inst [$block findInst $name]
+      set box [$inst getBBox]
+      puts $channel "$name [[$inst getMaster] getName] placed at [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] um"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] $net
+      }
+    }
+    flush $channel
+  }
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -33,13 +33,33 @@ set slew_buffer_cell BUFx4_ASAP7_75t_SL
 # repair times the nets that it makes on pin loads alone (EST-0027), and on
 # run 20's final revision the reroute left segment store A's write data
 # 104.4 ps short, behind LVT BUFx3 buffers that drove 24 to 39 fF over about
-# 160 um of wire. A net on the worst path of a setup miss at the slow corner
-# whose pins span more than setup_net_span um (half-perimeter), and whose
-# driver is no macro, gets a setup_buffer_cell at the same split point as a
-# slew net; at most setup_net_count nets, from the worst endpoint on.
+# 160 um of wire, and an OA21x2 ahead of them drove 32.5 fF of a detoured
+# net (69 ps of wire delay). A net on the worst path of a setup miss at the
+# slow corner whose pins span (half-perimeter) or whose routed wire runs more
+# than setup_net_span um, and whose driver is no macro, gets a
+# setup_buffer_cell at the same split point as a slew net; at most
+# setup_net_count nets, from the worst endpoint on.
 set setup_net_span 80.0
 set setup_net_count 200
 set setup_buffer_cell BUFx12f_ASAP7_75t_SL
+# A macro whose inputs miss setup at the slow corner gets delay cells ahead
+# of its own clock buffer (the tree gives each SRAM clock pin a BUFx8 fed
+# from a leaf net), as the useful skew at global route gives registers. On
+# run 20's final revision segment store A was clocked 67 ps ahead of the
+# scanner registers that launch its write data, behind five trim cells,
+# while its read data had 247 ps of setup and its inputs 40.1 ps of hold at
+# the fast corner. The cells are as many as the miss needs at
+# macro_delay_gain ps a cell at the slow corner, and as leave its inputs
+# macro_hold_target ps of hold at macro_delay_fast ps a cell at the fast
+# corner and its outputs macro_launch_floor ps of setup at macro_delay_slow
+# ps a cell, at most macro_delay_max.
+set macro_delay_cell BUFx2_ASAP7_75t_SL
+set macro_delay_gain 18.0
+set macro_delay_slow 25.0
+set macro_delay_fast 15.0
+set macro_hold_target 5.0
+set macro_launch_floor 30.0
+set macro_delay_max 4
 # Setup that the buffers and the reroute cost is mended by threshold swaps
 # up to this slack at the slow corner, in ps: on run 18 the ten buffers left
 # -0.6 ps, and the stage's check stopped it.
@@ -168,12 +188,65 @@ foreach item $path_nets {
   if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
   set box [$net getTermBBox]
   set span [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
-  if {$span <= $setup_net_span} continue
+  set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]
+  if {$span <= $setup_net_span && $length <= $setup_net_span} continue
   dict set setup_nets [$net getName] $net
-  puts $channel [format "%s: on a path of %.1f ps from %s, pins over %.1f um" [$net getName] $slack $driver $span]
+  puts $channel [format "%s: on a path of %.1f ps from %s, pins over %.1f um, wire %.1f um" [$net getName] $slack $driver $span $length]
 }
 puts $channel "[dict size $setup_nets] nets over $setup_net_span um on the worst paths of setup misses"
 utl::info FLW 168 "[dict size $setup_nets] nets over $setup_net_span um on the worst paths of setup misses"
+# the macros' delay cells: a dict of the macro's clock buffer input pin to
+# the number of cells
+proc worst_slack {path_ends} {
+  set worst inf
+  foreach path_end $path_ends {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set macro_delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set clock_iterm ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_iterm $iterm }
+  }
+  if {$clock_iterm eq ""} {
+    close $channel
+    utl::error FLW 171 "macro $name has no clock pin on a clock net"
+  }
+  set sta_inst [get_cells [string map {\\[ [ \\] ]} $name]]
+  set inputs [get_pins -of_objects $sta_inst -filter "direction == input"]
+  set outputs [get_pins -of_objects $sta_inst -filter "direction == output"]
+  set capture_setup [worst_slack [find_timing_paths -to $inputs -path_delay max -scenes slow]]
+  if {$capture_setup >= 0} continue
+  set capture_hold [worst_slack [find_timing_paths -to $inputs -path_delay min -scenes fast]]
+  set launch_setup [worst_slack [find_timing_paths -through $outputs -path_delay max -scenes slow]]
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  set count [expr {min($macro_delay_max, int(ceil(-$capture_setup / $macro_delay_gain)),
+                       int(floor(($capture_hold - $macro_hold_target) / $macro_delay_fast)),
+                       int(floor(($launch_setup - $macro_launch_floor) / $macro_delay_slow)))}]
+  set text [format "macro %s: inputs %.1f ps of setup and %.1f ps of hold, outputs %.1f ps of setup" \
+              $name $capture_setup $capture_hold $launch_setup]
+  if {[[$buffer getMaster] isBlock] || [llength [[$clock_iterm getNet] getITerms]] != 2} {
+    puts $channel "$text, left: its clock pin has no clock buffer of its own"
+    continue
+  }
+  if {$count < 1} {
+    puts $channel "$text, left: no delay cell fits"
+    continue
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set buffer_input "[$buffer getName]/[[$iterm getMTerm] getName]" }
+  }
+  dict set macro_delays $buffer_input $count
+  puts $channel "$text, $count delay cells ahead of $buffer_input"
+}
+utl::info FLW 172 "[tcl::mathop::+ 0 {*}[dict values $macro_delays]] delay cells ahead of [dict size $macro_delays] macro clock buffers"
+
 set buffer_cells {}
 dict for {name net} $nets { dict set buffer_cells $name $slew_buffer_cell }
 dict for {name net} $setup_nets {
@@ -184,7 +257,8 @@ dict for {name net} $setup_nets {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added {}
-if {[dict size $nets]} {
+set macro_cells [tcl::mathop::+ 0 {*}[dict values $macro_delays]]
+if {[dict size $nets] || $macro_cells} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
   global_route -start_incremental
@@ -204,12 +278,25 @@ if {[dict size $nets]} {
     puts $channel "$name: $cell inserted at $location um"
     incr index
   }
+  set index 0
+  dict for {pin count} $macro_delays {
+    set buffer [$block findInst [lindex [regexp -inline {^(.*)/[^/]+$} $pin] 1]]
+    lassign [$buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+        -buffer_cell $macro_delay_cell -location $location \
+        -buffer_name macro_clock_delay_${index}_ -net_name macro_clock_net_${index}_
+      incr index
+    }
+    puts $channel "$pin: $count $macro_delay_cell inserted at $location um"
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
   }
-  if {[llength $added] != [dict size $nets]} {
+  if {[llength $added] != [dict size $nets] + $macro_cells} {
     close $channel
-    utl::error FLW 147 "[llength $added] cells added for [dict size $nets] nets"
+    utl::error FLW 147 "[llength $added] cells added for [dict size $nets] nets and $macro_cells macro delay cells"
   }
   # only the new buffers move
   dict for {name status} $before {
