@@ -64,6 +64,57 @@ set macro_delay_max 4
 # up to this slack at the slow corner, in ps: on run 18 the ten buffers left
 # -0.6 ps, and the stage's check stopped it.
 set slew_setup_margin 3
+# The capturing registers of register-to-register setup misses get delay
+# cells ahead of their clock pins by the rules of the useful skew at global
+# route (flow/useful_skew.tcl: one cell for each clock net a round, within
+# the latest register's clock, the data input's hold and the register's own
+# paths), its rounds timed on the extraction with the new nets unwired. On
+# run 20's base the threshold swaps left -24.5 ps with no long net on the
+# misses' paths and nothing left to swap: its three misses, at the
+# responder's digit words, were captured behind two of the global route's
+# delay cells, 16.3 ps before the latest register (369.0 ps), so that a
+# third cell of about 19 ps came past it. Here a capture may reach
+# skew_late_ps past the latest register; the tree's insertion delay stays
+# below the plan's 400 ps.
+source flow/useful_skew.tcl
+set skew_late_ps 5.0
+rename skew_latest_register skew_latest_tree_register
+proc skew_latest_register {} {
+  return [expr {[skew_latest_tree_register] + $::skew_late_ps}]
+}
+
+# The launching registers of the setup misses that the capturing registers'
+# swaps leave go to the SLVT flavour too, for a shorter clock-to-output; the
+# stage's check holds the hold of their other paths at the fast corner.
+proc swap_launch_registers {rounds report} {
+  set channel [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set wns [lindex [corner_slack slow max] 0]
+    if {$wns >= 0} break
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set start [get_property $path_end startpoint]
+      if {![regexp {^(.*)/[^/]+$} [get_full_name $start] -> name]} continue
+      dict set names $name 1
+    }
+    set swapped 0
+    foreach name [dict keys $names] {
+      set cell [get_name [get_lib_cells -of_objects [get_cells $name]]]
+      if {![regexp {^((DFF|SDF)\w*)_ASAP7_75t_(L|R)$} $cell -> base]} continue
+      set faster ${base}_ASAP7_75t_SL
+      if {[get_lib_cells -quiet */$faster] eq ""} continue
+      replace_cell [get_cells $name] $faster
+      puts $channel "$name $cell -> $faster"
+      incr swapped
+    }
+    set line "launching register round $round: worst slack [format %.1f $wns] ps, $swapped registers swapped"
+    puts $channel $line
+    utl::info FLW 174 $line
+    if {!$swapped} break
+  }
+  close $channel
+}
 
 # The parasitics come from an extraction in a session of its own, since the
 # extractor reorders and re-encodes the wires that it reads (flow/vt_swap.tcl).
@@ -258,7 +309,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added {}
 set macro_cells [tcl::mathop::+ 0 {*}[dict values $macro_delays]]
-if {[dict size $nets] || $macro_cells} {
+set skew_cells 0
+set skew_first [skew_candidates $channel 1]
+if {[dict size $nets] || $macro_cells || [dict size $skew_first]} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
   global_route -start_incremental
@@ -291,12 +344,41 @@ if {[dict size $nets] || $macro_cells} {
     }
     puts $channel "$pin: $count $macro_delay_cell inserted at $location um"
   }
+  for {set round 1} {$round <= $skew_rounds} {incr round} {
+    if {$round == 1} {
+      set candidates $skew_first
+    } else {
+      set candidates [skew_candidates $channel $round]
+    }
+    set groups {}
+    dict for {capture item} $candidates {
+      lassign $item pin text
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      puts $channel "round $round delayed: $text"
+    }
+    dict for {net_name pins} $groups {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set location [list [expr {$x / double($dbu) / [llength $pins]}] [expr {$y / double($dbu) / [llength $pins]}]]
+      insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location $location -buffer_name register_clock_delay_${skew_cells}_ -net_name register_clock_net_${skew_cells}_
+      incr skew_cells
+      puts $channel "round $round: delay cell ahead of [llength $pins] registers of $net_name"
+    }
+    utl::info FLW 173 "useful skew round $round: [dict size $groups] delay cells ahead of [dict size $candidates] registers"
+    if {![dict size $groups]} break
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
   }
-  if {[llength $added] != [dict size $nets] + $macro_cells} {
+  if {[llength $added] != [dict size $nets] + $macro_cells + $skew_cells} {
     close $channel
-    utl::error FLW 147 "[llength $added] cells added for [dict size $nets] nets and $macro_cells macro delay cells"
+    utl::error FLW 147 "[llength $added] cells added for [dict size $nets] nets, $macro_cells macro delay cells and $skew_cells register delay cells"
   }
   # only the new buffers move
   dict for {name status} $before {
@@ -367,6 +449,7 @@ if {[lindex [corner_slack slow max] 0] < 0} {
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   swap_path_cells $slew_setup_margin 8 $reports/slew_vt_rounds.txt
   swap_capture_registers 4 $reports/slew_vt_registers.txt
+  swap_launch_registers 4 $reports/slew_vt_launch.txt
   set swapped [check_threshold_swaps $masters $reports/slew_vt_swaps.txt]
   utl::info FLW 166 "[llength $swapped] cells swapped to a faster threshold flavour after the slew buffers, see $reports/slew_vt_swaps.txt"
   report_corner_slack $reports/slew_swapped.txt swapped

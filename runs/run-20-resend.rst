@@ -325,6 +325,26 @@ Its hold swaps (65 cells in the first try) took the fast corner from
 -9.0 ps only to about -3.6 ps, so the eco fixes fail on hold as well as on
 the setup that the eco stage left.
 
+Base: eco stage
+---------------
+
+The base's eco stage (``make eco``, 12 threads, commit 5f05f2c's scripts)
+ran first under jemalloc, as the Makefile then gave the base, and stopped
+245 s in, after the extraction, as it took the wires off (5.9 GB)::
+
+   Signal 11 received
+    2# odb::dbWireShapeItr::next(odb::dbShape&)
+    3# odb::dbWire::getBBox()
+    4# odb::dbWire::destroy(odb::dbWire*)
+
+It is the stop of run 18's final revision in the same step, so commit
+5cc64bd runs the eco stage of both revisions without jemalloc. The second
+try was ended by the kernel's out-of-memory handler 1,738 s in, in the
+router's first pass at 70% (36.8 GB), with a CI check running beside it,
+and so were the final revision's eco fixes of commit ddfa7dc, started
+after it by the same mistake, 502 s in (38.7 GB). The third try ran
+alone.
+
 Not run
 -------
 
