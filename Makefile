@@ -174,7 +174,7 @@ $(BUILD)/stamps/vt_swap: $(BUILD)/$(VT_INPUT) FORCE
 	$(call stamp,$(BUILD)/$(VT_INPUT) flow/vt_swap.tcl flow/vt_procs.tcl flow/extract_routed.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc,$(VT_INPUT))
 
 $(BUILD)/stamps/slew_reroute: $(BUILD)/5_4_vt.odb FORCE
-	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/vt_procs.tcl flow/no_access.tcl flow/route_retry.sh $(NO_ACCESS_FILE) flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call stamp,$(BUILD)/5_4_vt.odb flow/slew_reroute.tcl flow/useful_skew.tcl flow/vt_procs.tcl flow/no_access.tcl flow/route_retry.sh $(NO_ACCESS_FILE) flow/extract_routed.tcl flow/route_steps.tcl flow/electrical.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
 
 $(BUILD)/stamps/clock_slew: $(BUILD)/5_5_slew.odb FORCE
 	$(call stamp,$(BUILD)/5_5_slew.odb flow/clock_slew.tcl flow/clock_slew_pins.tcl flow/view_corners.tcl flow/vt_procs.tcl flow/hold_procs.tcl flow/extract_routed.tcl flow/route_steps.tcl flow/corners.tcl $(FLOW_COMMON) constraints/func.sdc)
