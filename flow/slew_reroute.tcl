@@ -35,8 +35,8 @@ set slew_buffer_cell BUFx4_ASAP7_75t_SL
 # 104.4 ps short, behind LVT BUFx3 buffers that drove 24 to 39 fF over about
 # 160 um of wire, and an OA21x2 ahead of them drove 32.5 fF of a detoured
 # net (69 ps of wire delay). A net on the worst path of a setup miss at the
-# slow corner whose pins span (half-perimeter) or whose routed wire runs more
-# than setup_net_span um, and whose driver is no macro, gets a
+# slow corner whose pins, or whose global route's guides, span more than
+# setup_net_span um (half-perimeter), and whose driver is no macro, gets a
 # setup_buffer_cell at the same split point as a slew net; at most
 # setup_net_count nets, from the worst endpoint on.
 set setup_net_span 80.0
@@ -239,10 +239,23 @@ foreach item $path_nets {
   if {[[[[$net getFirstOutput] getInst] getMaster] isBlock]} continue
   set box [$net getTermBBox]
   set span [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
-  set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]
+  # the half-perimeter of its global route's guides
+  set guides [$net getGuides]
+  set length 0.0
+  if {[llength $guides]} {
+    set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+    foreach guide $guides {
+      set gbox [$guide getBox]
+      set x0 [expr {min($x0, [$gbox xMin])}]
+      set y0 [expr {min($y0, [$gbox yMin])}]
+      set x1 [expr {max($x1, [$gbox xMax])}]
+      set y1 [expr {max($y1, [$gbox yMax])}]
+    }
+    set length [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+  }
   if {$span <= $setup_net_span && $length <= $setup_net_span} continue
   dict set setup_nets [$net getName] $net
-  puts $channel [format "%s: on a path of %.1f ps from %s, pins over %.1f um, wire %.1f um" [$net getName] $slack $driver $span $length]
+  puts $channel [format "%s: on a path of %.1f ps from %s, pins over %.1f um, route over %.1f um" [$net getName] $slack $driver $span $length]
 }
 puts $channel "[dict size $setup_nets] nets over $setup_net_span um on the worst paths of setup misses"
 utl::info FLW 168 "[dict size $setup_nets] nets over $setup_net_span um on the worst paths of setup misses"
