@@ -978,7 +978,12 @@ delay stays and its spread does not grow, when its data input would keep
 less than 15 ps of hold at the fast corner, or when the paths that it
 launches have less than 30 ps of setup. The cells act on the misses that
 the repair leaves, not on its input, and a register is given at most two
-(about 40 ps).
+(about 40 ps). The slew-buffer stage applies the same rules on the routed
+database to the misses that the threshold swaps leave, in two more rounds
+with a capture allowed 5 ps past the latest register, and gives an SRAM
+whose inputs miss setup SLVT BUFx2 delay cells ahead of its clock buffer,
+as many as leave its inputs 5 ps of hold at the fast corner and its
+outputs 30 ps of setup, at most four.
 
 RTL freeze
 ----------

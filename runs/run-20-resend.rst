@@ -343,7 +343,60 @@ try was ended by the kernel's out-of-memory handler 1,738 s in, in the
 router's first pass at 70% (36.8 GB), with a CI check running beside it,
 and so were the final revision's eco fixes of commit ddfa7dc, started
 after it by the same mistake, 502 s in (38.7 GB). The third try ran
-alone.
+alone (3,785 s, 42.8 GB without jemalloc). Its port clock buffers (16 LVT
+BUFx4) took the port registers from 16.8 ps ahead of the registers' mean
+(326.6 ps) to 9.9 ps ahead, and its repair did not reach its margin::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   routed         slow          -68.0      -1948.8         13.2          0.0
+   routed         fast          176.1          0.0         -7.0        -36.5
+   repaired       slow           -8.8        -15.5         15.5          0.0
+   repaired       fast          177.1          0.0          5.0          0.0
+
+   router violations by iteration: 37,498  4,837  2,221  200  10  1  1  0
+
+The threshold swaps (244 s, 6.2 GB) read -24.5 ps (TNS -68.6 ps) on the
+rerouted extraction, hold +0.5 ps at the fast corner, swapped 60 cells and
+left -24.5 ps (TNS -62.5 ps): three misses at the responder's digit words
+(``digit_words[16]``, ``[15]`` and ``[17]``, -24.5 to -16.6 ps), each
+launched from ``u_config_regs.templates[0].u_token.value[0]`` (clock at
+328.6 ps, behind a trim cell and the token gate) through 886 ps of SLVT
+logic, and captured behind the global route's two delay cells at 299.3 ps
+early and 352.7 ps late, 16.3 ps before the latest register (369.0 ps).
+Nothing on those paths was left to swap, and no net on them spans 80 um.
+
+Base: slew buffers
+------------------
+
+The slew stage of commit 7e39f01 (one slew net, no long net) swapped the
+capturing registers to SLVT and stopped on its check at -21.5 ps (TNS
+-52.0 ps)::
+
+   [ERROR FLW-0146] setup -21.5 ps at the slow corner and hold 0.5 ps at
+   the fast corner after the slew buffers
+
+Commit 89e8ff3 gives the stage the useful skew of the global route at the
+capturing registers of its misses, with a capture allowed 5 ps past the
+latest register, and swaps the launching registers of the misses left to
+SLVT. Its first try stopped in the selection of long nets, on the wire
+length that ``dbWire getLength`` returns unwrapped to Tcl; commit 4e22c06
+judges a detoured net by its guides instead. The stage then took 1,158 s
+and 41.4 GB (12 threads, without jemalloc): one slew buffer, one delay
+cell ahead of the three digit words (their data inputs had 74.9 to
+106.5 ps of hold, their own paths 656.8 ps of setup and more), a reroute
+clean at iteration 4, and swaps of the three capturing registers and of
+two launching registers (``templates[0].u_token.value[0]`` and
+``u_responder.finish_kind_1[1]``) to SLVT::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   rerouted       slow          -10.2        -19.9         16.4          0.0
+   rerouted       fast          175.4          0.0          0.5          0.0
+   swapped        slow            5.0          0.0         16.4          0.0
+   swapped        fast          175.4          0.0          0.5          0.0
+
+   capturing register round 1: worst slack -10.2 ps, 3 registers swapped
+   launching register round 1: worst slack -7.2 ps, 1 registers swapped
+   launching register round 2: worst slack -1.2 ps, 1 registers swapped
 
 Not run
 -------
