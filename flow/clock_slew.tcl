@@ -16,9 +16,9 @@ set_thread_count $threads
 # scanner and the timebase over 17.7 fF, and the sign-off's clocks check read
 # 65.1 ps at those pins. A BUFx3 in its place gave 45.1 ps in a trial on the
 # finished layout, and the pins' clock came 9.3 ps earlier at the typical
-# corner. Each driver goes one drive step up in its own threshold flavour; it
-# alone moves, the wires of its nets are routed again, and every other wire
-# stays as it is.
+# corner. Each driver goes up in its own threshold flavour by as many drive
+# steps as its worst pin needs (next_step below); it alone moves, the wires
+# of its nets are routed again, and every other wire stays as it is.
 
 set clock_slew_limit 60.0
 # pins within this many percent of the limit
@@ -64,12 +64,22 @@ proc pins_over {db spef bound list} {
   return $pins
 }
 
-proc next_step {master} {
+# The smallest step up whose drive is at least (slew / bound)^2 times the
+# old one: on run 20's base one step, BUFx2 to BUFx3 (1.5 times the drive),
+# took the pins of clktrim_2 and clktrim_55, each driving one register over a
+# long wire, only from 125.8 to 103.3 ps and from 77.3 to 62.3 ps, the slew
+# falling as about the square root of the drive.
+proc next_step {master slew bound} {
   global clock_buffer_steps
   if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} { return "" }
   set index [lsearch -exact $clock_buffer_steps $base]
-  if {$index < 0 || $index + 1 >= [llength $clock_buffer_steps]} { return "" }
-  return [lindex $clock_buffer_steps [expr {$index + 1}]]_ASAP7_75t_$flavour
+  if {$index < 0 || ![regexp {^BUFx(\d+)} $base -> drive]} { return "" }
+  set wanted [expr {$drive * ($slew / $bound) * ($slew / $bound)}]
+  foreach step [lrange $clock_buffer_steps [expr {$index + 1}] end] {
+    regexp {^BUFx(\d+)} $step -> step_drive
+    if {$step_drive >= $wanted} { return ${step}_ASAP7_75t_$flavour }
+  }
+  return [lindex $clock_buffer_steps end]_ASAP7_75t_$flavour
 }
 
 extract_in_own_session 5_5_slew.odb 5_6_clock_input.spef
@@ -113,7 +123,7 @@ if {[dict size $drivers]} {
       utl::error FLW 176 "no instance $name in the database"
     }
     set old [[$inst getMaster] getName]
-    set new [next_step $old]
+    set new [next_step $old [lindex [lsort -real -decreasing $slews] 0] $bound]
     if {$new eq "" || [get_lib_cells -quiet */$new] eq ""} {
       close $channel
       utl::error FLW 177 "$name ($old) drives [llength $slews] clock pins over the bound and has no larger buffer"
