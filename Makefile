@@ -248,7 +248,7 @@ $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
 	NO_ACCESS_FILE=$(NO_ACCESS_FILE) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
 
 # the register clock pins over the sign-off's clock-slew limit at the
-# typical corner, by a drive step up on the clock buffer that drives them
+# typical corner, by drive steps up on the clock buffer that drives them
 $(BUILD)/5_6_clock.odb: $(BUILD)/stamps/clock_slew
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_6_clock.time $(OPENROAD) flow/clock_slew.tcl 2>&1 | grep --line-buffered -v STA-1212 > $(BUILD)/logs/5_6_clock.log || { tail -20 $(BUILD)/logs/5_6_clock.log; exit 1; }
 

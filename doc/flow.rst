@@ -58,8 +58,9 @@ Commands
        with a full reroute, threshold swaps for the last setup misses, a
        buffer on the route of each net left near the slew limit and of each
        long net on the worst path of a setup miss, delay cells ahead of the
-       clock buffer of an SRAM whose inputs miss setup, a drive
-       step up on each clock buffer whose register clock pins come within
+       capturing registers of setup misses and of the clock buffer of an
+       SRAM whose inputs miss setup, drive steps up on each clock buffer
+       whose register clock pins come within
        5% of the sign-off's 60 ps clock-slew limit at the typical corner
        (with slower flavours on the hold paths that this costs), and the
        final database with its GDS, netlist and SPEF

@@ -398,6 +398,25 @@ two launching registers (``templates[0].u_token.value[0]`` and
    launching register round 1: worst slack -7.2 ps, 1 registers swapped
    launching register round 2: worst slack -1.2 ps, 1 registers swapped
 
+Base: clock buffers' sizing
+---------------------------
+
+The clock buffers' sizing of commit 4e22c06 (1 hold swap, reroute clean at
+iteration 4) found two register clock pins over 57 ps at the typical
+corner, each the one register of a trim cell (BUFx2 in SLVT) over a long
+wire: ``u_egress.egress_room`` behind ``clktrim_2`` at 125.8 ps and
+``u_timebase.u_tick_sync.stage1`` behind ``clktrim_55`` at 77.3 ps. One
+drive step (BUFx3) left them at 103.3 and 62.3 ps, and the stage stopped
+on its check, with setup +5.0 ps at the slow corner and hold +0.4 ps at
+the fast corner::
+
+   [ERROR FLW-0181] 2 register clock pins over 60.0 ps at the typical
+   corner after sizing
+
+Commit 298af88 sizes each driver to a drive of (slew / bound)^2 times its
+own, since the slew fell as about the square root of the drive: BUFx10 and
+BUFx4 for these two.
+
 Not run
 -------
 
