@@ -415,7 +415,11 @@ the fast corner::
 
 Commit 298af88 sizes each driver to a drive of (slew / bound)^2 times its
 own, since the slew fell as about the square root of the drive: BUFx10 and
-BUFx4 for these two.
+BUFx4 for these two. The stage then took 1,162 s and 40.8 GB, routed clean
+at iteration 4, swapped one cell for hold
+(``u_beat_pipe.pipe[12].value[79]``, LVT to RVT) and left no register
+clock pin over 60 ps of 46,294 at the typical corner, with setup +5.0 ps
+at the slow corner and hold +2.4 ps at the fast corner.
 
 Not run
 -------
