@@ -421,6 +421,23 @@ at iteration 4, swapped one cell for hold
 clock pin over 60 ps of 46,294 at the typical corner, with setup +5.0 ps
 at the slow corner and hold +2.4 ps at the fast corner.
 
+Base: finished layout
+---------------------
+
+Finishing (``make final``, 12 threads) took 417 s and 9.2 GB. Each corner's
+timing in a session of its own::
+
+   stage      corner    setup WNS    setup TNS     hold WNS     hold TNS
+   6_final    slow            5.0          0.0         16.4          0.0
+   6_final    fast          176.2          0.0          2.4          0.0
+
+.. image:: run-20-base-final.png
+
+The picture (``flow/layout_image.py`` on the finished DEF) shows the same
+floorplan as run 19's: the allow-list column and segment store A at the
+north-west, the connection table and segment store B along the south edge,
+the template SRAM at the east edge.
+
 Not run
 -------
 

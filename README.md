@@ -34,24 +34,24 @@ out from that RTL (runs/run-20-resend.rst).
   global route ended with no overflow and -50.6 ps of setup at the slow
   corner, and the router left 2 spacing violations at one SRAM's edge.
   Run 20 replaces it.
-* **Run 20, both revisions.** The base's global route, with the placement
-  density limited at the top of the connection table's channels and the
-  useful skew of commit 0b7a09e (6 delay cells ahead of 10 of the
-  responder's registers), has no overflow and misses setup by up to
-  47.6 ps (TNS -157.9 ps) at the slow corner, against 76.0 ps without the
-  skew; its router ended with no violation (4,146 s, 30.6 GB), and the eco
-  stage and later stages are to come. The final
-  revision's eco stage read -100.3 ps on its routed extraction, repaired to
-  -33.9 ps, and its reroute to -104.4 ps, at segment store A's write data:
-  the electrical repair's buffers on two 300 um nets were timed without
-  wire (EST-0027) and left as LVT BUFx3. The eco fixes stopped on a pin
-  with no access point (DRT-1231); under the router retry (commit 8f90b4d)
-  they route clean, and fail their own check at -3.6 ps of hold and
-  -104.4 ps of setup. The slew-buffer stage now also splits the long nets
-  of setup misses (commit e048afd), not yet run. Giving the repair estimates under the extraction
-  stopped the eco stage on EST-0104 and was taken out (commit 49a500b), so
-  the final revision's eco repair is open. The sign-off runs of both
-  revisions are to come.
+* **Run 20, base revision: laid out.** Global route with the useful skew
+  of commit 0b7a09e (-47.6 ps), router clean at iteration 5, eco stage
+  (routed -68.0 ps, repaired -8.8 ps), threshold swaps (-24.5 ps at three
+  of the responder's digit words), slew buffers with the useful skew and
+  launch-register swaps of commit 89e8ff3 (+5.0 ps), and the clock buffers'
+  sizing with drive steps to the need of commit 298af88 (no register clock
+  pin over 60 ps at the typical corner). The finished layout reads setup
+  +5.0 ps at the slow corner and hold +2.4 ps at the fast corner (flow's
+  own timing, one corner a session). SIGNOFF_BASE_RESULT
+* **Run 20, final revision: not laid out.** Its eco stage left -104.4 ps at
+  segment store A's write data, 67 ps of it the skew between the scanner
+  registers that launch it (behind five trim cells) and the SRAM's clock,
+  the rest three long nets whose drivers the eco repair timed without wire
+  (EST-0027). The eco fixes now put delay buffers where the hold swaps
+  leave an endpoint short (commit ddfa7dc: 6 at the ingress skid registers
+  on this layout), and the slew stage delay cells ahead of an SRAM's clock
+  buffer (2 for store A) and split buffers on long and detoured nets of
+  setup misses; those stages had not run on it by the time of this status.
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's stage times that is about 14 hours of work, mostly
