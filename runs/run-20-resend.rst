@@ -438,11 +438,39 @@ floorplan as run 19's: the allow-list column and segment store A at the
 north-west, the connection table and segment store B along the south edge,
 the template SRAM at the east edge.
 
+Final revision: what the eco fixes' database shows
+--------------------------------------------------
+
+A timing session on the eco fixes' unchecked database with its own
+extraction (slow and fast corners loaded, 207 s, 6.6 GB) read 68 setup
+misses at the slow corner (55 at segment store A's write data, then four
+digit words of the responder down to -12.8 ps, and single endpoints down
+to -7.2 ps) and 5 hold misses at the fast corner (four ingress skid
+registers, -3.8 to -1.2 ps, fed from their ports through one RVT BUFx2 and
+clocked 41 ps after the clock's mean behind the eco stage's port clock
+buffer, and ``u_scanner.replay_ctx[511]`` at -0.4 ps). In the worst path
+the launching register ``u_scanner.current_start[0]`` is clocked at
+373.6 ps, behind five trim cells, and store A at 306.6 ps, so 67 ps of the
+104.4 ps are the tree's skew; the rest lie in three long nets, among them
+an OA21x2 driving 32.5 fF of a detoured net (69 ps of wire). Store A's
+outputs had 247.0 ps of setup and its inputs 40.1 ps of hold.
+
+Commit ddfa7dc adds delay buffers to the eco fixes where the hold swaps
+leave an endpoint short, and delay cells ahead of an SRAM's clock buffer to
+the slew stage. A scratch session of both on that database (no router)
+put 5 delay buffers at the skid registers, 2 delay cells ahead of store
+A's clock buffer and 169 split buffers on long nets, all legalized within
+18.9 um, and read -12.8 ps at the slow corner with the new nets unwired.
+The eco fixes of that commit, started by mistake beside the base's eco
+stage, were ended by the out-of-memory handler in their router (above);
+their selection, read from their report, put 6 delay buffers at the skid
+registers and one at ``u_conn_table.u_lookup.alloc_entry[69]`` after one
+round of 75 hold swaps (-3.9 ps left).
+
 Not run
 -------
 
-The base's eco stage and later stages, the final revision's threshold
-swaps and slew buffers (with the split of long
-setup-miss nets of commit e048afd, whose selection a scratch session tried
-on the eco database) and later stages, and on both revisions the own checks, simulations
-and sign-off runs, are still to come.
+The final revision's eco fixes, threshold swaps, slew buffers, clock
+buffers' sizing, finishing and sign-off run with the stages of this
+record's commits; the base's own checks, shift simulation and four-state
+simulation on run 20's layout.

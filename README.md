@@ -104,12 +104,18 @@ Final revision, run 18 (the RTL before the repairs):
   added about 15 ps to the tree stage's 43.3 ps, and threshold swaps of
   early clock gates reached 55.3 ps before setup failed (design review,
   DR-39).
-* The layouts of the current RTL (run 20) and their sign-off runs, on both
-  revisions, and the final revision's views.
+* The final revision's layout of the current RTL (run 20) and its sign-off
+  run, and its views; the base's sign-off run on run 20.
 * The final revision's setup after the eco stage's reroute, -104.4 ps at
-  segment store A's write data, about 340 um from the aligner: the eco
-  stage's repair times the nets that it makes on pin loads alone
-  (run 20 record, Final revision: eco stage).
+  segment store A's write data, about 340 um from the aligner that writes
+  it, with store A clocked 67 ps ahead of the launching registers; the eco
+  stage's repair times the nets that it makes on pin loads alone (run 20
+  record, Final revision: eco stage).
+* The slew stage's useful skew lets a capturing register's clock come up
+  to 5 ps after the tree's latest register; on run 20's base it moved three
+  of the responder's digit words by one cell (run 20 record, Base: slew
+  buffers), and the own clock-tree check's skew on that layout has not
+  been read.
 * Base utilization, 50.85% on run 20's floorplan against the own check's
   50.0% within 0.5 points: the outline is frozen, and the RTL repairs since
   its sizing add 539 um2 of cells (`signoff/pending`).
