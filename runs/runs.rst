@@ -50,12 +50,15 @@ finished layout before that stage at commit 274d6f2's scripts: FAIL, on the
 clock slew at the typical corner alone; it judged the layout after it at
 commit e6e061a: SIGNOFF PASS, 27 checks passed (see its record). Run 20
 lays out the RTL of commit 9b5b88e; its figures are those of the base's
-global route after repair with the useful skew of commit 0b7a09e, run
-again on the tree database of the base's second start, from an empty build
-folder at commit 94e0692 (-76.0 ps without the skew; the base's first
-start, at 92788c0, stopped on overflow at global route).
-The final revision's global route at 92788c0 ended at -43.1 ps with no
-overflow, and its router left 3 violations (see its record).
+finished layout in the flow's own timing, one corner a session, and its
+DRC figure that of the last stage's router. The base's global route ran
+with the useful skew of commit 0b7a09e on the tree database of its second
+start from an empty build folder at commit 94e0692 (its first start, at
+92788c0, stopped on overflow at global route), its router on 0b7a09e, its
+eco stage and threshold swaps on 5f05f2c's scripts, its slew buffers on
+4e22c06 and its clock buffers' sizing and finishing on 298af88. The final
+revision's global route at 92788c0 ended at -43.1 ps with no overflow, its
+router left 3 violations and its eco stage -104.4 ps (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -84,5 +87,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 17     98ec515  final     7.2         0.0         2.0     0         0          76,150       run-17-tree-trim.rst
 18     dd20a76  final     3.3         0.0         1.2     0         0          76,150       run-18-final-rebuild.rst
 19     274d6f2  final     6.0         0.0         1.1     0         0          76,150       run-19-repaired-rtl.rst
-20     0b7a09e  grt       -47.6       -0.158      3.4     0                    76,150       run-20-resend.rst
+20     298af88  final     5.0         0.0         2.4     0         0          76,150       run-20-resend.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================
