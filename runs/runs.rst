@@ -55,7 +55,7 @@ DRC figure that of the last stage's router. The base's global route ran
 with the useful skew of commit 0b7a09e on the tree database of its second
 start from an empty build folder at commit 94e0692 (its first start, at
 92788c0, stopped on overflow at global route), its router on 0b7a09e, its
-eco stage and threshold swaps on 5f05f2c's scripts, its slew buffers on
+eco stage and threshold swaps on 5cc64bd, its slew buffers on
 4e22c06 and its clock buffers' sizing and finishing on 298af88. The final
 revision's global route at 92788c0 ended at -43.1 ps with no overflow, its
 router left 3 violations and its eco stage -104.4 ps (see its record).
