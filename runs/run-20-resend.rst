@@ -438,6 +438,21 @@ floorplan as run 19's: the allow-list column and segment store A at the
 north-west, the connection table and segment store B along the south edge,
 the template SRAM at the east edge.
 
+Base: sign-off run
+------------------
+
+The sign-off command's whole run on the finished layout (``signoff run
+signoff/tredegar_che.toml -j 12 --record``, in the run's clone at commit
+298af88) started at 20:18. By 3,628 s, when this record was written, 21
+checks had passed (size, bench, structure, design, coverage, equiv,
+gatesim, grid, mutants, power, drc, lvs, rtl, placement, macros, crossings,
+electrical, parasitics, slack, corners, ir), none had failed, and the
+exceptions, clocks, constrained, sdc and routing checks had not ended; lock,
+rebuilt, frozen and antenna were not applicable in the clone (no locked
+limits beside it), and ``signoff lock`` in the working tree passed (0 of 2
+locked files missing or changed). The ir check's logs read 1.97% of static
+drop on VDD (13.8 mV worst) and 2.19% on VSS. The run has no verdict here.
+
 Final revision: what the eco fixes' database shows
 --------------------------------------------------
 
@@ -472,5 +487,5 @@ Not run
 
 The final revision's eco fixes, threshold swaps, slew buffers, clock
 buffers' sizing, finishing and sign-off run with the stages of this
-record's commits; the base's own checks, shift simulation and four-state
-simulation on run 20's layout.
+record's commits; the end of the base's sign-off run, and the base's own
+checks, shift simulation and four-state simulation on run 20's layout.

@@ -43,7 +43,8 @@ out from that RTL (runs/run-20-resend.rst).
   pin over 60 ps at the typical corner). The finished layout reads setup
   +5.0 ps at the slow corner and hold +2.4 ps at the fast corner (flow's
   own timing, one corner a session). The sign-off command's run on it was
-  started at commit 298af88 (12 jobs) and had not ended at this commit.
+  started at commit 298af88 (12 jobs); 21 checks had passed and none had
+  failed when this commit was made, and five had not ended (run record).
 * **Run 20, final revision: not laid out.** Its eco stage left -104.4 ps at
   segment store A's write data, 67 ps of it the skew between the scanner
   registers that launch it (behind five trim cells) and the SRAM's clock,
