@@ -7,13 +7,11 @@ macros inside. It routes signals on M2 to M7 and leaves M8 and above to the
 chip. Its own clock trees, scan chains and power grid are built in, so the
 chip brings two clocks, two resets, the test controls and the supplies to its
 pins. The outline and pins are those of the frozen outline (run 15). The
-timing, power and scan figures are those of run 17's finished layout: the
-sign-off command's whole run on it at commit 2316550 (SIGNOFF PASS), and
-the project's own checks. Run 17 holds the RTL from before the changes of
-commits 18e6106 to 51b5909 and 56e16a7 to 9b5b88e, whose layout (run 20) has
-not yet been finished, so these figures are not yet of the RTL to be
-delivered (Tredegar-CHE specification, RTL freeze). The function of every port is given in the
-Tredegar-CHE interface document.
+timing, power and scan figures are those of the base revision's finished
+layout of run 20, which holds the RTL frozen at commit 9b5b88e
+(Tredegar-CHE specification, RTL freeze): the sign-off command's whole run
+on it at commit 298af88 (SIGNOFF PASS, 27 checks passed), and the project's own checks. The
+function of every port is given in the Tredegar-CHE interface document.
 
 Views
 -----
@@ -21,9 +19,9 @@ Views
 ``make views BUILD=folder`` writes the hand-off views of a finished database
 into the ``views`` folder of that build folder. Each revision is built in a
 folder of its own and has its own views; ``make handoff`` builds both. The
-base revision's views were built from run 17's finished layout. The final
-revision's layout is finished (run 18), and its views have not yet been
-built from it.
+base revision's views were built from run 20's finished layout (``make
+views`` at commit 298af88, 1,114 s). The final revision's layout of run 20
+is not finished, and its views have not been built.
 
 =============================  ================================================
 view                           content
@@ -94,9 +92,9 @@ The budgets count from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. In the SDC views that reference is a
 register clock pin near the mean (``-reference_pin``). The timing models count
 their arcs from the clock pin instead, with the tree's latency included. At
-run 17 the sign-off command gave a clock latency of 283.4 ps, and the
-project's clock tree check a mean of 306.9 ps over the registers at the slow
-corner. Each input is taken to be driven by a ``BUFx2_ASAP7_75t_R``, and each
+run 20 the sign-off command gave a clock latency of 301.8 ps at the slow
+corner (its reference pin), and the project's clock tree check a mean of
+326.3 ps over the registers. Each input is taken to be driven by a ``BUFx2_ASAP7_75t_R``, and each
 output to drive 10 fF.
 
 In the ``func`` mode:
@@ -128,9 +126,13 @@ tb_clk    100 MHz     100 MHz          the tick toggle and its reset
 The two clocks are asynchronous to each other, and the block carries its
 only crossing (the epoch tick) through its own synchronizer. Clock
 uncertainty is 30 ps for setup and 10 ps for hold on both. The clock tree of
-``clk`` has a skew of 58.3 ps and an insertion delay of 339.2 ps at the slow
-corner over its 46,157 register and 9 SRAM clock pins (run 17, the project's
-clock tree check), against the specification's 50 and 400 ps.
+``clk`` has a skew of 81.3 ps and an insertion delay of 370.6 ps at the slow
+corner over its 46,282 register and 9 SRAM clock pins (run 20's base, the
+project's clock tree check), against the specification's 50 and 400 ps. Of
+those pins, 46,216 arrive within 303.5 to 351.9 ps; the spread beyond that is
+one register behind a clock buffer sized up for its clock slew (289.4 ps),
+71 registers of three leaf buffers (364.8 to 369.5 ps) and three registers
+behind a useful-skew delay cell (370.6 ps).
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock. Their paths in the block are bound
@@ -177,12 +179,13 @@ placed at a cut pitch of 0.078 um in both directions, because the kit's
 default via arrays break the 45 nm cut spacing of the DRC deck.
 
 The block's locked limits allow a static drop of 3% of the supply on each rail
-(21 mV at 0.7 V). At run 17 the sign-off command found 2.39% (16.7 mV) inside
-the block, at 87.2 mW on the typical corner (47.9 mW of it the SRAMs' Liberty
-estimate), with the supply taken as ideal along every M7 pin. That leaves
-0.61% (4.3 mV) of each rail for the chip's grid, from its bumps to the block's
-pins. Run 13, in the earlier outline of 362.88 x 227.61 um, read 1.47%
-(10.3 mV) at 88.9 mW. Because the figure takes the whole length of every M7 strap as fed, the
+(21 mV at 0.7 V). On run 20's base layout the sign-off command found 1.97%
+(13.8 mV) on ``VDD`` and 2.19% (15.3 mV) on ``VSS`` inside the block, at
+88.4 mW on the typical corner, with the supply taken as ideal along every M7
+pin. That leaves 0.81% (5.7 mV) of the worse rail for the chip's grid, from
+its bumps to the block's pins. Run 17 read 2.39% (16.7 mV) at 87.2 mW, and
+run 13, in the earlier outline of 362.88 x 227.61 um, 1.47% (10.3 mV) at
+88.9 mW. Because the figure takes the whole length of every M7 strap as fed, the
 drop along a strap between the chip's M8 contacts is part of the chip's share.
 
 Timing models
@@ -206,8 +209,7 @@ The models have these limits:
 * The ``shift`` mode has no model, since ``scan_en`` and ``test_mode`` are held
   at 0. Scan timing at the chip level needs the netlist with the SDC and SPEF
   views.
-* The models show only the port arcs. An internal miss, such as the slew
-  at one flip-flop input on run 17 (see Known misses), does not show in
+* The models show only the port arcs. An internal miss does not show in
   them.
 
 Constraints
@@ -236,19 +238,19 @@ Scan
 ----
 
 Every register but the 12 flip-flops of the reset synchronizers, which have
-an asynchronous reset, is a scan flip-flop with a QN output only (run 17), so
+an asynchronous reset, is a scan flip-flop with a QN output only (run 20), so
 a chain inverts at every link. The chains were stitched by placement and
 reordered along the clock tree, and they have no lockup latches.
 
 =======  =========  ==================  =====================================
-chains   clock      length (run 17)     contents
+chains   clock      length (run 20)     contents
 =======  =========  ==================  =====================================
-0 to 14  clk        3,075 to 3,077      the 46,147 scan flip-flops in ``clk``
+0 to 14  clk        3,084 to 3,085      the 46,272 scan flip-flops in ``clk``
 15       tb_clk     1                   the tick toggle
 =======  =========  ==================  =====================================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The shift simulation
-passed on all 16 chains of the run 17 netlist (795 s).
+passed on all 16 chains of run 20's base netlist (383 s).
 
 ===========================  ==========  ============================================
 control                      ``func``    ``shift``
@@ -276,32 +278,28 @@ Tredegar-CHE interface document, section Configuration.
 Known misses
 ------------
 
-This section lists the state of run 17's finished layout, which the
-sign-off command judged in full at commit 2316550 (SIGNOFF PASS: 28 checks
+This section lists the state of run 20's finished base layout, which the
+sign-off command judged in full at commit 298af88 (SIGNOFF PASS: 27 checks
 passed).
 
 =============  ===============================================================
-item           state at run 17
+item           state at run 20
 =============  ===============================================================
-clock tree     Skew 58.3 ps against the specification's 50 ps (see Clocks
+clock tree     Skew 81.3 ps against the specification's 50 ps (see Clocks
                and resets). The sign-off command's clocks check, which holds
-               the port registers to 50 ps of their mean and the clock slew
-               to 60 ps, passes.
-hold           The fast corner keeps 2.0 ps, the typical 10.0 ps and the
-               slow 19.3 ps. A chip that adds clock skew at the block's clock
+               the port registers to 50 ps of their mean (25.5 ps at the
+               fast corner) and the clock slew to 60 ps (55.8 ps), passes.
+hold           The fast corner keeps 2.4 ps, the typical 11.2 ps and the
+               slow 16.4 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
-final          The final revision's layout of run 18, on the RTL before the
-               change, was finished: setup +3.3 ps at the slow corner and
-               hold +1.2 ps at the fast one in the flow's own timing, clock
-               tree skew 62.9 ps. Its sign-off run failed its rtl check on a
-               register that synthesis replaced by a constant and the
-               configuration had not listed. Run 20 lays out both revisions
-               of the current RTL.
+final          The final revision's layout of run 20 is not finished: its
+               threshold swaps left -92.2 ps of setup at the slow corner,
+               and its slew-buffer stage had not routed.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                16% of its SYN-ACKs at ``SIPHASH_STAGES`` 4, counted as dropped
                responses (specification, Sizes and margins).
 =============  ===============================================================
 
-Setup at the slow corner keeps 7.2 ps, the IR drop is within its limit (see
+Setup at the slow corner keeps 5.0 ps, the IR drop is within its limit (see
 Supplies and power grid), and drc, lvs and routing pass.

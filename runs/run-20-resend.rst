@@ -443,15 +443,58 @@ Base: sign-off run
 
 The sign-off command's whole run on the finished layout (``signoff run
 signoff/tredegar_che.toml -j 12 --record``, in the run's clone at commit
-298af88) started at 20:18. By 3,628 s, when this record was written, 21
-checks had passed (size, bench, structure, design, coverage, equiv,
-gatesim, grid, mutants, power, drc, lvs, rtl, placement, macros, crossings,
-electrical, parasitics, slack, corners, ir), none had failed, and the
-exceptions, clocks, constrained, sdc and routing checks had not ended; lock,
-rebuilt, frozen and antenna were not applicable in the clone (no locked
-limits beside it), and ``signoff lock`` in the working tree passed (0 of 2
-locked files missing or changed). The ir check's logs read 1.97% of static
-drop on VDD (13.8 mV worst) and 2.19% on VSS. The run has no verdict here.
+298af88) gave **SIGNOFF PASS**: 27 checks passed, and lock, frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (no locked
+limits beside the clone; ``signoff lock`` in the working tree passed). It
+took 6,465 s and 25.6 GB, with nothing else on the machine for most of it.
+A first run of the same command, started after finishing, passed 21 checks
+and was ended by the stop at 3,628 s with five not ended. Excerpts of the
+passing run's report::
+
+   slack        setup +5.0 ps at SS, +122.7 at TT, +176.2 at FF (func);
+                hold +2.4 ps at FF, +11.2 at TT, +16.4 at SS
+   clocks       clock slew 55.8 ps at TT (at most 60), worst at
+                u_egress.egress_room, 0 of 46,285 pins over; port
+                registers within 18.6 ps of their mean (301.8 ps) at SS,
+                22.6 at TT, 25.5 at FF (at most 50), 0 of 1,399 over
+   electrical   slew 301.9 ps at SS, 306.5 at FF (at most 320);
+                capacitance 22.56 fF (at most 23.04)
+   ir           1.97% on VDD (13.8 mV), 2.19% on VSS (15.3 mV), 88.4 mW
+   routing      0 of 201,077 signal nets open, 0 shorts, 0 violations
+   drc          258 rules on 166 of the die's 828 windows (a drawn
+                sample); 72,468 markers in 13 rules that stock blocks
+                break too, not judged
+   lvs          metal and vias traced to the cells' pins (the kit has no
+                LVS deck); 0 of 201,079 nets open, 0 shorts
+   size         165,890 cells, buffers and ties aside (178,226 after
+                synthesis)
+
+The figures of ``--record`` are in ``runs/signoff.csv``.
+
+Base: own checks and simulations
+--------------------------------
+
+In the run's clone at commit 298af88, on the finished layout:
+
+* ``make own-checks`` (130 s, 4.3 GB): outline and SLVT share pass (die
+  351.216 x 220.320 um; 5.0% of 199,297 cells SLVT), utilization fails as on
+  the floorplan (50.85% against 50.0 +- 0.5), and the clock tree fails:
+  skew 81.3 ps against 50, insertion delay 370.6 ps within 400 (registers
+  289.4 to 370.6 ps, mean 326.3 ps; SRAMs 322.1 to 348.0 ps).
+* ``make scan-sim``: PASS, 16 chains, lengths 1 to 3,085 (383 s of
+  simulation, 388 s in all).
+* ``make xprop``: PASS, 2,401 cycles after the core reset, ``ing_tready``
+  up after 2,050, 798 query answers.
+
+A timing session of the clock pins' arrivals (slow corner, the finished
+layout's extraction, a scratch script not kept) gave the ends of that
+spread. The earliest pin, 289.4 ps, is ``u_egress.egress_room``, the only
+register behind ``clktrim_2``, which the clock buffers' sizing took to
+BUFx10 for the clock slew at the typical corner; the next earliest is at
+303.5 ps. The latest are the three digit words behind the slew stage's
+useful-skew cell (370.6 ps) and the 71 registers of ``clkbuf_leaf_3`` to
+``clkbuf_leaf_5`` (364.8 to 369.5 ps). The other 46,216 pins lie within
+303.5 to 351.9 ps (48.4 ps).
 
 Final revision: what the eco fixes' database shows
 --------------------------------------------------
@@ -485,7 +528,6 @@ round of 75 hold swaps (-3.9 ps left).
 Not run
 -------
 
-The final revision's eco fixes, threshold swaps, slew buffers, clock
-buffers' sizing, finishing and sign-off run with the stages of this
-record's commits; the end of the base's sign-off run, and the base's own
-checks, shift simulation and four-state simulation on run 20's layout.
+The final revision's clock buffers' sizing, finishing and sign-off run,
+and its stages from the eco fixes on at commit 2d58c9b (see Final
+revision: eco fixes, threshold swaps and slew buffers).

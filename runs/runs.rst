@@ -50,8 +50,10 @@ finished layout before that stage at commit 274d6f2's scripts: FAIL, on the
 clock slew at the typical corner alone; it judged the layout after it at
 commit e6e061a: SIGNOFF PASS, 27 checks passed (see its record). Run 20
 lays out the RTL of commit 9b5b88e; its figures are those of the base's
-finished layout in the flow's own timing, one corner a session, and its
-DRC figure that of the last stage's router. The base's global route ran
+finished layout in the flow's own timing, one corner a session, which the
+sign-off command's run gave too, and its DRC figure that of the last
+stage's router. The sign-off command judged that layout at commit 298af88:
+SIGNOFF PASS, 27 checks passed (see its record). The base's global route ran
 with the useful skew of commit 0b7a09e on the tree database of its second
 start from an empty build folder at commit 94e0692 (its first start, at
 92788c0, stopped on overflow at global route), its router on 0b7a09e, its

@@ -8,81 +8,66 @@ once the source has brought a valid token back. It is one flat ASAP7 block at
 1.0 GHz with 9 SRAM macros, closed as a base revision and again as a final
 revision that adds a header-token mode.
 
-![finished base layout of run 19: cells and fill in blue, the 9 SRAMs in red](runs/run-19-final.png)
+![finished base layout of run 20: cells and fill in blue, the 9 SRAMs in red](runs/run-20-base-final.png)
 
 ## Status
 
-The design is not signed off. The RTL of both revisions changed at commits
-56e16a7 to 9b5b88e, so that a request sent again to the closed entry of an
-allowed source is answered with its 302 again instead of reaching the server,
-and is frozen there (specification, RTL freeze). Run 20 lays both revisions
-out from that RTL (runs/run-20-resend.rst).
+The base revision is signed off; the final revision is not. The RTL of both
+revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
+20 lays both out from it (runs/run-20-resend.rst).
 
 * **RTL at the current commit.** Both revisions pass the bench (12 runs),
   coverage, mutants and the four-state simulation (`make test`,
   `make test-final`, `make xprop`, `make xprop-final`); CI runs all of
-  them. At commit 92788c0 the base covers 98.6% of lines and 97.3% of
-  branches and catches 27 of 30 and 18 of 20 mutants, and the final
-  revision 98.7%, 97.6%, 27 of 30 and 18 of 20.
-* **Base revision: run 19 signed off on the RTL before the change.** The
-  sign-off command's whole run on run 19's layout after the clock buffers'
-  sizing (`make clock-slew`) gave SIGNOFF PASS, 27 checks passed, at commit
-  e6e061a. That layout holds the RTL of commit 274d6f2, so it is not the
-  layout to be delivered. The clock tree's skew, 55.0 ps against 50 in the
-  project's own check, is open in `signoff/pending`.
-* **Final revision: run 19 routed on the RTL before the change.** Its
-  global route ended with no overflow and -50.6 ps of setup at the slow
-  corner, and the router left 2 spacing violations at one SRAM's edge.
-  Run 20 replaces it.
-* **Run 20, base revision: laid out.** Global route with the useful skew
-  of commit 0b7a09e (-47.6 ps), router clean at iteration 5, eco stage
-  (routed -68.0 ps, repaired -8.8 ps), threshold swaps (-24.5 ps at three
-  of the responder's digit words), slew buffers with the useful skew and
-  launch-register swaps of commit 89e8ff3 (+5.0 ps), and the clock buffers'
-  sizing with drive steps to the need of commit 298af88 (no register clock
-  pin over 60 ps at the typical corner). The finished layout reads setup
-  +5.0 ps at the slow corner and hold +2.4 ps at the fast corner (flow's
-  own timing, one corner a session). The sign-off command's run on it was
-  started at commit 298af88 (12 jobs); 21 checks had passed and none had
-  failed when this commit was made, and five had not ended (run record).
-* **Run 20, final revision: not laid out.** Its eco stage left -104.4 ps at
-  segment store A's write data, 67 ps of it the skew between the scanner
-  registers that launch it (behind five trim cells) and the SRAM's clock,
-  the rest three long nets whose drivers the eco repair timed without wire
-  (EST-0027). The eco fixes now put delay buffers where the hold swaps
-  leave an endpoint short (commit ddfa7dc: 6 at the ingress skid registers
-  on this layout), and the slew stage delay cells ahead of an SRAM's clock
-  buffer (2 for store A) and split buffers on long and detoured nets of
-  setup misses; those stages had not run on it by the time of this status.
+  them. In the base's sign-off run below the base covers 98.6% of lines
+  and 97.3% of branches and catches 27 of 30 and 18 of 20 mutants; at
+  commit 92788c0 the final revision covered 98.7% and 97.6% and caught 27
+  of 30 and 18 of 20.
+* **Base revision: run 20 signed off.** The sign-off command's whole run on
+  run 20's finished base layout gave SIGNOFF PASS, 27 checks passed, at
+  commit 298af88 (6,465 s). The shift simulation passes on all 16 chains
+  and the four-state simulation passes on that commit. Two of the project's
+  own checks fail and stand in `signoff/pending`: the clock tree's skew,
+  81.3 ps against 50, and the utilization, 50.85% against 50.0 +- 0.5. The
+  hand-off views were built from that layout (`make views`, 1,114 s).
+* **Final revision: run 20 not finished.** Its eco stage left -104.4 ps at
+  segment store A's write data, and the threshold swaps -92.2 ps. The eco
+  fixes ran (75 hold swaps, 6 delay buffers, no router violation counted);
+  the slew-buffer stage, which puts 2 delay cells ahead of store A's clock
+  buffer, a useful-skew cell ahead of four digit words and 108 split buffers
+  on long nets, stopped four times on pins with no access point (DRT-1231),
+  one new pin a try. Commit 2d58c9b gives every such pin of a try to the
+  next one and lists the four, and the stages from the eco fixes on run
+  again with it (run record).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
-  revision. At run 19's stage times that is about 14 hours of work, mostly
-  stages that cannot share the machine's 48 GB.
+  revision. At run 19's and run 20's stage times that is about 14 hours of
+  work, mostly stages that cannot share the machine's 48 GB.
 
 ## Targets and results
 
-Base revision, run 19, on the RTL of commit 274d6f2 (sign-off command's
-run on the finished layout at commit e6e061a unless the row says otherwise;
+Base revision, run 20, on the RTL of commit 9b5b88e (sign-off command's
+run on the finished layout at commit 298af88 unless the row says otherwise;
 its verdict is SIGNOFF PASS):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +6.0 ps at SS, +125.7 at TT, +162.1 at FF | run 19 |
-| hold | met at every corner | +1.1 ps at FF, +7.6 at TT, +10.3 at SS | run 19 |
-| verdict interval, minimum-size frames | 2 cycles at most | 2.0 cycles | bench workload, commit 274d6f2 |
-| ingress rate | 1 beat a cycle | 1.0 beat a cycle | bench workload, commit 274d6f2 |
-| query answer | 6 cycles | 6 cycles | bench workload, commit 274d6f2 |
-| bench, coverage, mutants | pass | 12 runs pass; 98.6% of lines, 97.3% of branches; mutants 27 of 30 and 18 of 20 | `make test` at commit 274d6f2 |
-| size | 200,000 cells planned (the requirement's estimate: about 50,000) | 176,399 after synthesis; 196,378 placed with tree, repair, scan and slew cells | run 19 |
-| utilization | 50% of core less macros | 50.40% (own check) | run 19 |
-| aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 19 |
-| routing | M2 to M7, no violation | routing, drc and lvs checks pass | run 19 |
-| slew | 320 ps | worst 306.7 ps at SS | run 19 |
-| clock tree | skew 50 ps, insertion 400 ps | **skew 55.0 ps**, insertion 334.0 ps (own check); port registers within 24.3 ps of their mean (sign-off clocks check) | run 19 |
-| clock slew | 60 ps at TT | 49.9 ps, 0 of 46,133 register clock pins over (sign-off clocks check) | run 19 |
-| SLVT share | 35% of cells at most | 3.8% (own check) | run 19 |
-| static IR drop | 3% per rail | 1.78% VDD, 1.65% VSS (12.4 mV) at 87.0 mW, supplies ideal at the M7 pins | run 19 |
-| scan | 15 chains in `clk`, one in `tb_clk` | 46,120 flip-flops in 15 chains and one of 1; shift simulation passes on all 16 chains | run 19 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +5.0 ps at SS, +122.7 at TT, +176.2 at FF | run 20 |
+| hold | met at every corner | +2.4 ps at FF, +11.2 at TT, +16.4 at SS | run 20 |
+| verdict interval, minimum-size frames | 2 cycles at most | 2 cycles | bench workload, sign-off run of run 20 |
+| ingress rate | 1 beat a cycle | 1 beat a cycle | bench workload, sign-off run of run 20 |
+| query answer | 6 cycles | 6 cycles | bench workload, sign-off run of run 20 |
+| bench, coverage, mutants | pass | 12 runs pass; 98.6% of lines, 97.3% of branches; mutants 27 of 30 and 18 of 20 | sign-off run of run 20 |
+| size | 200,000 cells planned (the requirement's estimate: about 50,000) | 178,226 after synthesis; 165,890 placed, buffers and ties aside; 199,297 with them (own check) | run 20 |
+| utilization | 50% of core less macros | **50.85%** (own check, floorplan) | run 20 |
+| aspect ratio | 1.6 | core 349.056 x 218.160 um (1.600), die 351.216 x 220.320 um (1.594, 77,380 um2) | run 20 |
+| routing | M2 to M7, no violation | routing, drc (166 of 828 windows) and lvs checks pass | run 20 |
+| slew | 320 ps | worst 306.5 ps at FF, 301.9 at SS | run 20 |
+| clock tree | skew 50 ps, insertion 400 ps | **skew 81.3 ps**, insertion 370.6 ps (own check); port registers within 25.5 ps of their mean (sign-off clocks check) | run 20 |
+| clock slew | 60 ps at TT | 55.8 ps, 0 of 46,285 clock pins over (sign-off clocks check) | run 20 |
+| SLVT share | 35% of cells at most | 5.0% of 199,297 cells (own check) | run 20 |
+| static IR drop | 3% per rail | 1.97% VDD (13.8 mV), 2.19% VSS (15.3 mV) at 88.4 mW, supplies ideal at the M7 pins | run 20 |
+| scan | 15 chains in `clk`, one in `tb_clk` | 46,272 flip-flops in 15 chains (3,084 to 3,085) and one of 1; shift simulation passes on all 16 chains | run 20 |
 
 Final revision, run 18 (the RTL before the repairs):
 
@@ -100,23 +85,22 @@ Final revision, run 18 (the RTL before the repairs):
 
 ## Open items
 
-* Clock tree skew, 55.0 ps against 50 on run 19 (58.3 ps on run 17, from
-  126.9 ps on run 15), and 62.9 ps on run 18. On run 17 the routed wires
-  added about 15 ps to the tree stage's 43.3 ps, and threshold swaps of
-  early clock gates reached 55.3 ps before setup failed (design review,
-  DR-39).
-* The final revision's layout of the current RTL (run 20) and its sign-off
-  run, and its views; the base's sign-off run on run 20.
+* Clock tree skew, 81.3 ps against 50 on run 20's base (55.0 ps on run
+  19, 58.3 ps on run 17, 126.9 ps on run 15; 62.9 ps on run 18's final
+  revision). On run 20, 46,216 of its 46,291 clock pins lie within 48.4 ps;
+  the rest are one register behind a trim cell that the clock buffers'
+  sizing took to BUFx10 for its clock slew (14 ps ahead of the next), the
+  71 registers of three leaf buffers (up to 17.6 ps after the rest), and
+  three digit words behind the slew stage's useful-skew cell, which may
+  take a capture 5 ps past the tree's latest register (run 20 record, Base:
+  own checks and simulations; `signoff/pending`).
+* The final revision's layout of the current RTL (run 20), its sign-off
+  run and its views.
 * The final revision's setup after the eco stage's reroute, -104.4 ps at
   segment store A's write data, about 340 um from the aligner that writes
   it, with store A clocked 67 ps ahead of the launching registers; the eco
   stage's repair times the nets that it makes on pin loads alone (run 20
   record, Final revision: eco stage).
-* The slew stage's useful skew lets a capturing register's clock come up
-  to 5 ps after the tree's latest register; on run 20's base it moved three
-  of the responder's digit words by one cell (run 20 record, Base: slew
-  buffers), and the own clock-tree check's skew on that layout has not
-  been read.
 * Base utilization, 50.85% on run 20's floorplan against the own check's
   50.0% within 0.5 points: the outline is frozen, and the RTL repairs since
   its sizing add 539 um2 of cells (`signoff/pending`).
@@ -125,9 +109,9 @@ Final revision, run 18 (the RTL before the repairs):
   4,000, because each byte of the request is compared with the configured
   name at every offset (specification, Header-token mode).
 * A 302 leads to the template's page, not back to the requested URL (DR-20).
-* Hold at the fast corner has 1.1 ps in hand on run 19's base layout
-  (2.0 ps on run 17), and had 1.2 ps in the flow's own timing on run 18's
-  final revision.
+* Hold at the fast corner has 2.4 ps in hand on run 20's base layout
+  (1.1 ps on run 19, 2.0 ps on run 17), and had 1.2 ps in the flow's own
+  timing on run 18's final revision.
 
 Weaknesses found by the tests, probes and reviews, and left in place: a SYN
 flood at the line rate loses 16% of its SYN-ACKs at `SIPHASH_STAGES` 4,
