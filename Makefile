@@ -236,14 +236,14 @@ $(BUILD)/5_4_vt.odb: $(BUILD)/stamps/vt_swap
 	VT_INPUT=$(VT_INPUT) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_4_vt.time $(OPENROAD) flow/vt_swap.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/logs/5_4_vt.log || { tail -20 $(BUILD)/logs/5_4_vt.log; exit 1; }
 
 # the slew misses that the eco stage's reroute leaves, by a buffer on each
-# such net's route, the long nets of setup misses in the same way, and the
-# setup misses at an SRAM's inputs by delay cells ahead of its clock
-# buffer. It runs without jemalloc: under it, run 17's first try
+# such net's route, and the setup misses at an SRAM's inputs by delay cells
+# ahead of its clock buffer (the split of long nets on setup misses is off,
+# see flow/slew_reroute.tcl). It runs without jemalloc: under it, run 17's first try
 # crashed in the router's reading of the design (in its handler of ports
 # above the top routing layer, of which the block has none), though a trial
 # of the same steps under jemalloc did not, and the try without it ran on.
-# Where its router stops with DRT-1231, it runs again with that pin's net
-# routed again too (flow/route_retry.sh).
+# Where its router stops with DRT-1231, it runs again with the named pins'
+# nets routed again too (flow/route_retry.sh).
 $(BUILD)/5_5_slew.odb: $(BUILD)/stamps/slew_reroute
 	NO_ACCESS_FILE=$(NO_ACCESS_FILE) THREADS=$(ROUTE_THREADS) $(TIMED) $(BUILD)/logs/5_5_slew.time flow/route_retry.sh $(BUILD)/logs/5_5_slew.log 4 $(OPENROAD) flow/slew_reroute.tcl
 

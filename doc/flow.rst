@@ -137,9 +137,13 @@ have not been run again at this commit.
 For run 20 the global-route stage gained its useful skew at the capturing
 registers of the misses left by its setup repair (``flow/useful_skew.tcl``),
 the eco fixes their retry and their delay buffers, and the slew-buffer
-stage a buffer on each long net of the worst paths of setup misses and the
-delay cells ahead of an SRAM's clock buffer; no signed-off layout has been
-built with them yet.
+stage its useful skew, its launch-register swaps and the delay cells ahead
+of an SRAM's clock buffer. Run 20's base was built with those stages and
+signed off; it has no eco-fix stage, and in its slew stage no SRAM input
+missed setup, so it got no delay cell there. The slew-buffer stage's buffer on each long
+net of the worst paths of setup misses is switched off (its count is 0),
+since on run 20's final revision it took the routed setup from -92.8 to
+-296.4 ps; run 20's base split no such net, so its layout does not change.
 
 The machine has 48 GB, so the router, the eco stage, the eco fixes, the
 slew-buffer stage and the clock buffers' sizing (23 min and 40.9 GB on run

@@ -39,8 +39,16 @@ set slew_buffer_cell BUFx4_ASAP7_75t_SL
 # setup_net_span um (half-perimeter), and whose driver is no macro, gets a
 # setup_buffer_cell at the same split point as a slew net; at most
 # setup_net_count nets, from the worst endpoint on.
+#
+# The count is 0, so no such net is split. On run 20's final revision the
+# stage split 110 nets this way, and its extraction read -296.4 ps of setup
+# at the slow corner (337 endpoints, TNS -26.0 ns) against -92.8 ps before
+# it: 111 of its 119 buffers on nets lay on failing paths. The halves were
+# routed afresh, with M2 and M3 in the guides of several, and a net of
+# several loads kept most of its span on one side of the buffer (net28404,
+# five loads: its guides behind the buffer add up to about 300 um).
 set setup_net_span 80.0
-set setup_net_count 200
+set setup_net_count 0
 set setup_buffer_cell BUFx12f_ASAP7_75t_SL
 # A macro whose inputs miss setup at the slow corner gets delay cells ahead
 # of its own clock buffer (the tree gives each SRAM clock pin a BUFx8 fed

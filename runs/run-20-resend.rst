@@ -525,9 +525,68 @@ their selection, read from their report, put 6 delay buffers at the skid
 registers and one at ``u_conn_table.u_lookup.alloc_entry[69]`` after one
 round of 75 hold swaps (-3.9 ps left).
 
+Final revision: eco fixes, threshold swaps and slew buffers
+-----------------------------------------------------------
+
+The stages from the eco fixes on ran in the final revision's clone from
+its eco database, with the eco-fix, slew and clock-slew scripts of commit
+298af88 copied in (the earlier stages' scripts kept, so that their
+databases stand), at 12 router threads, alone on the machine.
+
+First pass (scripts of 298af88):
+
+* Eco fixes: 75 cells to slower flavours in one round (hold -3.9 ps left
+  at the fast corner), then one RVT BUFx2 delay buffer at each of 6
+  endpoints below 2 ps (five ingress skid registers, -3.9 to +1.4 ps, and
+  ``u_conn_table.u_lookup.alloc_entry[69]``); the router ended with 2
+  markers, both against the stage's own blockage at way 3's top edge,
+  which it leaves out of its count (1,244 s, 43.6 GB).
+* Threshold swaps: 457 cells to faster flavours, -104.5 to -92.2 ps
+  (259 s, 6.8 GB).
+* Slew buffers: 2 delay cells ahead of segment store A's clock buffer
+  (its inputs at -92.2 ps of setup, 40.1 ps of hold), one useful-skew cell
+  ahead of four digit words (-12.8 to -5.5 ps), 9 slew nets and 108 long
+  nets of setup misses split, 117 buffers. The router stopped with
+  DRT-1231 in each of the four tries, on a new pin each time; the first
+  try named three pins at once and the retry took only the first.
+
+Commit 2d58c9b gives every pin that a try names to the next try and lists
+the four pins for the final revision. Second pass, from the eco fixes on
+at that commit:
+
+* Eco fixes: the same 75 swaps and 6 delay buffers, 20 nets routed again
+  (the six listed pins' nets among them), 0 router markers counted, 2
+  against the blockage left out (1,339 s, 44.3 GB).
+* Threshold swaps: 466 cells, -105.0 to -92.8 ps (247 s, 6.8 GB).
+* Slew buffers: as above with 110 long nets, 119 buffers on nets (122
+  cells with the delay cells and the useful-skew cell); the router
+  passed the DRT-1231 stops on the first try and was clean at iteration 6.
+  The stage then stopped on its own check of its extraction::
+
+     [ERROR FLW-0145] 3 load pins over the slew limit after the slew
+     buffers, see build/tredegar_che_final/reports/slew_pins_left.txt
+
+  and its report read setup -296.4 ps at the slow corner (TNS -26.0 ns)
+  and hold +0.1 ps at the fast corner. The three pins were
+  ``slew_buffer_7_58118/A`` at 597.6 ps and two clone buffers at 390.0
+  and 388.9 ps.
+
+A timing session on that stage's unchecked database and extraction (slow
+corner, scratch scripts not kept) read 337 failing endpoints. The worst,
+-296.4 ps from ``u_scanner.current_start[0]`` to a clock gate of the
+scanner's data, runs through four of the new BUFx12f split buffers, one of
+them driving 58.5 fF with about 90 ps of wire delay to the next buffer;
+111 of the 119 buffers on nets lie on failing paths (slack through each
+buffer's output), the two SRAM delay cells do not. The guides of the split nets' halves hold
+M2 and M3 in several places, and a net of several loads kept most of its
+span on one side of the buffer (``net28404``, five loads, its guides
+behind the buffer adding up to about 300 um). The split of long nets on
+setup misses is therefore switched off (commit below); the slew nets'
+buffers and the SRAM delay cells stay.
+
 Not run
 -------
 
-The final revision's clock buffers' sizing, finishing and sign-off run,
-and its stages from the eco fixes on at commit 2d58c9b (see Final
-revision: eco fixes, threshold swaps and slew buffers).
+The final revision's slew buffers with the split of long nets switched
+off, its clock buffers' sizing, finishing and sign-off run, its own checks,
+shift and four-state simulations and its views.

@@ -31,14 +31,14 @@ revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
   81.3 ps against 50, and the utilization, 50.85% against 50.0 +- 0.5. The
   hand-off views were built from that layout (`make views`, 1,114 s).
 * **Final revision: run 20 not finished.** Its eco stage left -104.4 ps at
-  segment store A's write data, and the threshold swaps -92.2 ps. The eco
-  fixes ran (75 hold swaps, 6 delay buffers, no router violation counted);
-  the slew-buffer stage, which puts 2 delay cells ahead of store A's clock
-  buffer, a useful-skew cell ahead of four digit words and 108 split buffers
-  on long nets, stopped four times on pins with no access point (DRT-1231),
-  one new pin a try. Commit 2d58c9b gives every such pin of a try to the
-  next one and lists the four, and the stages from the eco fixes on run
-  again with it (run record).
+  segment store A's write data, and the eco fixes (75 hold swaps, 6 delay
+  buffers, no router marker counted) and threshold swaps -92.8 ps. The
+  slew-buffer stage of commit 2d58c9b routed clean, but its split buffers
+  on 110 long nets of setup misses took setup to -296.4 ps at the slow
+  corner (337 endpoints), so the split is switched off and the stage runs
+  again with the SRAM delay cells, the useful skew and the slew nets'
+  buffers alone (run record, Final revision: eco fixes, threshold swaps
+  and slew buffers).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's and run 20's stage times that is about 14 hours of
