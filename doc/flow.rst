@@ -143,7 +143,9 @@ signed off; it has no eco-fix stage, and in its slew stage no SRAM input
 missed setup, so it got no delay cell there. The slew-buffer stage's buffer on each long
 net of the worst paths of setup misses is switched off (its count is 0),
 since on run 20's final revision it took the routed setup from -92.8 to
--296.4 ps; run 20's base split no such net, so its layout does not change.
+-296.4 ps. Run 20's base split no such net (its slew report), so the
+change alters none of the choices of its slew stage; that stage has not
+been run again at this commit.
 
 The machine has 48 GB, so the router, the eco stage, the eco fixes, the
 slew-buffer stage and the clock buffers' sizing (23 min and 40.9 GB on run
