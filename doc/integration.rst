@@ -293,8 +293,8 @@ hold           The fast corner keeps 2.4 ps, the typical 11.2 ps and the
                slow 16.4 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
 final          The final revision's layout of run 20 is not finished: its
-               threshold swaps left -92.2 ps of setup at the slow corner,
-               and its slew-buffer stage had not routed.
+               slew-buffer stage left -48.5 ps of setup at the slow corner,
+               at three of segment store A's write-data inputs.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                16% of its SYN-ACKs at ``SIPHASH_STAGES`` 4, counted as dropped

@@ -584,9 +584,32 @@ behind the buffer adding up to about 300 um). The split of long nets on
 setup misses is therefore switched off (commit below); the slew nets'
 buffers and the SRAM delay cells stay.
 
+Third pass of the slew buffers, at commit e3dca48 (split of long nets off),
+from the same threshold-swap database (1,613 s, 44.3 GB): 9 slew nets
+split as before, 2 delay cells ahead of store A's clock buffer (two is
+what its inputs' 40.5 ps of hold at the fast corner allow at 15 ps a cell
+with 5 ps kept), and the useful-skew cell ahead of four digit words. The
+router was clean at iteration 2. Its own check of its extraction read::
+
+   stage          corner    setup WNS    setup TNS     hold WNS     hold TNS
+   rerouted       slow          -65.7       -193.9         13.7          0.0
+   swapped        slow          -48.5        -76.6         13.7          0.0
+   swapped        fast          156.7          0.0          0.2          0.0
+
+after 26 cells swapped to faster flavours, and the stage stopped on
+FLW-0146 (setup -48.5 ps). A timing session on that database (slow
+corner, scratch script not kept) read three failing endpoints, all at
+store A's write data from ``u_scanner.current_start[0]``: ``wd_in[157]``
+at -48.5 ps, ``wd_in[125]`` at -17.0 and ``wd_in[7]`` at -11.1. The worst
+path's last 330 ps lie on three nets: an OA21x2 driving 32.5 fF of the
+detoured ``u_scanner.u_store.aligned[157]`` (120.5 ps to the next
+buffer's output), a BUFx24 and then the BUFx3 ``wire57571`` driving
+35.7 fF (106.1 ps), and 71.9 ps of wire from it to the SRAM pin.
+
 Not run
 -------
 
-The final revision's slew buffers with the split of long nets switched
-off, its clock buffers' sizing, finishing and sign-off run, its own checks,
-shift and four-state simulations and its views.
+The final revision's repair of the three store A write-data endpoints
+that the slew buffers leave, its clock buffers' sizing, finishing and
+sign-off run, its own checks, shift and four-state simulations and its
+views.

@@ -33,12 +33,16 @@ revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
 * **Final revision: run 20 not finished.** Its eco stage left -104.4 ps at
   segment store A's write data, and the eco fixes (75 hold swaps, 6 delay
   buffers, no router marker counted) and threshold swaps -92.8 ps. The
-  slew-buffer stage of commit 2d58c9b routed clean, but its split buffers
-  on 110 long nets of setup misses took setup to -296.4 ps at the slow
-  corner (337 endpoints), so the split is switched off and the stage runs
-  again with the SRAM delay cells, the useful skew and the slew nets'
-  buffers alone (run record, Final revision: eco fixes, threshold swaps
-  and slew buffers).
+  slew-buffer stage's split buffers on 110 long nets of setup misses took
+  setup to -296.4 ps, so commit 457a1b5 switches the split off. Without it
+  the stage (2 delay cells ahead of store A's clock buffer, a useful-skew
+  cell, 9 slew nets' buffers, 26 threshold swaps) routed clean and read
+  -48.5 ps at the slow corner and +0.2 ps of hold at the fast corner, and
+  stopped on its own setup check: three of store A's write-data inputs
+  miss, the worst behind three long nets (an OA21x2 driving 32.5 fF of a
+  detoured net, a BUFx3 driving 35.7 fF, and 72 ps of wire to the SRAM
+  pin) (run record, Final revision: eco fixes, threshold swaps and slew
+  buffers).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's and run 20's stage times that is about 14 hours of
@@ -96,11 +100,12 @@ Final revision, run 18 (the RTL before the repairs):
   own checks and simulations; `signoff/pending`).
 * The final revision's layout of the current RTL (run 20), its sign-off
   run and its views.
-* The final revision's setup after the eco stage's reroute, -104.4 ps at
-  segment store A's write data, about 340 um from the aligner that writes
-  it, with store A clocked 67 ps ahead of the launching registers; the eco
-  stage's repair times the nets that it makes on pin loads alone (run 20
-  record, Final revision: eco stage).
+* The final revision's setup at segment store A's write data: -104.4 ps
+  after the eco stage's reroute, -48.5 ps after the slew buffers without
+  the split of long nets, at three inputs about 340 um from the aligner
+  that writes them; the eco stage's repair times the nets that it makes on
+  pin loads alone, and store A's two clock delay cells are all that its
+  inputs' hold allows (run 20 record).
 * Base utilization, 50.85% on run 20's floorplan against the own check's
   50.0% within 0.5 points: the outline is frozen, and the RTL repairs since
   its sizing add 539 um2 of cells (`signoff/pending`).
