@@ -55,9 +55,11 @@ Commands
        ``make final``
      - the clock tree with its clock gate split and scan reorder, global
        route with its repair, the router, the repair of the routed database
-       with a full reroute, threshold swaps for the last setup misses, a
-       buffer on the route of each net left near the slew limit and of each
-       long net on the worst path of a setup miss, delay cells ahead of the
+       with a full reroute (each net that the repair makes timed with the
+       capacitance of a wire of its pins' half-perimeter, since it has no
+       extracted parasitics), threshold swaps for the last setup misses, a
+       buffer on the route of each net left near the slew limit (the split
+       of long nets on setup misses is off), delay cells ahead of the
        capturing registers of setup misses and of the clock buffer of an
        SRAM whose inputs miss setup, drive steps up on each clock buffer
        whose register clock pins come within

@@ -363,6 +363,79 @@ proc size_up_slew_drivers {report} {
   close $channel
 }
 
+# wire estimates for the nets that the repair makes
+#
+# The repair reads the extracted parasitics, and a net that it makes has
+# none: the kit gives no wire load model (EST-0027), so such a net is timed
+# on its pins' load alone. On run 20's final revision the electrical repair
+# put an LVT BUFx3 on a 306 um net towards segment store A, the setup repair
+# read it as fast and left it, and after the reroute it drove 35.7 fF
+# (106 ps): the slow corner read -104.4 ps against -33.9 ps repaired. After
+# each repair step, each signal net that the extraction did not hold gets
+# the capacitance of a wire as long as its pins' half-perimeter, at the
+# platform's signal-wire estimate, as a load on the net (set_load), so that
+# the steps after it size its driver for that wire. The wire's own delay
+# is left out, and a net of the extraction keeps its extracted parasitics.
+set eco_wire_cap_per_um 0.173323
+
+proc extracted_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] { dict set names [$net getName] 1 }
+  return $names
+}
+
+proc net_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+
+# sets the estimate on every new signal net without one, and reports them
+proc estimate_new_net_loads {extracted estimated step report} {
+  upvar $estimated done
+  global eco_wire_cap_per_um
+  if {![info exists done]} { set done {} }
+  set count 0
+  set total 0.0
+  set longest 0.0
+  set channel [open $report a]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $extracted $name] || [dict exists $done $name]} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set sta_net [get_nets -quiet [string map {\\[ [ \\] ]} $name]]
+    if {[llength $sta_net] != 1} { utl::error FLW 112 "new net $name not found for timing" }
+    set length [net_half_perimeter $net]
+    set cap [expr {$length * $eco_wire_cap_per_um}]
+    set_load $cap $sta_net
+    dict set done $name $cap
+    puts $channel [format "%-10s %-40s %8.1f um %8.2f fF" $step $name $length $cap]
+    incr count
+    set total [expr {$total + $length}]
+    if {$length > $longest} { set longest $length }
+  }
+  close $channel
+  set line [format "%s: %d new nets given wire loads, %.0f um in all, longest %.1f um" $step $count $total $longest]
+  utl::info FLW 113 $line
+  return $line
+}
+
 # wires off
 # Every signal wire is taken off before the repair, which then reads the
 # extracted parasitics, and the router routes every net again along its
@@ -388,13 +461,23 @@ utl::info FLW 95 "$stripped wires taken off before the repair"
 # and capacitance with the test ports free (flow/electrical.tcl), setup and
 # hold.
 global_route -start_incremental
+set extracted [extracted_net_names]
+set estimated {}
+file delete $reports/eco_wire_loads.txt
 balance_port_clocks $reports/eco_port_clocks.txt
 size_up_slew_drivers $reports/eco_sizing.txt
 repair_electrical
+set summary [list [estimate_new_net_loads $extracted estimated electrical $reports/eco_wire_loads.txt]]
+report_corner_slack $reports/eco_electrical.txt electrical
 # The router routes every net again, so the repair keeps a few ps in hand.
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_max_passes
+lappend summary [estimate_new_net_loads $extracted estimated setup $reports/eco_wire_loads.txt]
 repair_timing -hold -hold_margin $eco_hold_margin
+lappend summary [estimate_new_net_loads $extracted estimated hold $reports/eco_wire_loads.txt]
 report_corner_slack $reports/eco_repaired.txt repaired
+set channel [open $reports/eco_wire_loads.txt a]
+puts $channel [join $summary \n]
+close $channel
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement
 global_route -end_incremental
