@@ -333,7 +333,8 @@ signoff: final
 	exit $$status
 
 # The final revision runs the same flow on the patched copy, into a build
-# folder of its own, and its [frozen] table starts from the base's database.
+# folder of its own, and its [frozen] table starts from the base's floorplan
+# database, which holds the base's pins and outline.
 # Its utilization is held to the requirement's about 54%.
 FINAL_BUILD ?= build/tredegar_che_final
 # Its global route may end with a few gcells over capacity (GRT_ALLOW_CONGESTION=1):
@@ -345,7 +346,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FIN
   NO_ACCESS_FILE=flow/final_no_access_pins.txt
 
 .PHONY: signoff-final
-signoff-final: final-source
+signoff-final: final-source $(BUILD)/2_floorplan.odb
 	$(FINAL_MAKE) final
 	@status=0; \
 	signoff run signoff/tredegar_che_final.toml -j $(THREADS) --out build/signoff/final || status=1; \

@@ -10,9 +10,14 @@ odb = "build/tredegar_che_final/6_final.odb"
 gds = "build/tredegar_che_final/6_final.gds"
 
 # keep leaves out the macro placement, which the floorplan scripts hold (the
-# ECO leaves them alone) and the floorplan check verifies
+# ECO leaves them alone) and the floorplan check verifies. The start is the
+# base's floorplan database: the floorplan stage places the die, core and
+# every pin (flow/floorplan.tcl, flow/pins.tcl), and no later stage script
+# creates, moves or removes a pin or changes the die or core, so the base's
+# finished layout holds the same pins and outline, and the final revision
+# can be judged without the base's full build beside it.
 [frozen]
-start = "build/tredegar_che/6_final.odb"
+start = "build/tredegar_che/2_floorplan.odb"
 keep = ["pins", "pin_order", "outline"]
 
 [[macro]]
