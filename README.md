@@ -30,19 +30,24 @@ revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
   own checks fail and stand in `signoff/pending`: the clock tree's skew,
   81.3 ps against 50, and the utilization, 50.85% against 50.0 +- 0.5. The
   hand-off views were built from that layout (`make views`, 1,114 s).
-* **Final revision: run 20 not finished.** Its eco stage left -104.4 ps at
-  segment store A's write data, and the eco fixes (75 hold swaps, 6 delay
-  buffers, no router marker counted) and threshold swaps -92.8 ps. The
-  slew-buffer stage's split buffers on 110 long nets of setup misses took
-  setup to -296.4 ps, so commit 457a1b5 switches the split off. Without it
-  the stage (2 delay cells ahead of store A's clock buffer, a useful-skew
-  cell, 9 slew nets' buffers, 26 threshold swaps) routed clean and read
-  -48.5 ps at the slow corner and +0.2 ps of hold at the fast corner, and
-  stopped on its own setup check: three of store A's write-data inputs
-  miss, the worst behind three long nets (an OA21x2 driving 32.5 fF of a
-  detoured net, a BUFx3 driving 35.7 fF, and 72 ps of wire to the SRAM
-  pin) (run record, Final revision: eco fixes, threshold swaps and slew
-  buffers).
+* **Final revision: not signed off.** Its last finished layout is run
+  18's, at commit dd20a76, of the RTL before the repairs that end at commit
+  9b5b88e, and the sign-off command's run on it failed. The function faults
+  that those repairs mend stand in that layout: ingress stopped for good by
+  segments whose IP length runs past a frame's end, new challenges
+  replacing each other in way 0 of a set of closed entries, an allowed
+  source's new connection on its finished challenge's 4-tuple answered by
+  the engine's SYN-ACK, a stored segment acknowledged but never answered
+  after a replacing handshake, an allow-list insert lost to another on the
+  same way-0 index, a filler's next stored segment freed during another
+  connection's replay, a short frame classified by its null bytes, and a
+  request sent again after a lost 302 of kind 3 passed to egress. No layout
+  of the current RTL has finished: run 20's stopped at its slew-buffer
+  stage with -48.5 ps of setup at the slow corner, at three of segment
+  store A's write-data inputs behind three long nets (run 20 record, Final
+  revision: eco fixes, threshold swaps and slew buffers), and run 21, from
+  an empty build folder on a new machine, ended inside global route (run
+  21 record).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's and run 20's stage times that is about 14 hours of
@@ -73,7 +78,7 @@ its verdict is SIGNOFF PASS):
 | static IR drop | 3% per rail | 1.97% VDD (13.8 mV), 2.19% VSS (15.3 mV) at 88.4 mW, supplies ideal at the M7 pins | run 20 |
 | scan | 15 chains in `clk`, one in `tb_clk` | 46,272 flip-flops in 15 chains (3,084 to 3,085) and one of 1; shift simulation passes on all 16 chains | run 20 |
 
-Final revision, run 18 (the RTL before the repairs):
+Final revision, run 18 (commit dd20a76, the RTL before the repairs):
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -98,8 +103,9 @@ Final revision, run 18 (the RTL before the repairs):
   three digit words behind the slew stage's useful-skew cell, which may
   take a capture 5 ps past the tree's latest register (run 20 record, Base:
   own checks and simulations; `signoff/pending`).
-* The final revision's layout of the current RTL (run 20), its sign-off
-  run and its views.
+* The final revision's layout of the current RTL (run 20 stopped at its
+  slew-buffer stage, run 21 inside global route), its sign-off run and its
+  views.
 * The final revision's setup at segment store A's write data: -104.4 ps
   after the eco stage's reroute, -48.5 ps after the slew buffers without
   the split of long nets, at three inputs about 340 um from the aligner
