@@ -20,8 +20,8 @@ Views
 into the ``views`` folder of that build folder. Each revision is built in a
 folder of its own and has its own views; ``make handoff`` builds both. The
 base revision's views were built from run 20's finished layout (``make
-views`` at commit 298af88, 1,114 s). The final revision's layout of run 20
-is not finished, and its views have not been built.
+views`` at commit 298af88, 1,114 s). No layout of the final revision's
+current RTL has finished, and its views have not been built.
 
 =============================  ================================================
 view                           content
@@ -292,9 +292,12 @@ clock tree     Skew 81.3 ps against the specification's 50 ps (see Clocks
 hold           The fast corner keeps 2.4 ps, the typical 11.2 ps and the
                slow 16.4 ps. A chip that adds clock skew at the block's clock
                pin eats into these first.
-final          The final revision's layout of run 20 is not finished: its
-               slew-buffer stage left -48.5 ps of setup at the slow corner,
-               at three of segment store A's write-data inputs.
+final          No layout of the final revision's current RTL has
+               finished: run 20's slew-buffer stage left -48.5 ps of setup
+               at the slow corner, at three of segment store A's write-data
+               inputs, and run 22 has been laid out up to its router. The
+               final revision's last finished layout, run 18's, holds the
+               RTL before the repairs of commit 9b5b88e.
 function       A 302 leads to the template's page, not back to the requested
                URL (design review, DR-20). A SYN flood at the line rate loses
                16% of its SYN-ACKs at ``SIPHASH_STAGES`` 4, counted as dropped

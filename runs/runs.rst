@@ -64,7 +64,10 @@ router left 3 violations and its eco stage -104.4 ps (see its record).
 Run 21 is the final revision again, from an empty build folder at 8 threads
 on commit 81e7ec4, on a new machine that held none of run 20's databases;
 its figures are the tree stage's, with placement-estimated parasitics, and
-it ended inside global route (see its record).
+it ended inside global route (see its record). Run 22 is the final
+revision from an empty build folder at 8 threads on commit b863d5b, which
+repeats run 21 to the tree stage; its figures are those of the global-route
+stage after its repair (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -95,4 +98,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 19     274d6f2  final     6.0         0.0         1.1     0         0          76,150       run-19-repaired-rtl.rst
 20     298af88  final     5.0         0.0         2.4     0         0          76,150       run-20-resend.rst
 21     81e7ec4  cts       -101.0      -19.8       0.3                        76,150       run-21-final-from-empty.rst
+22     b863d5b  grt       -43.4       -0.193      -1.6    0                    76,150       run-22-final-grt.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

@@ -14,7 +14,8 @@ revision that adds a header-token mode.
 
 The base revision is signed off; the final revision is not. The RTL of both
 revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
-20 lays both out from it (runs/run-20-resend.rst).
+20 lays both out from it (runs/run-20-resend.rst); runs 21 and 22 lay the
+final revision out again.
 
 * **RTL at the current commit.** Both revisions pass the bench (12 runs),
   coverage, mutants and the four-state simulation (`make test`,
@@ -45,9 +46,13 @@ revisions is frozen at commit 9b5b88e (specification, RTL freeze), and run
   of the current RTL has finished: run 20's stopped at its slew-buffer
   stage with -48.5 ps of setup at the slow corner, at three of segment
   store A's write-data inputs behind three long nets (run 20 record, Final
-  revision: eco fixes, threshold swaps and slew buffers), and run 21, from
-  an empty build folder on a new machine, ended inside global route (run
-  21 record).
+  revision: eco fixes, threshold swaps and slew buffers). Runs 21 and 22
+  start again from an empty build folder on new machines: run 21 ended
+  inside global route, and run 22's global route ended at -43.4 ps of
+  setup at the slow corner (the responder's digit words; segment store A's
+  write data no longer among the ten worst) and -1.6 ps of hold at the
+  fast corner, with no overflow, and went on to its router (run 22
+  record).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's and run 20's stage times that is about 14 hours of
@@ -104,14 +109,16 @@ Final revision, run 18 (commit dd20a76, the RTL before the repairs):
   take a capture 5 ps past the tree's latest register (run 20 record, Base:
   own checks and simulations; `signoff/pending`).
 * The final revision's layout of the current RTL (run 20 stopped at its
-  slew-buffer stage, run 21 inside global route), its sign-off run and its
-  views.
-* The final revision's setup at segment store A's write data: -104.4 ps
-  after the eco stage's reroute, -48.5 ps after the slew buffers without
-  the split of long nets, at three inputs about 340 um from the aligner
-  that writes them; the eco stage's repair times the nets that it makes on
-  pin loads alone, and store A's two clock delay cells are all that its
-  inputs' hold allows (run 20 record).
+  slew-buffer stage, run 21 inside global route, run 22 at its router),
+  its sign-off run and its views.
+* The final revision's setup at segment store A's write data, about 340
+  um from the aligner that writes it: on run 20, -104.4 ps after the eco
+  stage's reroute, because its repair timed the nets that it made on pin
+  loads alone, and -48.5 ps after the slew buffers, with store A's two
+  clock delay cells all that its inputs' hold allows (run 20 record). Run
+  22's global-route stage buffers those wires and leaves them outside the
+  ten worst endpoints; the eco stage's wire estimates for the nets that its
+  repairs make (commit 23b8bf8) have not yet run on a routed database.
 * Base utilization, 50.85% on run 20's floorplan against the own check's
   50.0% within 0.5 points: the outline is frozen, and the RTL repairs since
   its sizing add 539 um2 of cells (`signoff/pending`).
