@@ -295,7 +295,7 @@ hold           The fast corner keeps 2.4 ps, the typical 11.2 ps and the
 final          No layout of the final revision's current RTL has
                finished: run 20's slew-buffer stage left -48.5 ps of setup
                at the slow corner, at three of segment store A's write-data
-               inputs, and run 22 has been laid out up to its router. The
+               inputs, and run 22 is routed, before its eco stage. The
                final revision's last finished layout, run 18's, holds the
                RTL before the repairs of commit 9b5b88e.
 function       A 302 leads to the template's page, not back to the requested

@@ -67,7 +67,8 @@ its figures are the tree stage's, with placement-estimated parasitics, and
 it ended inside global route (see its record). Run 22 is the final
 revision from an empty build folder at 8 threads on commit b863d5b, which
 repeats run 21 to the tree stage; its figures are those of the global-route
-stage after its repair (see its record).
+stage after its repair, and its DRC figure that of its router, which ran to
+17 iterations at 12 threads (see its record).
 Area is the core area.
 Run 2 ran on commit 9581b21 with the ABC script and the responder register of
 cda9920 already in the working tree, and run 3 ran on cda9920 itself. Run 6
@@ -98,5 +99,5 @@ run    commit   stage     WNS (ps)    TNS (ns)    hold    overflow  DRC        c
 19     274d6f2  final     6.0         0.0         1.1     0         0          76,150       run-19-repaired-rtl.rst
 20     298af88  final     5.0         0.0         2.4     0         0          76,150       run-20-resend.rst
 21     81e7ec4  cts       -101.0      -19.8       0.3                        76,150       run-21-final-from-empty.rst
-22     b863d5b  grt       -43.4       -0.193      -1.6    0                    76,150       run-22-final-grt.rst
+22     b863d5b  grt       -43.4       -0.193      -1.6    0         2          76,150       run-22-final-route.rst
 =====  =======  ========  ==========  ==========  ======  ========  =========  ===========  ==============================

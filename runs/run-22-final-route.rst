@@ -1,5 +1,5 @@
-Run 22: the final revision from an empty build folder, through global route
-==========================================================================
+Run 22: the final revision from an empty build folder, through the router
+========================================================================
 
 Run 22 lays out the final revision of the RTL frozen at commit 9b5b88e from
 an empty build folder in a clean clone of commit b863d5b, alone on a machine
@@ -83,4 +83,28 @@ gates at 3.6 times.
 Router
 ------
 
-The router started on the global-route database at 12 threads.
+The router ran alone on the global-route database at 12 threads (7,501.2 s,
+32.5 GB; iteration 0 took 57 minutes) and stopped after 17 iterations with
+2 violations, both M3 spacing against connection-table way 2's top edge,
+where runs 18 to 20 left theirs::
+
+   violations by iteration: 48,666  8,140  4,136  748  233  106  20  11  11
+                            3  3  3  3  2  2  2  2
+
+   violation type: Metal Spacing
+     srcs: inst:u_conn_table.way\[2\].u_way.u_macro net:net57143
+     bbox = (241.1280, 85.1040) - (241.1460, 85.1170) on Layer M3
+
+The antenna check after it found no net or pin violation. The routed
+database, ``5_2_route.odb``, holds 2,273,060 um of wire and 2,729,879 vias.
+The eco stage routes every net again, and the eco fixes route such places
+again around a blockage.
+
+Not run
+-------
+
+The eco stage with the wire estimates of commit 23b8bf8, the eco fixes,
+threshold swaps, slew buffers, clock buffers' sizing and finishing, the
+sign-off command's run, the own checks, the shift and four-state
+simulations on the layout, and the views. The eco stage takes about 110
+minutes and 45 GB alone, and did not fit before the session's end.

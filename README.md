@@ -51,8 +51,9 @@ final revision out again.
   inside global route, and run 22's global route ended at -43.4 ps of
   setup at the slow corner (the responder's digit words; segment store A's
   write data no longer among the ten worst) and -1.6 ps of hold at the
-  fast corner, with no overflow, and went on to its router (run 22
-  record).
+  fast corner, with no overflow, and its router left 2 M3 spacing
+  violations at a connection-table way's top edge, as runs 18 to 20 did;
+  its eco stage and later stages have not run (run 22 record).
 * **Release 1.0: not made.** `make signoff` from an empty build folder and
   the release runs (`signoff run --release`) have not run on either
   revision. At run 19's and run 20's stage times that is about 14 hours of
@@ -109,7 +110,7 @@ Final revision, run 18 (commit dd20a76, the RTL before the repairs):
   take a capture 5 ps past the tree's latest register (run 20 record, Base:
   own checks and simulations; `signoff/pending`).
 * The final revision's layout of the current RTL (run 20 stopped at its
-  slew-buffer stage, run 21 inside global route, run 22 at its router),
+  slew-buffer stage, run 21 inside global route, run 22 routed, before its eco stage),
   its sign-off run and its views.
 * The final revision's setup at segment store A's write data, about 340
   um from the aligner that writes it: on run 20, -104.4 ps after the eco
